@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and again later
+by reading the plan against the requirements. Each row is a fault shown by a worked case, with the fix now in the
+design and the test or run that covers it. A cover marked "open" has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - TDO launched on the falling TCK edge has 5 ns against the 45 ns output delay and misses by about 0.27 ns
+       at the slow corner
+     - high
+     - TDO changes after the rising TCK edge, a stated departure from IEEE 1149.1
+     - bench run ``test=jtag``; ``signoff`` slack on ``tdo`` (open)
+   * - R2
+     - A JTAG MBIST start under the running servo returns BIST data to the servo and overwrites coefficients
+     - high
+     - start accepted only while halted and idle, on a rising start bit; memory enables idle around ``A_BIST_EN``
+       changes; ``reload_required`` afterwards
+     - bench run ``test=mbist``
+   * - R3
+     - Two macro columns and a 300 um spine do not fit the first 1.85 mm core
+     - high
+     - outline from the pads and 53% utilization, 10 um halos
+     - first placement's utilization and densities; CI floorplan check
+   * - R4
+     - The scan flop's hold check on D sees the shift stagger on every functional path between groups
+     - high
+     - hold of those paths cut in ``shift`` with a written exception, because ``scan_en`` selects the scan input
+     - ``signoff`` exceptions in ``shift``; netlist shift simulation (open)
+   * - R5
+     - A 140 um channel is too small for a lane, its pin registers and collars at the planned density
+     - high
+     - 150 um channels, 130 um of rows, balanced by a spine near 45%
+     - first placement's congestion map and global-route overflow
+   * - R6
+     - A late group clock still high when ``scan_en`` switches makes an extra edge at the slow corner
+     - high
+     - test clock high only in the first quarter, ``scan_en`` changes at 30 ns, largest stagger about 5 ns
+     - netlist shift and capture simulation at slow-corner delays (open)
+   * - R7
+     - Beat registers clocked every ``clk`` cycle pair a launch with the wrong ``olink_clk`` edge, -3.33 ns
+     - medium
+     - beat registers on a rising-edge divided clock ``olink_launch`` in the right phase, no exception
+     - bench output link checker in every run; ``signoff`` port budgets on ``olink_*`` (open)
+   * - R8
+     - A 512-word March stream aliases on the 256-word macros and fails every good die
+     - medium
+     - the 256-word collar disables macro and compare while address bit 8 is set
+     - bench run ``test=mbist``; netlist MBIST (open)
+   * - R9
+     - At 12 lanes two windows on one port miss the scaled update time
+     - medium
+     - the two lanes of an axis share one read stream, two six-stage rings in phase A
+     - update figure at the chosen lane count
+   * - R10
+     - Taps two to a word leave ``u_coef0`` no free cycle and stretch the update to about 90,900 cycles
+     - medium
+     - taps three to a word, servo first, one word of taps held ahead, figure at the 6,000-cycle interval
+     - ``test=workload`` update figure with frames during the update
+   * - R11
+     - A dropped frame in a scan leaves a force value in the error trace or shifts it by a sample
+     - medium
+     - a dropped frame ends the scan without an update and sets ``scan_aborted``
+     - bench run ``test=drops``
+   * - R12
+     - A falling-edge register stitched after a rising-edge cell loses a chain bit
+     - medium
+     - falling-edge registers at the head of a chain, followed by a lockup latch
+     - netlist shift simulation; CI chain check (open)
+   * - R13
+     - SPI rewrites coefficients in place and a frame runs with a mixed, possibly unstable set
+     - medium
+     - two banks, commit at a frame boundary; taps and L refused during an update
+     - bench run ``test=commit``
+   * - R14
+     - Macro input hold at the slow corner needs about 3,800 delay cells
+     - medium
+     - macro clock pins about 0.4 ns early, ``A_BM`` one net per half
+     - hold-buffer area and skew scripts; ``signoff`` hold (open)
+   * - R15
+     - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
+     - medium
+     - quarter-period phase stated, about 5 ns setup and 3.6 ns hold margin
+     - ``signoff`` port budgets on ``olink_*`` at both corners (open)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - After reset the servo runs on uninitialised coefficients and states and sends arbitrary forces
+     - high
+     - ``halt`` is set by ``rst_n``, nothing is sent while halted, ``halt`` cannot clear before a commit, and the
+       first frame after the halt reads zero states
+     - bench run ``test=halt``
+   * - S2
+     - Coefficient writes after a commit reach the bank that is about to become active
+     - high
+     - coefficient writes refused from the commit until the switch; immediate switch while halted
+     - bench run ``test=commit``
+   * - S3
+     - ``scan_en`` changes 30 ns into the cycle but is timed as arriving by 10 ns
+     - medium
+     - ``scan_en`` timed as a switching input arriving at 30 ns to every scan enable and stagger select
+     - ``signoff`` slack in ``shift`` and ``capture`` (open)
+   * - S4
+     - The workload dilutes the update's switching with the long recording phase
+     - medium
+     - power activity taken only over the update window that the workload run prints
+     - ``signoff`` power and ir on that window (open)
+   * - S5
+     - An odd scan length lets a stale error reach the feedforward past the scan's end
+     - medium
+     - samples at and beyond the scan length keep their values; the upper half of the last word is masked
+     - bench run ``test=odd_scan``
