@@ -82,7 +82,7 @@ module jtag_tap (
     // that the fifth TMS-high edge already stops MBIST even if TCK stops.
     wire enter_reset = (next_state == TEST_LOGIC_RESET);
 
-    // instruction register
+    // shift and update the instruction
     reg [3:0] ir_shift;
     reg [3:0] instruction;
 
@@ -158,7 +158,7 @@ module jtag_tap (
         end
     end
 
-    // MBIST start bit, lowered by Test-Logic-Reset
+    // hold the MBIST start bit
     always @(posedge tck or negedge tap_rst_n) begin
         if (!tap_rst_n) begin
             start_bit <= 1'b0;
