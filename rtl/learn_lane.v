@@ -1,0 +1,183 @@
+// Learning lane
+
+module learn_lane #(
+    parameter LANE = 0,
+    parameter LANES = 6,
+    localparam AXES = (LANES == 3) ? 2 : 1
+) (
+    input  wire                     clk,
+    input  wire                     rst_n,
+
+    // coefficient words from u_coef0
+    input  wire [53:0]              coef_word,
+    input  wire                     coef_load,
+    input  wire [3:0]               coef_index,
+
+    // trace words of the lane's axes
+    input  wire [64*AXES-1:0]       err_word,
+    input  wire [64*AXES-1:0]       ff_word,
+
+    // consume stage
+    input  wire                     ring_load,
+    input  wire                     ring_shift,
+    input  wire                     window_load,
+    input  wire                     window_ff,
+    input  wire                     operand_sub,
+    input  wire                     half_even,
+    input  wire                     prev_even,
+    input  wire                     zero_even,
+    input  wire                     half_odd,
+    input  wire                     zero_odd,
+    input  wire                     tap_select,
+    input  wire [17:0]              tap,
+    input  wire [3:0]               row_select,
+
+    // multiply stage
+    input  wire                     multiply_high,
+
+    // accumulate stage
+    input  wire                     accumulate,
+    input  wire                     accumulate_first,
+
+    // result stage
+    input  wire                     add_feed,
+    input  wire                     feed_half,
+    input  wire                     feed_sub,
+    output wire [31:0]              result,
+
+    // error ring
+    input  wire [32*AXES-1:0]       ring_in,
+    output wire [32*AXES-1:0]       ring_out
+);
+
+    localparam AXIS = LANE % 6;
+    localparam ODD = (LANES == 12) && (LANE >= 6);
+
+    // L rows in ring order: entry 6r + k multiplies the error that sits
+    // k ring steps behind this lane's own axis
+    wire [18*6*AXES-1:0] l_rows;
+
+    genvar row;
+    genvar column;
+    generate
+        for (row = 0; row < AXES; row = row + 1) begin : g_row
+            for (column = 0; column < 6; column = column + 1) begin : g_column
+                localparam ROW_AXIS = AXIS + 3 * row;
+                localparam ROTATION = (ROW_AXIS - column + 6) % 6;
+                localparam WORD = 2 * ROW_AXIS + column / 3;
+                reg [17:0] value;
+                always @(posedge clk) begin
+                    if (coef_load && coef_index == WORD) begin
+                        value <= coef_word[18 * (column % 3) +: 18];
+                    end
+                end
+                assign l_rows[18 * (6 * row + ROTATION) +: 18] = value;
+            end
+        end
+    endgenerate
+
+    // Select the trace words of the active axis
+    wire [63:0] err_axis;
+    wire [63:0] ff_axis;
+    wire [63:0] feed_axis;
+
+    generate
+        if (AXES == 2) begin : g_two_axes
+            assign err_axis = operand_sub ? err_word[127:64] : err_word[63:0];
+            assign ff_axis = operand_sub ? ff_word[127:64] : ff_word[63:0];
+            assign feed_axis = feed_sub ? ff_word[127:64] : ff_word[63:0];
+        end else begin : g_one_axis
+            assign err_axis = err_word;
+            assign ff_axis = ff_word;
+            assign feed_axis = ff_word;
+        end
+    endgenerate
+
+    // Pick this lane's sample from the word
+    wire        half = ODD ? half_odd : half_even;
+    wire        zero = ODD ? zero_odd : zero_even;
+    wire [63:0] source = window_ff ? ff_axis : err_axis;
+    wire [31:0] sample;
+
+    generate
+        if (LANES == 12 && !ODD) begin : g_previous
+            // The even lane of a pair needs the upper half of the word that
+            // the shared read stream has just replaced.
+            reg [31:0] upper_previous;
+            always @(posedge clk) begin
+                if (window_load) begin
+                    upper_previous <= source[63:32];
+                end
+            end
+            assign sample = zero ? 32'd0 : (prev_even ? upper_previous : (half ? source[63:32] : source[31:0]));
+        end else begin : g_no_previous
+            assign sample = zero ? 32'd0 : (half ? source[63:32] : source[31:0]);
+        end
+    endgenerate
+
+    // Ring stages, also the multiplier operand
+    reg  [31:0] ring_low;
+    wire [31:0] ring_high;
+
+    always @(posedge clk) begin
+        if (ring_shift) begin
+            ring_low <= ring_in[31:0];
+        end else if (ring_load || window_load) begin
+            ring_low <= sample;
+        end
+    end
+
+    generate
+        if (AXES == 2) begin : g_ring_high
+            reg [31:0] stage;
+            always @(posedge clk) begin
+                if (ring_shift) begin
+                    stage <= ring_in[63:32];
+                end else if (ring_load) begin
+                    stage <= half ? err_word[127:96] : err_word[95:64];
+                end
+            end
+            assign ring_high = stage;
+            assign ring_out = {stage, ring_low};
+        end else begin : g_ring_single
+            assign ring_high = ring_low;
+            assign ring_out = ring_low;
+        end
+    endgenerate
+
+    // Coefficient operand
+    reg  [17:0] coefficient;
+
+    always @(posedge clk) begin
+        coefficient <= tap_select ? tap : l_rows[18 * row_select +: 18];
+    end
+
+    // Multiply in two halves
+    wire [31:0] operand = multiply_high ? ring_high : ring_low;
+    reg  signed [33:0] product_high;
+    reg  signed [34:0] product_low;
+
+    always @(posedge clk) begin
+        product_high <= $signed(operand[31:16]) * $signed(coefficient);
+        product_low <= $signed({1'b0, operand[15:0]}) * $signed(coefficient);
+    end
+
+    // Accumulate, starting from the rounding constant
+    reg  [55:0] sum;
+    wire [55:0] sum_base = accumulate_first ? 56'd32768 : sum;
+
+    always @(posedge clk) begin
+        if (accumulate) begin
+            sum <= sum_base + {{6{product_high[33]}}, product_high, 16'd0} + {{21{product_low[34]}}, product_low};
+        end
+    end
+
+    // Round, add f and saturate
+    wire        feed_upper = (LANES == 12) ? ODD : feed_half;
+    wire [31:0] feed = feed_upper ? feed_axis[63:32] : feed_axis[31:0];
+    wire [40:0] total = {sum[55], sum[55:16]} + (add_feed ? {{9{feed[31]}}, feed} : 41'd0);
+    wire        overflow = total[40:31] != {10{total[31]}};
+
+    assign result = overflow ? {total[40], {31{~total[40]}}} : total[31:0];
+
+endmodule
