@@ -266,7 +266,7 @@ def drop_scan():
 
 
 def coef_switch():
-    count = 40
+    count = 48
     frames = trajectory(35, count)
     tails = []
     base = None
@@ -339,12 +339,15 @@ def resets():
 
     case.chip.control(halt=False, learn_en=False)
     case.frames_through(0, 3)
-    for _ in range(6):
+    for _ in range(10):
         restart()
         case.frames_through(0, 1)
     case.frames_through(2, 7)
     case.frame(8, good=False)
     case.frames_through(9, 11)
+    restart()
+    case.frames_through(0, 2)
+    case.frame(3)
     restart()
     case.frames_through(0, 2)
     case.write_files()
