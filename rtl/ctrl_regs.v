@@ -65,14 +65,14 @@ module ctrl_regs #(
     wire is_memory = is_coef0 || is_coef1 || is_trace;
     wire in_range = is_trace ? (host_addr[15:12] == 4'd0 && host_addr[11:9] < 3'd6) : host_addr[15:8] == 8'd0;
 
-    // coefficient regions of u_coef0 and u_coef1
+    // find the regions of u_coef0 and u_coef1
     wire filter_region = is_coef0 && !word[7] && word[5:0] <= 6'd38;
     wire matrix_region = is_coef1 && word[7:6] == 2'b00 && word[4:0] <= 5'd17;
     wire region_bank = is_coef0 ? word[6] : word[5];
     wire taps_region = is_coef0 && ((word[7:5] == 3'b100 && word[4:0] <= 5'd20) || (word[7:5] == 3'b101 && word[4:0] <= 5'd11));
     wire state_region = is_coef1 && (word[7:6] == 2'b01 || word[7:6] == 2'b10) && word[5:0] <= 6'd23;
 
-    // refusal rules
+    // apply the refusal rules
     wire coef_refused = (filter_region || matrix_region) && (region_bank == coef_bank || commit_pending);
     wire taps_refused = taps_region && learn_busy;
     wire state_refused = state_region && !halt;
@@ -82,7 +82,7 @@ module ctrl_regs #(
     wire access_refused_set = request && refused;
     wire memory_access = request && is_memory && in_range && !refused;
 
-    // memory request, held until acknowledged
+    // hold a memory request until acknowledged
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_req <= 1'b0;
@@ -103,7 +103,7 @@ module ctrl_regs #(
 
     assign mem_wdata = host_wdata;
 
-    // CTRL
+    // write CTRL
     reg coef_valid;
     wire ctrl_write = register_write && host_addr == 16'd2;
     wire unhalt_refused_set = ctrl_write && !write_word[0] && !coef_valid;
@@ -118,7 +118,7 @@ module ctrl_regs #(
         end
     end
 
-    // COMMAND
+    // take a commit
     wire command_write = register_write && host_addr == 16'd3;
     wire commit_accepted = command_write && write_word[0] && !commit_pending;
     reg  [4:0] link_reset_count;
@@ -137,6 +137,7 @@ module ctrl_regs #(
         end
     end
 
+    // time the link reset
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             link_reset <= 1'b0;
@@ -150,7 +151,7 @@ module ctrl_regs #(
         end
     end
 
-    // SCAN
+    // arm a scan
     wire scan_write = register_write && host_addr == 16'd4;
     wire [10:0] length = write_word[10:0];
     wire scan_busy = scan_armed || scan_running || learn_busy;
@@ -168,7 +169,7 @@ module ctrl_regs #(
         end
     end
 
-    // STATUS sticky bits, a set wins over a clear in the same cycle
+    // keep sticky bits, a set wins over a clear
     wire status_write = register_write && host_addr == 16'd5;
     reg frame_dropped;
     reg scan_aborted_flag;
@@ -200,11 +201,12 @@ module ctrl_regs #(
 
     assign stat_fault = frame_dropped;
 
+    // assemble STATUS
     wire [15:0] status = {state_bank, unhalt_refused, reload_required, update_done_flag, access_refused,
                           scan_refused, scan_aborted_flag, frame_dropped, coef_bank, mbist_active,
                           learn_busy, scan_running, scan_armed, commit_pending, coef_valid, halt};
 
-    // counters
+    // count drops, frames and update cycles
     reg [15:0] drop_count;
     reg [31:0] frame_count;
     reg [31:0] update_cycles;
@@ -243,7 +245,7 @@ module ctrl_regs #(
         end
     end
 
-    // interrupt pulse of 12 cycles
+    // pulse stat_irq for 12 cycles
     reg [3:0] irq_count;
 
     always @(posedge clk or negedge rst_n) begin
@@ -259,7 +261,7 @@ module ctrl_regs #(
         end
     end
 
-    // status pins
+    // register the status pins
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stat_learn_busy <= 1'b0;
@@ -270,37 +272,39 @@ module ctrl_regs #(
         end
     end
 
-    // read data
-    reg [31:0] read_word;
+    // Select the read register in the cycle after the request. The SPI slave
+    // holds the space and address until the next transaction's address bits,
+    // and this saves a 32-bit read register.
     reg        register_rvalid;
+    reg        register_selected;
+    reg [31:0] register_word;
     wire       register_read = request && !host_write && !(is_memory && in_range && !refused);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             register_rvalid <= 1'b0;
-            read_word <= 32'd0;
+            register_selected <= 1'b0;
         end else begin
             register_rvalid <= register_read;
-            if (register_read) begin
-                read_word <= 32'd0;
-                if (host_space == 3'd0) begin
-                    case (host_addr)
-                        16'd0: read_word <= ID_VALUE;
-                        16'd1: read_word <= {24'd0, LANE_COUNT};
-                        16'd2: read_word <= {30'd0, learn_en, halt};
-                        16'd4: read_word <= {5'd0, scan_count, 5'd0, scan_length};
-                        16'd5: read_word <= {16'd0, status};
-                        16'd6: read_word <= {16'd0, drop_count};
-                        16'd7: read_word <= frame_count;
-                        16'd8: read_word <= update_cycles;
-                        default: read_word <= 32'd0;
-                    endcase
-                end
-            end
+            register_selected <= register_read && host_space == 3'd0;
         end
     end
 
+    always @(*) begin
+        case (host_addr)
+            16'd0: register_word = ID_VALUE;
+            16'd1: register_word = {24'd0, LANE_COUNT};
+            16'd2: register_word = {30'd0, learn_en, halt};
+            16'd4: register_word = {5'd0, scan_count, 5'd0, scan_length};
+            16'd5: register_word = {16'd0, status};
+            16'd6: register_word = {16'd0, drop_count};
+            16'd7: register_word = frame_count;
+            16'd8: register_word = update_cycles;
+            default: register_word = 32'd0;
+        endcase
+    end
+
     assign host_rvalid = register_rvalid || (mem_req && mem_ack && !mem_write);
-    assign host_rdata = mem_req ? mem_rdata : {32'd0, read_word};
+    assign host_rdata = mem_req ? mem_rdata : {32'd0, register_selected ? register_word : 32'd0};
 
 endmodule

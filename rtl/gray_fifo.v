@@ -16,7 +16,7 @@ module gray_fifo #(
 
     reg [WIDTH-1:0] storage [0:7];
 
-    // write side
+    // write words on ilink_clk
     reg  [3:0] write_bin;
     reg  [3:0] write_gray;
     wire [3:0] write_bin_next = write_bin + 4'd1;
@@ -37,7 +37,7 @@ module gray_fifo #(
         end
     end
 
-    // read side
+    // bring the write pointer to clk
     wire [3:0] write_gray_sync;
 
     sync2 #(
@@ -53,10 +53,10 @@ module gray_fifo #(
     reg  [3:0] read_gray;
     wire [3:0] read_bin_next = read_bin + 4'd1;
 
-    // Every word is taken in the cycle it becomes visible. The reader drains
-    // one word per clk cycle against one per ilink_clk cycle at most, so the
-    // FIFO holds no more than three words and needs no full flag or read
-    // pointer on the write side.
+    // Take every word in the cycle it becomes visible. The reader drains one
+    // word per clk cycle against one per ilink_clk cycle at most, so the FIFO
+    // holds no more than three words and needs no full flag or read pointer
+    // on the write side.
     assign read_valid = !flush && (read_gray != write_gray_sync);
     assign read_data = storage[read_bin[2:0]];
 

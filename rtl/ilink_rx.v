@@ -19,9 +19,9 @@ module ilink_rx (
     output reg        frame_drop
 );
 
-    // Pad registers. They have no reset, so they keep sampling the pins while
-    // the link is held in reset, and the first edge after the release can
-    // tell a frame under way from an idle link.
+    // Register the pads. They have no reset, so they keep sampling the pins
+    // while the link is held in reset, and the first edge after the release
+    // can tell a frame under way from an idle link.
     reg        valid_pad;
     reg [15:0] data_pad;
 
@@ -44,7 +44,7 @@ module ilink_rx (
         end
     end
 
-    // Write each beat, then one end marker after the last beat.
+    // write beats and the end marker
     wire        write_beat = armed && valid_pad;
     wire        write_marker = writing && !valid_pad;
     wire        fifo_valid;
@@ -64,7 +64,7 @@ module ilink_rx (
         .read_data    (fifo_word)
     );
 
-    // frame check
+    // check frames on clk
     wire        word_marker = fifo_word[16];
     wire [15:0] word_data = fifo_word[15:0];
 
@@ -100,8 +100,7 @@ module ilink_rx (
         end
     end
 
-    // Forward the first 24 beats of a frame that starts while the servo runs
-    // and is idle. A frame cut by link_reset counts as dropped.
+    // report beats and frame ends
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;

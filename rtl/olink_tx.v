@@ -33,6 +33,7 @@ module olink_tx (
         end
     end
 
+    // buffer both clock roots
     wire olink_launch;
 
     clock_buf u_olink_clk_buf (
@@ -45,21 +46,19 @@ module olink_tx (
         .clk_out (olink_launch)
     );
 
-    // The serializer moves only at clk edges where olink_launch falls, so the
+    // Move the serializer only at clk edges where olink_launch falls, so the
     // beat registers never sample a value that changes at their own edge.
-    wire   hold_edge = launch_divider;
-    reg    [143:0] beats;
-    reg    pending;
-    reg    sending;
-    reg    [3:0] beat_number;
-    reg    busy;
-    wire   start = (force_valid || pending) && hold_edge;
+    reg [143:0] word;
+    reg         pending;
+    reg         sending;
+    reg [3:0]   beat_number;
+    reg         busy;
+    wire        launch_falls = launch_divider;
+    wire        start = (force_valid || pending) && launch_falls;
 
     always @(posedge clk) begin
         if (force_valid) begin
-            beats <= force_word;
-        end else if (hold_edge && sending && beat_number != 4'd8) begin
-            beats <= {beats[127:0], 16'd0};
+            word <= force_word;
         end
     end
 
@@ -69,39 +68,56 @@ module olink_tx (
             sending <= 1'b0;
             beat_number <= 4'd0;
         end else begin
-            pending <= (force_valid || pending) && !hold_edge;
+            pending <= (force_valid || pending) && !launch_falls;
 
             if (start) begin
                 sending <= 1'b1;
                 beat_number <= 4'd0;
-            end else if (hold_edge && sending) begin
+            end else if (launch_falls && sending) begin
                 sending <= beat_number != 4'd8;
                 beat_number <= beat_number + 4'd1;
             end
         end
     end
 
-    // busy until the last beat is in the output register
+    // select beat k, bits 143 - 16k down to 128 - 16k
+    reg [15:0] beat;
+
+    always @(*) begin
+        case (beat_number)
+            4'd0: beat = word[143:128];
+            4'd1: beat = word[127:112];
+            4'd2: beat = word[111:96];
+            4'd3: beat = word[95:80];
+            4'd4: beat = word[79:64];
+            4'd5: beat = word[63:48];
+            4'd6: beat = word[47:32];
+            4'd7: beat = word[31:16];
+            default: beat = word[15:0];
+        endcase
+    end
+
+    // hold busy until the ninth beat is in the output register
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
         end else if (force_valid) begin
             busy <= 1'b1;
-        end else if (!hold_edge && sending && beat_number == 4'd8) begin
+        end else if (!launch_falls && sending && beat_number == 4'd8) begin
             busy <= 1'b0;
         end
     end
 
     assign olink_busy = force_valid || busy;
 
-    // beat registers, the last before the pads
+    // register the beats next to the pads
     always @(posedge olink_launch or negedge rst_n) begin
         if (!rst_n) begin
             olink_valid <= 1'b0;
             olink_data <= 16'd0;
         end else begin
             olink_valid <= sending;
-            olink_data <= sending ? beats[143:128] : 16'd0;
+            olink_data <= sending ? beat : 16'd0;
         end
     end
 

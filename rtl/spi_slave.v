@@ -33,7 +33,7 @@ module spi_slave (
         .q     ({mosi, sclk, select})
     );
 
-    // sclk edges
+    // find sclk edges
     reg  sclk_last;
     wire sclk_rise = select && sclk && !sclk_last;
     wire sclk_fall = select && !sclk && sclk_last;
@@ -59,7 +59,7 @@ module spi_slave (
         end
     end
 
-    // command and address fields
+    // shift in command and address
     reg [7:0] command;
 
     always @(posedge clk or negedge rst_n) begin
@@ -102,7 +102,7 @@ module spi_slave (
     assign spi_miso = data[63];
     assign spi_miso_oe = select;
 
-    // Request a read once the address is in, a write after its 64th bit.
+    // request a read after the address, a write after the data
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_valid <= 1'b0;

@@ -153,8 +153,6 @@ module ctrl_regs_tb;
         @(posedge clk);
         #0.5;
         host_valid = 1'b0;
-        host_space = 3'($urandom);
-        host_addr = 16'($urandom);
         read_data = 64'hFFFF_FFFF_FFFF_FFFF;
         timeout = 0;
         if (!write) begin
@@ -166,6 +164,10 @@ module ctrl_regs_tb;
             check(timeout < 200, "read answered");
         end
         while (mem_req) @(negedge clk);
+        // the request fields change only with the next request
+        host_write = 1'($urandom);
+        host_space = 3'($urandom);
+        host_addr = 16'($urandom);
         // the write data must stay put until the memory has taken it
         host_wdata = {$urandom, $urandom};
         repeat (2) @(negedge clk);
