@@ -1,0 +1,129 @@
+# Floorplan and pad ring
+source [file dirname [info script]]/load.tcl
+
+# Read the physical views and the netlist
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach macro $::env(SRAM_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+read_verilog $out_dir/1_synth.v
+link_design $::env(TOP)
+
+# Size the die from the pads and the core from the macro columns
+set die_width 2620
+set die_height 2600
+set core_x 360
+set core_y 378
+set core_width [expr {3958 * 0.48}]
+set core_height [expr {489 * 3.78}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# Put routing tracks on the cell grid
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Remove the mapper's buffers, leaving the wrapped clock cells alone
+set mapper_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_1" && [string match {_*_} [$inst getName]]} {
+        lappend mapper_buffers [$inst getName]
+    }
+}
+if {[llength $mapper_buffers]} {
+    remove_buffers {*}$mapper_buffers
+}
+
+# Connect pad supplies
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# Make the I/O rows outside the bond pads and the seal ring
+set bond_pad 70
+set seal_ring 70
+set pad_length 180
+make_fake_io_site -name IOLibSite -width 1 -height $pad_length
+make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+    -offset [expr {$bond_pad + $seal_ring}]
+
+# Find a pad by its chip port, or a supply pad by its own name
+proc pad_instance {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    if {$port eq "NULL"} {
+        return $name
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad"} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    error "no pad drives port $name"
+}
+
+proc pads_of {names} {
+    set pads {}
+    foreach name $names {
+        lappend pads [pad_instance $name]
+    }
+    return $pads
+}
+
+proc bus {name first last} {
+    set bits {}
+    set step [expr {$last >= $first ? 1 : -1}]
+    for {set index $first} {$index != $last + $step} {incr index $step} {
+        lappend bits "$name\[$index\]"
+    }
+    return $bits
+}
+
+# Place the pads, south and north from west to east, east and west from south to north
+set south [concat u_pad_vdd_south0 u_pad_vss_south0 [bus scan_in 0 7] test_mode rst_n clk scan_en \
+    [bus scan_out 0 7] u_pad_vss_south1 u_pad_vdd_south1]
+set east [concat u_pad_vdd_east u_pad_iovss_east0 u_pad_iovdd_east0 [bus olink_data 0 7] olink_clk olink_valid \
+    [bus olink_data 8 15] u_pad_iovdd_east1 u_pad_iovss_east1 u_pad_vss_east]
+set north [list u_pad_vdd_north0 u_pad_vss_north0 stat_irq stat_fault stat_learn_busy stat_scan_active \
+    u_pad_iovdd_north spi_sclk spi_cs_n spi_mosi spi_miso u_pad_iovss_north tck tms tdi trst_n tdo \
+    u_pad_vss_north1 u_pad_vdd_north1]
+set west [concat u_pad_iovdd_west u_pad_vdd_west [bus ilink_data 0 7] ilink_clk ilink_valid \
+    [bus ilink_data 8 15] u_pad_vss_west u_pad_iovss_west]
+
+place_pads -row IO_SOUTH [pads_of $south]
+place_pads -row IO_EAST [pads_of $east]
+place_pads -row IO_NORTH [pads_of $north]
+place_pads -row IO_WEST [pads_of $west]
+
+# Fill the ring
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+        sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+set pad_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        lappend pad_cells [$inst getName]
+    }
+}
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] $pad_cells
+remove_io_rows
+
+# Put each chip port on its bond pad
+place_io_terminals [get_pins -of_objects [get_cells * -filter "ref_name =~ sg13g2_IOPad*"] -filter "lib_pin_name == pad"]
+
+global_connect
+write_db $out_dir/2_1_floorplan.odb

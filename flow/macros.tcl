@@ -1,0 +1,90 @@
+# Macro placement
+source [file dirname [info script]]/load.tcl
+read_db $out_dir/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set row_height 3.78
+set site_width 0.48
+
+# Find the memories by their role in the data flow
+set feedforward {}
+set error {}
+set coefficient {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {u_ff\\?\[(\d+)\\?\]} $name -> axis]} {
+        dict set feedforward $axis $inst
+    } elseif {[regexp {u_err\\?\[(\d+)\\?\]} $name -> axis]} {
+        dict set error $axis $inst
+    } elseif {[regexp {u_coef(\d+)} $name -> index]} {
+        dict set coefficient $index $inst
+    } else {
+        error "macro $name has no place in the floorplan"
+    }
+}
+if {[dict size $feedforward] != 6 || [dict size $error] != 6 || [dict size $coefficient] != 2} {
+    error "expected six feedforward, six error and two coefficient macros"
+}
+
+# Snap down onto the site and row grid, so that stacking from the top only ever widens a gap
+proc snap {value origin pitch} {
+    return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+proc place_memory {inst x y orientation} {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($::dbu)}]
+    set x [snap $x $::core_left $::site_width]
+    set y [snap $y $::core_bottom $::row_height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    puts [format "placed %-36s %-3s at (%8.2f, %8.2f)" [$inst getName] $orientation $x $y]
+    return $y
+}
+
+# Stack the axis strips in two columns, each strip a feedforward macro with pins down facing its error
+# macro mirrored with pins up across the lane channel; strips of a column stand back to back
+set edge_gutter 15
+set top_gap 12
+set channel 150
+set back_gap 20
+foreach column {0 1} {
+    set macro_width [expr {[[[dict get $feedforward 0] getMaster] getWidth] / double($dbu)}]
+    if {$column == 0} {
+        set x [expr {$core_left + $edge_gutter}]
+    } else {
+        set x [expr {$core_right - $edge_gutter - $macro_width}]
+    }
+    set top [expr {$core_top - $top_gap}]
+    foreach strip {0 1 2} {
+        set axis [expr {3 * $column + $strip}]
+        set ff [dict get $feedforward $axis]
+        set err [dict get $error $axis]
+        set height [expr {[[$ff getMaster] getHeight] / double($dbu)}]
+        set ff_y [place_memory $ff $x [expr {$top - $height}] R0]
+        set err_y [place_memory $err $x [expr {$ff_y - $channel - $height}] MX]
+        set top [expr {$err_y - $back_gap}]
+    }
+
+    # Put the coefficient memory at the foot of its column, pins down towards the south channel
+    set coef [dict get $coefficient $column]
+    set height [expr {[[$coef getMaster] getHeight] / double($dbu)}]
+    place_memory $coef $x [expr {$top - $height}] R0
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Keep cells 10 um clear of every macro, and drop row ends too short to reach a strap
+cut_rows -halo_width_x 10 -halo_width_y 10 -row_min_width 20
+
+write_db $out_dir/2_2_macros.odb
