@@ -539,6 +539,7 @@ module magway_tb;
     logic [63:0] spi_read_data;
     int spi_data_bits;
     bit spi_requested = 1'b0;
+    bit spi_active = 1'b0;
 
     // mosi changes at the falling edge and miso is sampled at the rising edge.
     initial begin : spi_driver
@@ -547,6 +548,7 @@ module magway_tb;
             wait (spi_requested);
             header = {spi_command, spi_address};
             spi_bits = 0;
+            spi_active = 1'b1;
             spi_read_data = 64'h0;
             spi_cs_n = 1'b0;
             for (int bit_index = 0; bit_index < 24 + (spi_command[7] ? 0 : 16) + spi_data_bits; bit_index++) begin
@@ -567,6 +569,7 @@ module magway_tb;
             #50.0;
             spi_cs_n = 1'b1;
             spi_mosi = 1'b0;
+            spi_active = 1'b0;
             #200.0;
             spi_requested = 1'b0;
         end
@@ -1333,7 +1336,7 @@ module magway_tb;
         fork
             reg_write(REG_COMMAND, 32'h2);
             begin
-                wait (spi_bits == 86);
+                wait (spi_active && spi_bits == 86);
                 send_frame(8, 24, 1'b0);
             end
         join
@@ -1357,11 +1360,11 @@ module magway_tb;
         fork
             reg_write(REG_COMMAND, 32'h2);
             begin
-                wait (spi_bits == 84);
+                wait (spi_active && spi_bits == 84);
                 send_frame(6, 24, 1'b0);
             end
             begin
-                wait (spi_bits == 88);
+                wait (spi_active && spi_bits == 88);
                 #30.0;
                 trst_n = 1'b0;
                 #20.0;
