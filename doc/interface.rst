@@ -378,7 +378,7 @@ Other register numbers read as zero and ignore writes.
      - sticky, MBIST has overwritten the memories; a commit clears it
    * - 14
      - ``unhalt_refused``
-     - sticky, ``halt`` was written 0 before any commit
+     - sticky, ``halt`` was written 0 before any commit or while MBIST runs
    * - 15
      - ``state_bank``
      - the active servo state bank
@@ -448,7 +448,7 @@ Halt
 ``CTRL.halt`` is 1 after ``rst_n``. While it is set the servo sends nothing, a running scan ends without an
 update (``scan_aborted``), and an armed scan is disarmed. An update already running completes. Writing ``halt`` to
 0 is refused with ``unhalt_refused`` until ``coef_valid`` is set, so no force is sent before coefficients have been
-loaded and committed. The first frame after the halt ends reads all servo states as zero.
+loaded and committed. It is also refused while MBIST runs. The first frame after the halt ends reads all servo states as zero.
 
 Scans and learning
 ------------------

@@ -106,14 +106,15 @@ module ctrl_regs #(
     // write CTRL
     reg coef_valid;
     wire ctrl_write = register_write && host_addr == 16'd2;
-    wire unhalt_refused_set = ctrl_write && !write_word[0] && !coef_valid;
+    wire unhalt_blocked = !coef_valid || mbist_active;
+    wire unhalt_refused_set = ctrl_write && !write_word[0] && unhalt_blocked;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             halt <= 1'b1;
             learn_en <= 1'b0;
         end else if (ctrl_write) begin
-            halt <= write_word[0] || !coef_valid;
+            halt <= write_word[0] || unhalt_blocked;
             learn_en <= write_word[1];
         end
     end
