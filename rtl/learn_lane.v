@@ -6,7 +6,10 @@ module learn_lane #(
     localparam AXES = (LANES == 3) ? 2 : 1
 ) (
     input  wire                     clk,
+    // pure datapath, no flop takes the reset
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire                     rst_n,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // coefficient words from u_coef0
     input  wire [53:0]              coef_word,
@@ -22,9 +25,13 @@ module learn_lane #(
     input  wire                     ring_shift,
     input  wire                     window_load,
     input  wire                     window_ff,
+    // controls that only some lane counts use
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire                     operand_sub,
-    input  wire                     half_even,
     input  wire                     prev_even,
+    input  wire                     feed_sub,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire                     half_even,
     input  wire                     zero_even,
     input  wire                     half_odd,
     input  wire                     zero_odd,
@@ -39,10 +46,11 @@ module learn_lane #(
     input  wire                     accumulate,
     input  wire                     accumulate_first,
 
-    // result stage
+    // accumulate stage, phase B
     input  wire                     add_feed,
     input  wire                     feed_half,
-    input  wire                     feed_sub,
+
+    // result stage
     output wire [31:0]              result,
 
     // error ring
@@ -75,6 +83,8 @@ module learn_lane #(
             end
         end
     endgenerate
+
+    wire feed_upper = (LANES == 12) ? ODD : feed_half;
 
     // Select the trace words of the active axis
     wire [63:0] err_axis;
@@ -152,32 +162,31 @@ module learn_lane #(
         coefficient <= tap_select ? tap : l_rows[18 * row_select +: 18];
     end
 
-    // Multiply in two halves
+    // Multiply
     wire [31:0] operand = multiply_high ? ring_high : ring_low;
-    reg  signed [33:0] product_high;
-    reg  signed [34:0] product_low;
+    reg  signed [49:0] product;
 
     always @(posedge clk) begin
-        product_high <= $signed(operand[31:16]) * $signed(coefficient);
-        product_low <= $signed({1'b0, operand[15:0]}) * $signed(coefficient);
+        product <= $signed(operand) * $signed(coefficient);
     end
 
-    // Accumulate, starting from the rounding constant
+    // Accumulate from the rounding constant. In phase B the sum also starts
+    // from f, shifted up by 16, which gives f + rnd(x) without an adder
+    // because f * 2^16 leaves the rounding bits alone.
+    wire [31:0] feed = feed_upper ? feed_axis[63:32] : feed_axis[31:0];
+    wire [31:0] feed_start = add_feed ? feed : 32'd0;
+    wire [55:0] sum_start = {{8{feed_start[31]}}, feed_start, 16'h8000};
     reg  [55:0] sum;
-    wire [55:0] sum_base = accumulate_first ? 56'd32768 : sum;
 
     always @(posedge clk) begin
         if (accumulate) begin
-            sum <= sum_base + {{6{product_high[33]}}, product_high, 16'd0} + {{21{product_low[34]}}, product_low};
+            sum <= (accumulate_first ? sum_start : sum) + {{6{product[49]}}, product};
         end
     end
 
-    // Round, add f and saturate
-    wire        feed_upper = (LANES == 12) ? ODD : feed_half;
-    wire [31:0] feed = feed_upper ? feed_axis[63:32] : feed_axis[31:0];
-    wire [40:0] total = {sum[55], sum[55:16]} + (add_feed ? {{9{feed[31]}}, feed} : 41'd0);
-    wire        overflow = total[40:31] != {10{total[31]}};
+    // Round and saturate
+    wire overflow = sum[55:47] != {9{sum[47]}};
 
-    assign result = overflow ? {total[40], {31{~total[40]}}} : total[31:0];
+    assign result = overflow ? {sum[55], {31{~sum[55]}}} : sum[47:16];
 
 endmodule

@@ -47,7 +47,7 @@ module trace_seq_update #(
     output wire [17:0]  tap,
     output wire [3:0]   row_select,
 
-    // lane controls, multiply, accumulate and result stages
+    // lane controls, multiply and accumulate stages
     output wire         multiply_high,
     output wire         accumulate,
     output wire         accumulate_first,
@@ -57,11 +57,9 @@ module trace_seq_update #(
 );
 
     localparam STEP = (LANES == 12) ? 2 : 1;
-    localparam GROUP_A = (LANES == 3) ? 12 : 6;
-    localparam GROUP_C = (LANES == 12) ? 32 : 31;
     localparam PASSES = (LANES == 3) ? 2 : 1;
-    localparam [4:0] LAST_A = GROUP_A - 1;
-    localparam [4:0] LAST_C = GROUP_C - 1;
+    localparam [4:0] LAST_A = (LANES == 3) ? 5'd11 : 5'd5;
+    localparam [4:0] LAST_C = (LANES == 12) ? 5'd31 : 5'd30;
 
     localparam [2:0] IDLE = 3'd0;
     localparam [2:0] LOAD = 3'd1;
@@ -151,7 +149,7 @@ module trace_seq_update #(
     reg  [3:1] zero_e;
     reg  [3:1] half_o;
     reg  [3:1] zero_o;
-    reg  [6:1] feed_upper;
+    reg  [5:1] feed_upper;
     reg  [17:0] tap_1;
     reg  [17:0] tap_2;
     reg  [17:0] tap_3;
@@ -184,7 +182,7 @@ module trace_seq_update #(
         zero_e <= {zero_e[2:1], in_window && !even_inside};
         half_o <= {half_o[2:1], !sample[0]};
         zero_o <= {zero_o[2:1], !odd_inside};
-        feed_upper <= {feed_upper[5:1], group[0]};
+        feed_upper <= {feed_upper[4:1], group[0]};
         tap_1 <= tap_now;
         tap_2 <= tap_1;
         tap_3 <= tap_2;
@@ -210,9 +208,9 @@ module trace_seq_update #(
     assign multiply_high = high[4];
     assign accumulate = valid[5] && !kind_d[5];
     assign accumulate_first = first[5];
-    assign add_feed = kind_b[6];
-    assign feed_half = feed_upper[6];
-    assign feed_sub = pass[6];
+    assign add_feed = kind_b[5];
+    assign feed_half = feed_upper[5];
+    assign feed_sub = pass[5];
 
     // Results and copies to write
     wire result_write = valid[6] && last[6] && !kind_d[6];
@@ -222,27 +220,6 @@ module trace_seq_update #(
     wire [10:0] write_next = write_count + 11'd1;
     wire [1:0] write_bm = (LANES == 12 || copy_write) ? {write_next < length, 1'b1} :
                           (write_count[0] ? 2'b10 : 2'b01);
-
-    // Reads of the issued token
-    wire read_a = issue && in_a && token == 5'd0 && !group[0];
-    wire read_window = issue && in_window && (token == 5'd0 || ((LANES == 12) ? sample[0] : !sample[0]));
-    wire read_feed = issue && in_b && token == 5'd31;
-    wire read_copy = issue && in_d;
-    wire [8:0] window_word = (LANES == 12) ? sample_next[9:1] : sample[9:1];
-    wire [5:0] pass_axes = (LANES == 3) ? (sub ? 6'b111000 : 6'b000111) : 6'b111111;
-
-    assign err_read = read_a || (read_window && in_b) || read_copy;
-    assign err_write = result_write && !kind_b[6];
-    assign err_addr = read_a ? group[9:1] : (read_copy ? group[8:0] : (err_write ? write_count[9:1] : window_word));
-    assign err_bm = write_bm;
-    assign err_axes = err_write ? write_axes : ((read_a || read_copy) ? 6'b111111 : pass_axes);
-
-    assign ff_read = read_feed || (read_window && in_c);
-    assign ff_write = (result_write && kind_b[6]) || copy_write;
-    assign ff_addr = read_feed ? group[9:1] : (ff_write ? write_count[9:1] : window_word);
-    assign ff_bm = write_bm;
-    assign ff_axes = copy_write ? 6'b111111 : (ff_write ? write_axes : pass_axes);
-    assign copy = copy_write;
 
     // Phase sequence
     wire pipe_empty = valid == 6'd0 && in_flight == 3'd0;
@@ -255,6 +232,31 @@ module trace_seq_update #(
     wire start_a = arrive && phase == LOAD && load_done == 4'd12;
     wire start_phase = start_a || start_b || start_c || start_d;
 
+    // Reads of the issued token. The f of a group is read at token 30 of
+    // the group before, where no stall can bring it onto the write of v
+    // two groups back, and before group 0 while the pipeline is empty.
+    wire read_a = issue && in_a && token == 5'd0 && !group[0];
+    wire read_window = issue && in_window && (token == 5'd0 || ((LANES == 12) ? sample[0] : !sample[0]));
+    wire read_feed = start_b || (issue && in_b && token == 5'd30);
+    wire [8:0] feed_word = start_b ? 9'd0 : group_next[9:1];
+    wire read_copy = issue && in_d;
+    wire [8:0] window_word = (LANES == 12) ? sample_next[9:1] : sample[9:1];
+    wire [5:0] pass_axes = (LANES == 3) ? (sub ? 6'b111000 : 6'b000111) : 6'b111111;
+
+    assign err_read = read_a || (read_window && in_b) || read_copy;
+    assign err_write = result_write && !kind_b[6];
+    assign err_addr = read_a ? group[9:1] : (read_copy ? group[8:0] : (err_write ? write_count[9:1] : window_word));
+    assign err_bm = write_bm;
+    assign err_axes = err_write ? write_axes : ((read_a || read_copy) ? 6'b111111 : pass_axes);
+
+    assign ff_read = read_feed || (read_window && in_c);
+    assign ff_write = (result_write && kind_b[6]) || copy_write;
+    assign ff_addr = read_feed ? feed_word : (ff_write ? write_count[9:1] : window_word);
+    assign ff_bm = write_bm;
+    assign ff_axes = (copy_write || read_feed) ? 6'b111111 : (ff_write ? write_axes : pass_axes);
+    assign copy = copy_write;
+
+    // Phase, token and group registers
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;

@@ -52,9 +52,9 @@ check() {
             echo "model $name: FAIL, no counterexample where one is expected"
             failed=$((failed + 1))
         fi
-    elif grep -qE "error\(s\) found|Assertion failed|violated|deadlock" "$out/$name.log"; then
+    elif grep -q "error(s) found" "$out/$name.log"; then
         local reason
-        reason="$(grep -m1 -E 'Assertion failed|violated|deadlock' "$out/$name.log" | sed 's/^[[:space:]]*//')"
+        reason="$(grep -m1 -A2 'error trace for the error' "$out/$name.log" | sed -n '3p' | sed 's/^[[:space:]]*//' || true)"
         if [ "$expect" = fail ]; then
             echo "model $name: counterexample as expected ($reason)"
             passed=$((passed + 1))

@@ -4,6 +4,7 @@ const
   LANES : 6;
   N : 3;
   DEPTH : 6;
+  ACCUMULATE : 5;
   WORDS : N / 2 + 1;
   SLOTS : 2 * WORDS;
   LAST_WORD : (N + 1) / 2;
@@ -259,7 +260,9 @@ var
   size : 0..32;
   source : 0..2;
   tap : 0..63;
+  drained : boolean;
 begin
+  drained := draining & pipe_empty();
   for i : axis_t do
     for j : kind_t do
       access[i][j] := 0;
@@ -273,16 +276,14 @@ begin
   endif;
 
   -- trace reads land in the capture registers
-  if pipe[3].valid then
-    for i : axis_t do
-      if pipe[3].win_read then
-        dout[i][window_kind(pipe[3].phase)] := pipe[3].win[i];
-      endif;
-      if pipe[3].f_read then
-        dout[i][K_FF] := pipe[3].f[i];
-      endif;
-    endfor;
-  endif;
+  for i : axis_t do
+    if pipe[3].win_read then
+      dout[i][window_kind(pipe[3].phase)] := pipe[3].win[i];
+    endif;
+    if pipe[3].f_read then
+      dout[i][K_FF] := pipe[3].f[i];
+    endif;
+  endfor;
 
   -- consume stage
   tok := pipe[3];
@@ -349,6 +350,21 @@ begin
     endswitch;
   endif;
 
+  -- accumulate stage: phase B starts the sum from f
+  tok := pipe[ACCUMULATE];
+  if tok.valid & tok.phase = P_B & tok.t = 0 then
+    a := tok.sub;
+    assert dout[a][K_FF].word = floor_half(tok.n) "f word gone from ff_dout";
+    if LANES = 12 then
+      assert dout[a][K_FF].lo = FEED "f of the even sample is stale";
+      if tok.n + 1 < N then
+        assert dout[a][K_FF].hi = FEED "f of the odd sample is stale";
+      endif;
+    else
+      assert half_value(dout[a][K_FF], tok.n) = FEED "f is stale";
+    endif;
+  endif;
+
   -- write-back stage
   tok := pipe[DEPTH];
   if tok.valid & tok.phase != P_D then
@@ -366,15 +382,6 @@ begin
       endif;
     elsif tok.phase = P_B & tok.t = size - 1 then
       a := tok.sub;
-      assert dout[a][K_FF].word = floor_half(tok.n) "f word gone from ff_dout";
-      if LANES = 12 then
-        assert dout[a][K_FF].lo = FEED "f of the even sample is stale";
-        if tok.n + 1 < N then
-          assert dout[a][K_FF].hi = FEED "f of the odd sample is stale";
-        endif;
-      else
-        assert half_value(dout[a][K_FF], tok.n) = FEED "f is stale";
-      endif;
       assert write_count = tok.n "v write counter out of step";
       access[a][K_FF] := access[a][K_FF] + 1;
       write_sample(a, K_FF, tok.n, V);
@@ -400,6 +407,8 @@ begin
   pop := false;
   undefine tok;
   tok.valid := false;
+  tok.win_read := false;
+  tok.f_read := false;
   if (phase = P_A | phase = P_B | phase = P_C | phase = P_D) & !draining then
     size := group_size(phase);
     issue := true;
@@ -446,10 +455,13 @@ begin
           tok.win[sub] := read_word(sub, k, w);
           access[sub][k] := access[sub][k] + 1;
         endif;
-        if phase = P_B & t = size - 1 then
+        -- f of the next group, on every axis
+        if phase = P_B & t = 30 then
           tok.f_read := true;
-          tok.f[sub] := read_word(sub, K_FF, floor_half(n));
-          access[sub][K_FF] := access[sub][K_FF] + 1;
+          for i : axis_t do
+            tok.f[i] := read_word(i, K_FF, floor_half(n + STEP));
+            access[i][K_FF] := access[i][K_FF] + 1;
+          endfor;
         endif;
       case P_D:
         tok.win_read := true;
@@ -474,6 +486,15 @@ begin
         t := t + 1;
       endif;
     endif;
+  endif;
+
+  -- f of group 0 while the pipeline is empty before phase B
+  if drained & (phase = P_A | (phase = P_B & sub + 1 < PASSES)) then
+    tok.f_read := true;
+    for i : axis_t do
+      tok.f[i] := read_word(i, K_FF, 0);
+      access[i][K_FF] := access[i][K_FF] + 1;
+    endfor;
   endif;
 
   -- u_coef0 arbitration: servo, then SPI, then update
@@ -568,7 +589,7 @@ begin
   -- phase changes
   if phase = P_LOAD & load_done = LOAD_WORDS then
     start_phase(P_A, 0);
-  elsif draining & pipe_empty() then
+  elsif drained then
     next_phase();
   endif;
 end;
@@ -608,6 +629,8 @@ begin
   for i : 1..DEPTH do
     undefine pipe[i];
     pipe[i].valid := false;
+    pipe[i].win_read := false;
+    pipe[i].f_read := false;
   endfor;
   phase := P_LOAD;
   sub := 0;

@@ -249,6 +249,8 @@ module trace_seq_tb;
         logic [7:0] c1_read [0:3];
         bit c0_pending [0:3];
         bit c1_pending [0:3];
+        int c0_reads = 0;
+        bit burst = $urandom_range(1) == 0;
         for (int i = 0; i < 4; i++) begin
             c0_pending[i] = 1'b0;
             c1_pending[i] = 1'b0;
@@ -262,9 +264,10 @@ module trace_seq_tb;
         for (int cycle = 0; cycle < frame_interval; cycle++) begin
             if (cycle == 1) frame_start = 1'b0;
 
-            // coefficient reads of the filters, one burst, and states on u_coef1
-            servo_c0_req = cycle >= 2 && cycle < 41;
-            servo_c0_addr = 8'(cycle - 2);
+            // 39 filter coefficient reads, spread at random, and states on u_coef1
+            servo_c0_req = cycle >= 2 && c0_reads < 39 && (burst || $urandom_range(1) == 0);
+            servo_c0_addr = 8'(c0_reads);
+            if (servo_c0_req) c0_reads++;
             servo_c1_req = cycle >= 50 && cycle < 98;
             servo_c1_write = cycle >= 74;
             servo_c1_addr = (cycle < 74) ? 8'(64 + cycle - 50) : 8'(128 + cycle - 74);
@@ -557,6 +560,48 @@ module trace_seq_tb;
         compare_traces(3, "arm in frame");
     endtask
 
+    // Servo reads aimed from inside at the tap buffer: eight reads from the
+    // cycle after token 24 of an odd group in phase B leave token 0 of the
+    // next, even group five cycles after token 31. That stall would put an
+    // f read at token 0 onto the write of v in another word.
+    task automatic aimed_bursts();
+        int aimed = 0;
+        int stalls = 0;
+        int last_31 = 0;
+        int cycle = 0;
+        $display("servo bursts aimed at the tap buffer in phase B");
+        learn_en = 1'b1;
+        frame_interval = 220;
+        arm(80);
+        frames_on = 1'b1;
+        while (!learn_busy) @(negedge clk);
+        wait_frames_idle();
+        while (learn_busy) begin
+            @(negedge clk);
+            cycle++;
+            if (dut.u_update.in_b && dut.u_update.issue && dut.u_update.token == 5'd31) last_31 = cycle;
+            if (dut.u_update.in_b && dut.u_update.issue && dut.u_update.token == 5'd0 && cycle - last_31 == 6) stalls++;
+            if (dut.u_update.in_b && dut.u_update.issue && dut.u_update.token == 5'd24 &&
+                (LANES == 12 || dut.u_update.group[0])) begin
+                @(negedge clk);
+                cycle++;
+                repeat (8) begin
+                    servo_c0_req = 1'b1;
+                    servo_c0_addr = 8'd0;
+                    @(negedge clk);
+                    cycle++;
+                    if (dut.u_update.in_b && dut.u_update.issue && dut.u_update.token == 5'd31) last_31 = cycle;
+                end
+                servo_c0_req = 1'b0;
+                aimed++;
+            end
+        end
+        $display("  %0d bursts aimed, %0d five-cycle stalls before token 0", aimed, stalls);
+        check(stalls > 10, "aimed bursts stall token 0 by five cycles");
+        reference_update(80);
+        compare_traces(42, "aimed bursts");
+    endtask
+
     task automatic spi_under_mbist();
         logic [63:0] word;
         $display("SPI request meeting MBIST");
@@ -584,6 +629,8 @@ module trace_seq_tb;
         scan_and_update(5, 250, 300);
         scan_and_update(6, 250, 6000);
         scan_and_update(40, 250, 300);
+
+        aimed_bursts();
         scan_dropped_frame();
         scan_halted();
         scan_armed_in_frame();
