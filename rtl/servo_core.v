@@ -195,6 +195,11 @@ module servo_core (
     wire        filter_high;
     wire        matrix_valid;
     wire [2:0]  matrix_row;
+    wire        matrix_half;
+    wire        lend;
+    wire [23:0] lend_coef;
+    wire [57:0] lent_sum;
+    wire [57:0] lent_carry;
     wire        matrix_first;
     wire        matrix_last;
     wire [31:0] w_value;
@@ -221,6 +226,7 @@ module servo_core (
         .filter_high  (filter_high),
         .matrix_valid (matrix_valid),
         .matrix_row   (matrix_row),
+        .matrix_half  (matrix_half),
         .matrix_first (matrix_first),
         .matrix_last  (matrix_last),
         .block        (block)
@@ -240,9 +246,13 @@ module servo_core (
         .axis_error   (axis_error),
         .c0_rdata     (c0_rdata),
         .c1_rdata     (c1_rdata),
-        .write_select (write_select),
-        .write_data   (c1_wdata),
-        .w_value      (w_value)
+        .write_select  (write_select),
+        .lend          (lend),
+        .lend_coef     (lend_coef),
+        .write_data    (c1_wdata),
+        .w_value       (w_value),
+        .product_sum   (lent_sum),
+        .product_carry (lent_carry)
     );
 
     servo_matrix_mac u_matrix (
@@ -251,11 +261,16 @@ module servo_core (
         .flush       (abort),
         .op_valid    (matrix_valid),
         .op_row      (matrix_row),
+        .op_half     (matrix_half),
         .op_first    (matrix_first),
         .op_last     (matrix_last),
         .w_value     (w_value),
         .c1_rdata    (c1_rdata),
+        .lent_sum    (lent_sum),
+        .lent_carry  (lent_carry),
         .ff_value    (ff_value),
+        .lend        (lend),
+        .lend_coef   (lend_coef),
         .result_done (result_done),
         .force_word  (force_word)
     );

@@ -13,8 +13,12 @@ module servo_filter_mac (
     input      [63:0] c0_rdata,
     input      [63:0] c1_rdata,
     input      [1:0]  write_select,
+    input             lend,
+    input      [23:0] lend_coef,
     output reg [63:0] write_data,
-    output reg [31:0] w_value
+    output reg [31:0] w_value,
+    output     [57:0] product_sum,
+    output     [57:0] product_carry
 );
 
     localparam [1:0] TARGET_BIQUAD1 = 2'd0;
@@ -33,7 +37,7 @@ module servo_filter_mac (
     localparam [2:0] SOURCE_D = 3'd3;
     localparam [2:0] SOURCE_RESULT = 3'd4;
 
-    localparam signed [57:0] ROUND_HALF = 58'sd524288;
+    localparam [57:0] ROUND_HALF = 58'd524288;
 
     function [31:0] saturate32;
         input [38:0] value;
@@ -92,7 +96,7 @@ module servo_filter_mac (
         end
     end
 
-    // Decode the step, in the sequencer's order of terms
+    // Decode the step. Products that subtract negate their Booth digits.
     reg [2:0] source;
     reg [1:0] target;
     reg       first;
@@ -106,55 +110,68 @@ module servo_filter_mac (
         final_kind = FINAL_NONE;
         negate = 1'b0;
         case (step_4)
+            // b1_1 * u1
             4'd0: begin
                 target = TARGET_BIQUAD1;
                 first = 1'b1;
             end
+            // b2_1 * u2
             4'd1: begin
                 source = SOURCE_HOLD;
                 target = TARGET_BIQUAD1;
             end
+            // a1_1 * v1
             4'd2: begin
                 target = TARGET_BIQUAD1;
                 negate = 1'b1;
             end
+            // a2_1 * v2
             4'd3: begin
                 source = SOURCE_HOLD;
                 target = TARGET_BIQUAD1;
                 negate = 1'b1;
             end
+            // kp * e
             4'd4: begin
                 source = SOURCE_E;
                 first = 1'b1;
             end
+            // ki * e
             4'd5: begin
                 source = SOURCE_E;
                 target = TARGET_INTEGRAL;
                 first = 1'b1;
                 final_kind = FINAL_I;
             end
+            // kd * d
             4'd6: begin
                 source = SOURCE_D;
                 final_kind = FINAL_U;
             end
+            // b1_2 * v1
             4'd7: begin
                 first = 1'b1;
             end
+            // b2_2 * v2
             4'd8: begin
                 source = SOURCE_HOLD;
             end
+            // b0_1 * u
             4'd9: begin
                 source = SOURCE_RESULT;
                 target = TARGET_BIQUAD1;
                 final_kind = FINAL_V;
             end
+            // a1_2 * w1
             4'd10: begin
                 negate = 1'b1;
             end
+            // a2_2 * w2
             4'd11: begin
                 source = SOURCE_HOLD;
                 negate = 1'b1;
             end
+            // b0_2 * v
             default: begin
                 source = SOURCE_RESULT;
                 final_kind = FINAL_W;
@@ -162,41 +179,33 @@ module servo_filter_mac (
         endcase
     end
 
-    // A pair of coefficients read once keeps its high half for the next step
+    // A pair of coefficients read once gives its high half to the next step
     wire coef_from_hold = odd_4 ? (step_4 == 4'd2 || step_4 == 4'd6 || step_4 == 4'd8 || step_4 == 4'd11)
-                                : (step_4 == 4'd1 || step_4 == 4'd3 || step_4 == 4'd5 || step_4 == 4'd9);
-    wire coef_keep_high = odd_4 ? (step_4 == 4'd1 || step_4 == 4'd5 || step_4 == 4'd7 || step_4 == 4'd10)
-                                : (step_4 == 4'd0 || step_4 == 4'd2 || step_4 == 4'd4 || step_4 == 4'd6);
+                                : (step_4 == 4'd1 || step_4 == 4'd3 || step_4 == 4'd5);
 
     reg  [23:0] coef_hold;
     wire [23:0] coef_read = high_4 ? c0_rdata[55:32] : c0_rdata[23:0];
     wire [23:0] coef_word = coef_from_hold ? coef_hold : coef_read;
-    wire signed [24:0] coef_wide = {coef_word[23], coef_word};
 
     // Stored states read as zero in the first frame after a halt
     wire [63:0] state_word = zero_states ? 64'd0 : c1_rdata;
 
-    // state registers
+    // The holds serve the step right after their read, so they load every cycle
     reg [31:0] data_hold;
+
+    always @(posedge clk) begin
+        coef_hold <= c0_rdata[55:32];
+        data_hold <= state_word[63:32];
+    end
+
+    // Keep e1 and i1 for d and i, and the old u1, v1, w1 for the write-back
     reg [31:0] state_e1;
     reg [31:0] state_i1;
     reg [31:0] old_u1;
     reg [31:0] old_v1;
     reg [31:0] old_w1;
-    reg [31:0] error_reg;
-    reg [31:0] difference_reg;
-    reg [31:0] integral_reg;
-    reg [31:0] u_reg;
-    reg [31:0] v_reg;
-    reg [31:0] result;
 
     always @(posedge clk) begin
-        if (valid_4 && coef_keep_high) begin
-            coef_hold <= c0_rdata[55:32];
-        end
-        if (valid_4 && source == SOURCE_STATE) begin
-            data_hold <= state_word[63:32];
-        end
         if (valid_4 && step_4 == 4'd0) begin
             old_u1 <= state_word[31:0];
         end
@@ -210,6 +219,13 @@ module servo_filter_mac (
         if (valid_4 && step_4 == 4'd10) begin
             old_w1 <= state_word[31:0];
         end
+    end
+
+    // Take e of the axis for its kp product, and keep it for the write-back
+    reg [31:0] error_reg;
+    reg [31:0] difference_reg;
+
+    always @(posedge clk) begin
         if (valid_3 && step_3 == 4'd4) begin
             error_reg <= axis_error;
         end
@@ -222,30 +238,45 @@ module servo_filter_mac (
         difference_reg <= saturate32({{6{difference_wide[32]}}, difference_wide});
     end
 
-    // Load the multiplier operands
-    reg signed [31:0] data_operand;
-    reg signed [24:0] coef_operand;
+    // Results i, u, v and w, rounded and saturated below
+    reg [31:0] result;
+    reg [31:0] integral_reg;
+    reg [31:0] u_reg;
+    reg [31:0] v_reg;
+
+    // Load the multiplier operands. In the last block the matrix MAC borrows
+    // the multiplier for the final column, while no filter work is left.
+    reg [31:0] data_operand;
+    reg [23:0] coef_operand;
+    reg        negate_operand;
 
     always @(posedge clk) begin
-        coef_operand <= negate ? -coef_wide : coef_wide;
-        case (source)
-            SOURCE_STATE: data_operand <= state_word[31:0];
-            SOURCE_HOLD: data_operand <= data_hold;
-            SOURCE_E: data_operand <= error_reg;
-            SOURCE_D: data_operand <= difference_reg;
-            default: data_operand <= result;
-        endcase
+        if (lend) begin
+            coef_operand <= lend_coef;
+            negate_operand <= 1'b0;
+            data_operand <= w_value;
+        end else begin
+            coef_operand <= coef_word;
+            negate_operand <= negate;
+            case (source)
+                SOURCE_STATE: data_operand <= state_word[31:0];
+                SOURCE_HOLD: data_operand <= data_hold;
+                SOURCE_E: data_operand <= error_reg;
+                SOURCE_D: data_operand <= difference_reg;
+                default: data_operand <= result;
+            endcase
+        end
     end
 
-    wire signed [44:0] product_high;
-    wire signed [44:0] product_low;
-
-    servo_multiplier u_multiplier (
-        .clk          (clk),
-        .data         (data_operand),
-        .coef         (coef_operand),
-        .product_high (product_high),
-        .product_low  (product_low)
+    servo_multiplier #(
+        .DIGITS (12)
+    ) u_multiplier (
+        .clk           (clk),
+        .data          (data_operand),
+        .coef          (coef_operand),
+        .negate        (negate_operand),
+        .product_sum   (product_sum),
+        .product_carry (product_carry)
     );
 
     // Carry the accumulate control beside the multiplier
@@ -289,13 +320,12 @@ module servo_filter_mac (
     // Accumulate. The first product of a sum starts from 2^19, so rnd(x, 20)
     // is the sum shifted right by 20. The shared accumulator holds the PID
     // sum and then the second biquad, whose first product lands after u.
-    reg signed [57:0] acc_biquad1;
-    reg signed [57:0] acc_shared;
-    reg signed [37:0] acc_integral;
+    reg [57:0] acc_biquad1;
+    reg [57:0] acc_shared;
+    reg [37:0] acc_integral;
 
-    wire signed [57:0] product_sum = {product_high[44], product_high, 12'd0} + {{13{product_low[44]}}, product_low};
-    wire signed [57:0] acc_base = first_6 ? ROUND_HALF : (target_6 == TARGET_BIQUAD1 ? acc_biquad1 : acc_shared);
-    wire signed [57:0] acc_next = acc_base + product_sum;
+    wire [57:0] acc_base = first_6 ? ROUND_HALF : (target_6 == TARGET_BIQUAD1 ? acc_biquad1 : acc_shared);
+    wire [57:0] acc_next = acc_base + product_sum + product_carry;
 
     always @(posedge clk) begin
         if (valid_6 && target_6 == TARGET_BIQUAD1) begin

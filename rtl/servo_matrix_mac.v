@@ -6,16 +6,21 @@ module servo_matrix_mac (
     input              flush,
     input              op_valid,
     input      [2:0]   op_row,
+    input              op_half,
     input              op_first,
     input              op_last,
     input      [31:0]  w_value,
     input      [63:0]  c1_rdata,
+    input      [57:0]  lent_sum,
+    input      [57:0]  lent_carry,
     input      [191:0] ff_value,
+    output             lend,
+    output     [23:0]  lend_coef,
     output             result_done,
     output reg [143:0] force_word
 );
 
-    localparam signed [57:0] ROUND_HALF = 58'sd524288;
+    localparam [57:0] ROUND_HALF = 58'd524288;
 
     // Delay the operation to the cycle its matrix word arrives
     reg       valid_2;
@@ -30,6 +35,11 @@ module servo_matrix_mac (
     reg [2:0] row_5;
     reg [2:0] row_6;
     reg [2:0] row_7;
+    reg       half_2;
+    reg       half_3;
+    reg       half_4;
+    reg       half_5;
+    reg       half_6;
     reg       first_2;
     reg       first_3;
     reg       first_4;
@@ -56,6 +66,11 @@ module servo_matrix_mac (
             row_5 <= 3'd0;
             row_6 <= 3'd0;
             row_7 <= 3'd0;
+            half_2 <= 1'b0;
+            half_3 <= 1'b0;
+            half_4 <= 1'b0;
+            half_5 <= 1'b0;
+            half_6 <= 1'b0;
             first_2 <= 1'b0;
             first_3 <= 1'b0;
             first_4 <= 1'b0;
@@ -80,6 +95,11 @@ module servo_matrix_mac (
             row_5 <= row_4;
             row_6 <= row_5;
             row_7 <= row_6;
+            half_2 <= op_half;
+            half_3 <= half_2;
+            half_4 <= half_3;
+            half_5 <= half_4;
+            half_6 <= half_5;
             first_2 <= op_first;
             first_3 <= first_2;
             first_4 <= first_3;
@@ -94,59 +114,76 @@ module servo_matrix_mac (
         end
     end
 
-    // Even rows take the low half of the word and keep the high half for
-    // the odd row that follows.
-    reg [23:0] coef_hold;
+    // A matrix word holds the rows 2k and 2k + 1 of one column. The first
+    // operation on a word takes it from the memory and keeps it for the
+    // three that follow.
+    reg  [47:0] word_hold;
+    wire        word_direct = !row_4[0] && !half_4;
+    wire [47:0] word = word_direct ? {c1_rdata[55:32], c1_rdata[23:0]} : word_hold;
+    wire [23:0] matrix_coef = row_4[0] ? word[47:24] : word[23:0];
 
     always @(posedge clk) begin
-        if (valid_4 && !row_4[0]) begin
-            coef_hold <= c1_rdata[55:32];
+        if (valid_4 && word_direct) begin
+            word_hold <= {c1_rdata[55:32], c1_rdata[23:0]};
         end
     end
 
-    wire [23:0] coef_word = row_4[0] ? coef_hold : c1_rdata[23:0];
+    // Columns 0 to 4 run at half rate, 12 bits of the coefficient at a time:
+    // the low half unsigned, then the high half with its sign. The last
+    // column borrows the filter multiplier and takes one cycle a row.
+    assign lend = valid_4 && last_4;
+    assign lend_coef = matrix_coef;
 
-    // Load the multiplier operands
-    reg signed [31:0] data_operand;
-    reg signed [24:0] coef_operand;
+    reg [31:0] data_operand;
+    reg [13:0] coef_operand;
 
     always @(posedge clk) begin
         data_operand <= w_value;
-        coef_operand <= {coef_word[23], coef_word};
+        coef_operand <= half_4 ? {{2{matrix_coef[23]}}, matrix_coef[23:12]} : {2'b00, matrix_coef[11:0]};
     end
 
-    wire signed [44:0] product_high;
-    wire signed [44:0] product_low;
+    wire [57:0] product_sum;
+    wire [57:0] product_carry;
 
-    servo_multiplier u_multiplier (
-        .clk          (clk),
-        .data         (data_operand),
-        .coef         (coef_operand),
-        .product_high (product_high),
-        .product_low  (product_low)
+    servo_multiplier #(
+        .DIGITS (7)
+    ) u_multiplier (
+        .clk           (clk),
+        .data          (data_operand),
+        .coef          (coef_operand),
+        .negate        (1'b0),
+        .product_sum   (product_sum),
+        .product_carry (product_carry)
     );
 
     // Accumulate the six rows in a ring that turns once per column, so the
-    // row in front is always the one the next product belongs to.
-    reg signed [57:0] ring [0:5];
-    reg signed [37:0] rounded;
+    // row in front is always the one the next product belongs to. The low
+    // half stays in front, the high half turns the ring.
+    reg [57:0] ring [0:5];
+    reg [37:0] rounded;
 
-    wire signed [57:0] product_sum = {product_high[44], product_high, 12'd0} + {{13{product_low[44]}}, product_low};
-    wire signed [57:0] acc_base = first_6 ? ROUND_HALF : ring[0];
-    wire signed [57:0] acc_next = acc_base + product_sum;
+    wire [57:0] addend_sum = last_6 ? lent_sum : (half_6 ? {product_sum[45:0], 12'd0} : product_sum);
+    wire [57:0] addend_carry = last_6 ? lent_carry : (half_6 ? {product_carry[45:0], 12'd0} : product_carry);
+    wire [57:0] acc_base = (first_6 && !half_6) ? ROUND_HALF : ring[0];
+    wire [57:0] acc_next = acc_base + addend_sum + addend_carry;
+    wire        ring_turn = half_6 || last_6;
 
     integer slot;
 
     always @(posedge clk) begin
-        if (valid_6) begin
+        if (valid_6 && ring_turn) begin
             for (slot = 0; slot < 5; slot = slot + 1) begin
                 ring[slot] <= ring[slot + 1];
             end
             ring[5] <= acc_next;
+        end else if (valid_6) begin
+            ring[0] <= acc_next;
         end
-        if (valid_6 && last_6) begin
-            rounded <= acc_next[57:20];
-        end
+    end
+
+    // Only the last column's sums are used here, one cycle after they form
+    always @(posedge clk) begin
+        rounded <= acc_next[57:20];
     end
 
     // Add the feedforward and saturate to 24 bits

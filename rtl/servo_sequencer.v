@@ -22,6 +22,7 @@ module servo_sequencer (
     output reg       filter_high,
     output reg       matrix_valid,
     output reg [2:0] matrix_row,
+    output reg       matrix_half,
     output reg       matrix_first,
     output reg       matrix_last,
     output     [2:0] block
@@ -88,19 +89,23 @@ module servo_sequencer (
     end
 
     // Steps that take their coefficient from the high half of the word read
-    // one step earlier, so the axis needs 9 reads of u_coef0 instead of 13.
+    // one step earlier. An axis then reads u_coef0 9 or 10 times, not 13.
     wire odd_axis = block_reg[0];
     wire coef_from_hold = odd_axis ? (step == 4'd2 || step == 4'd6 || step == 4'd8 || step == 4'd11)
-                                   : (step == 4'd1 || step == 4'd3 || step == 4'd5 || step == 4'd9);
+                                   : (step == 4'd1 || step == 4'd3 || step == 4'd5);
 
     wire [6:0] coef_index = {block_reg, 3'b000} + {1'b0, block_reg, 2'b00} + {4'b0000, block_reg} + {3'b000, term};
     wire [5:0] coef_word = coef_index[6:1];
 
-    // u_coef1 schedule of a block, one access per step
+    // u_coef1 schedule of a block, one access per step. Blocks 1 to 5 read
+    // the matrix words of the previous column at steps 4, 8 and 12, block 6
+    // reads those of column 5 at steps 4, 6 and 8.
     localparam [2:0] ACCESS_NONE = 3'd0;
     localparam [2:0] ACCESS_STATE = 3'd1;
     localparam [2:0] ACCESS_WRITE = 3'd2;
     localparam [2:0] ACCESS_MATRIX = 3'd3;
+
+    wire last_block = block_reg == 3'd6;
 
     reg [2:0] access;
     reg [1:0] access_word;
@@ -134,7 +139,7 @@ module servo_sequencer (
                 access_word = 2'd0;
             end
             4'd6: begin
-                access = ACCESS_MATRIX;
+                access = last_block ? ACCESS_MATRIX : ACCESS_NONE;
                 access_word = 2'd1;
             end
             4'd7: begin
@@ -143,7 +148,7 @@ module servo_sequencer (
             end
             4'd8: begin
                 access = ACCESS_MATRIX;
-                access_word = 2'd2;
+                access_word = last_block ? 2'd2 : 2'd1;
             end
             4'd9: begin
                 access = ACCESS_WRITE;
@@ -158,7 +163,8 @@ module servo_sequencer (
                 access_word = 2'd3;
             end
             default: begin
-                access = ACCESS_NONE;
+                access = last_block ? ACCESS_NONE : ACCESS_MATRIX;
+                access_word = 2'd2;
             end
         endcase
     end
@@ -171,6 +177,34 @@ module servo_sequencer (
     wire state_read = access == ACCESS_STATE && filter_block;
     wire state_write = access == ACCESS_WRITE && tail_block;
     wire matrix_read = access == ACCESS_MATRIX && tail_block;
+
+    // Matrix operations. Column b - 1 takes 12 half-width steps from step 4
+    // of block b to step 2 of block b + 1; column 5 takes steps 4 to 9 of
+    // block 6 on the filter multiplier.
+    wire       column_start = tail_block && !last_block && step >= 4'd4;
+    wire       column_end = block_reg >= 3'd2 && step <= 4'd2;
+    wire       column_lent = last_block && step >= 4'd4 && step <= 4'd9;
+    wire [3:0] column_step = step - 4'd4;
+    reg        matrix_op;
+    reg  [2:0] op_row;
+    reg        op_half;
+    reg        op_first;
+
+    always @* begin
+        matrix_op = column_start || column_end || column_lent;
+        op_row = column_step[3:1];
+        op_half = step[0];
+        op_first = block_reg == 3'd1;
+        if (column_end) begin
+            op_row = step == 4'd0 ? 3'd4 : 3'd5;
+            op_half = !step[0];
+            op_first = block_reg == 3'd2;
+        end else if (column_lent) begin
+            op_row = column_step[2:0];
+            op_half = 1'b0;
+            op_first = 1'b0;
+        end
+    end
 
     // Register the requests and the operations
     always @(posedge clk or negedge rst_n) begin
@@ -187,6 +221,7 @@ module servo_sequencer (
             filter_high <= 1'b0;
             matrix_valid <= 1'b0;
             matrix_row <= 3'd0;
+            matrix_half <= 1'b0;
             matrix_first <= 1'b0;
             matrix_last <= 1'b0;
         end else begin
@@ -206,10 +241,11 @@ module servo_sequencer (
             filter_step <= step;
             filter_odd <= odd_axis;
             filter_high <= coef_index[0];
-            matrix_valid <= execute && tail_block && step >= 4'd4 && step <= 4'd9;
-            matrix_row <= step[2:0] - 3'd4;
-            matrix_first <= block_reg == 3'd1;
-            matrix_last <= block_reg == 3'd6;
+            matrix_valid <= execute && matrix_op;
+            matrix_row <= op_row;
+            matrix_half <= op_half;
+            matrix_first <= op_first;
+            matrix_last <= column_lent;
         end
     end
 
