@@ -240,6 +240,8 @@ module trace_seq_tb;
     // ------------------------------------------------------------------
     // Servo and link: one frame every frame_interval cycles while frames_on
 
+    bit frame_counts;
+
     task automatic run_frame();
         bit in_scan;
         bit bad;
@@ -258,6 +260,7 @@ module trace_seq_tb;
         bad = drop_next;
         drop_next = 1'b0;
         in_scan = (scan_armed || scan_running) && !halt;
+        frame_counts = in_scan;
         index = scan_count;
         frame_start = 1'b1;
         err_valid = 1'b0;
@@ -308,7 +311,7 @@ module trace_seq_tb;
                     frame_drop = 1'b1;
                 end else begin
                     frame_good = 1'b1;
-                    if (in_scan) begin
+                    if (frame_counts) begin
                         for (int axis = 0; axis < 6; axis++) error[axis][index] = sample[axis];
                         frames_recorded++;
                     end
@@ -602,6 +605,34 @@ module trace_seq_tb;
         compare_traces(42, "aimed bursts");
     endtask
 
+    // Halt, unhalt and a new arm inside one frame of a running scan: the
+    // frame started under the old scan and must not become sample 0
+    task automatic rearm_in_frame();
+        bit aborted = 1'b0;
+        $display("scan halted and armed again inside one frame");
+        learn_en = 1'b0;
+        frame_interval = 250;
+        frames_recorded = 0;
+        arm(4);
+        frames_on = 1'b1;
+        while (frames_recorded < 1) @(negedge clk);
+        while (!frame_start) @(negedge clk);
+        wait_cycles(10);
+        halt = 1'b1;
+        @(negedge clk);
+        halt = 1'b0;
+        if (scan_aborted) aborted = 1'b1;
+        frame_counts = 1'b0;
+        arm(4);
+        while (frame_busy) @(negedge clk);
+        check(aborted, "re-arm in frame: the halt aborts the old scan");
+        check(scan_armed && scan_count == 0, "re-arm in frame: the open frame is not sample 0");
+        while (scan_armed || scan_running) @(negedge clk);
+        wait_frames_idle();
+        check(scan_count == 4 && !learn_busy, "re-arm in frame: four samples after it");
+        compare_traces(3, "re-arm in frame");
+    endtask
+
     task automatic spi_under_mbist();
         logic [63:0] word;
         $display("SPI request meeting MBIST");
@@ -634,6 +665,7 @@ module trace_seq_tb;
         scan_dropped_frame();
         scan_halted();
         scan_armed_in_frame();
+        rearm_in_frame();
         spi_under_mbist();
         scan_and_update(1024, 220, 6000);
         $display("update cycles for 1024 samples at %0d lanes: %0d", LANES, update_cycles);
