@@ -237,7 +237,6 @@ module servo_core (
     servo_filter_mac u_filter (
         .clk          (clk),
         .rst_n        (rst_n),
-        .flush        (abort),
         .zero_states  (zero_states),
         .op_valid     (filter_valid),
         .op_step      (filter_step),
@@ -258,7 +257,6 @@ module servo_core (
     servo_matrix_mac u_matrix (
         .clk         (clk),
         .rst_n       (rst_n),
-        .flush       (abort),
         .op_valid    (matrix_valid),
         .op_row      (matrix_row),
         .op_half     (matrix_half),

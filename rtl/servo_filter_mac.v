@@ -3,7 +3,6 @@
 module servo_filter_mac (
     input             clk,
     input             rst_n,
-    input             flush,
     input             zero_states,
     input             op_valid,
     input      [3:0]  op_step,
@@ -81,9 +80,9 @@ module servo_filter_mac (
             high_3 <= 1'b0;
             high_4 <= 1'b0;
         end else begin
-            valid_2 <= op_valid && !flush;
-            valid_3 <= valid_2 && !flush;
-            valid_4 <= valid_3 && !flush;
+            valid_2 <= op_valid;
+            valid_3 <= valid_2;
+            valid_4 <= valid_3;
             step_2 <= op_step;
             step_3 <= step_2;
             step_4 <= step_3;
@@ -304,9 +303,9 @@ module servo_filter_mac (
             final_6 <= FINAL_NONE;
             final_7 <= FINAL_NONE;
         end else begin
-            valid_5 <= valid_4 && !flush;
-            valid_6 <= valid_5 && !flush;
-            valid_7 <= valid_6 && !flush;
+            valid_5 <= valid_4;
+            valid_6 <= valid_5;
+            valid_7 <= valid_6;
             target_5 <= target;
             target_6 <= target_5;
             first_5 <= first;

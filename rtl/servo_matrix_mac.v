@@ -3,7 +3,6 @@
 module servo_matrix_mac (
     input              clk,
     input              rst_n,
-    input              flush,
     input              op_valid,
     input      [2:0]   op_row,
     input              op_half,
@@ -83,12 +82,12 @@ module servo_matrix_mac (
             last_6 <= 1'b0;
             last_7 <= 1'b0;
         end else begin
-            valid_2 <= op_valid && !flush;
-            valid_3 <= valid_2 && !flush;
-            valid_4 <= valid_3 && !flush;
-            valid_5 <= valid_4 && !flush;
-            valid_6 <= valid_5 && !flush;
-            valid_7 <= valid_6 && !flush;
+            valid_2 <= op_valid;
+            valid_3 <= valid_2;
+            valid_4 <= valid_3;
+            valid_5 <= valid_4;
+            valid_6 <= valid_5;
+            valid_7 <= valid_6;
             row_2 <= op_row;
             row_3 <= row_2;
             row_4 <= row_3;

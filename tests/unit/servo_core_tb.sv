@@ -407,6 +407,29 @@ module servo_core_tb;
         end
     end
 
+    // Port use per frame: reads of u_coef0, and the longest run of cycles in
+    // which the servo holds each port
+    integer c0_reads = 0;
+    integer c0_run = 0;
+    integer c1_run = 0;
+    integer c0_run_max = 0;
+    integer c1_run_max = 0;
+
+    always @(posedge clk) begin
+        if (frame_start) begin
+            c0_reads = 0;
+        end
+        c0_reads = c0_reads + (c0_req ? 1 : 0);
+        c0_run = c0_req ? c0_run + 1 : 0;
+        c1_run = c1_req ? c1_run + 1 : 0;
+        if (c0_run > c0_run_max) begin
+            c0_run_max = c0_run;
+        end
+        if (c1_run > c1_run_max) begin
+            c1_run_max = c1_run;
+        end
+    end
+
     // Every servo write must go to the inactive state bank
     integer bad_writes = 0;
 
@@ -436,7 +459,14 @@ module servo_core_tb;
         model_frame(frame_positions, frame_setpoints, frame_feedforward);
         seen_before = forces_seen;
         ff_value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-        send_frame();
+        fork
+            send_frame();
+            begin
+                @(posedge clk iff frame_start);
+                @(negedge clk);
+                check(servo_busy && !err_valid, {label, ": busy rises and err_valid falls after frame_start"});
+            end
+        join
         if (expect_output) begin
             while (forces_seen == seen_before && cycle < last_beat_cycle + 200) begin
                 @(posedge clk);
@@ -464,6 +494,7 @@ module servo_core_tb;
             end
             check(ok, {label, ": forces and errors"});
             check(err_valid, {label, ": err_valid"});
+            check(c0_reads == 57, {label, ": 57 reads of u_coef0"});
             repeat (2) @(posedge clk);
             check(!servo_busy, {label, ": busy falls with the output"});
             check(state_bank == !model_state_bank, {label, ": state bank switched"});
@@ -488,6 +519,7 @@ module servo_core_tb;
             model_zero = 1'b0;
             model_pending = 1'b0;
         end else begin
+            check(!servo_busy, {label, ": busy falls by the end of the frame"});
             repeat (60) @(posedge clk);
             check(forces_seen == seen_before, {label, ": no output frame"});
             check(!servo_busy, {label, ": busy falls"});
@@ -725,6 +757,7 @@ module servo_core_tb;
         noise = 1'b1;
 
         $display("servo_core_tb: latency from the 24th beat to force_valid, %0d to %0d cycles", latency_min, latency_max);
+        $display("servo_core_tb: longest servo run on u_coef0 %0d cycles, on u_coef1 %0d cycles", c0_run_max, c1_run_max);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
