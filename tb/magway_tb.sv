@@ -50,7 +50,7 @@ module magway_tb;
 
     // Pins
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     logic test_mode = 1'b0;
     logic scan_en = 1'b0;
     logic [7:0] scan_in = 8'h00;
@@ -68,7 +68,7 @@ module magway_tb;
     logic tck = 1'b0;
     logic tms = 1'b1;
     logic tdi = 1'b0;
-    logic trst_n = 1'b0;
+    logic trst_n = 1'b1;
     wire tdo;
     wire stat_irq;
     wire stat_fault;
@@ -145,6 +145,13 @@ module magway_tb;
         end
     end
 
+    // Pin checks start once the bench has applied its first reset.
+    bit powered = 1'b0;
+    bit reset_seen = 1'b0;
+
+    always @(negedge rst_n)
+        reset_seen = 1'b1;
+
     // Mismatch log
     int errors = 0;
     string first_error = "";
@@ -199,9 +206,11 @@ module magway_tb;
         end
 
         // olink_clk is low in reset and toggles at every clk falling edge otherwise.
-        if (cycles_in_reset >= 2 && olink_clk !== 1'b0)
+        if (reset_seen && cycles_in_reset >= 2 && olink_clk !== 1'b0)
             fail("olink_clk high during reset");
-        if (cycles_since_reset > 8 && olink_clk === olink_clk_previous)
+        if (reset_seen && cycles_in_reset == 2 && (olink_valid !== 1'b0 || olink_data !== 16'h0000))
+            fail($sformatf("olink_valid %b and olink_data %04h in reset", olink_valid, olink_data));
+        if (powered && cycles_since_reset > 8 && olink_clk === olink_clk_previous)
             fail("olink_clk did not toggle in a clk cycle");
         olink_clk_previous = olink_clk;
     end
@@ -420,7 +429,9 @@ module magway_tb;
     endfunction
 
     always @(posedge olink_clk) begin
-        if (olink_valid) begin
+        if (!powered) begin
+            out_beats = 0;
+        end else if (olink_valid) begin
             if (out_beats == 9) begin
                 fail("output frame longer than nine beats");
                 out_beats = 10;
@@ -441,7 +452,7 @@ module magway_tb;
 
     // Sample latency
     always @(posedge olink_valid) begin
-        if (rst_n && latency_queue.size() != 0) begin
+        if (powered && rst_n && latency_queue.size() != 0) begin
             automatic int latency = int'(clk_cycles - latency_queue.pop_front());
             latency_sum += latency;
             latency_count++;
@@ -461,7 +472,7 @@ module magway_tb;
 
     // Output link phase: beats change only at the clk rising edge a quarter period after olink_clk rises.
     always @(olink_valid or olink_data) begin
-        if (rst_n && $realtime > 0.0) begin
+        if (powered && rst_n) begin
             if ($realtime != last_clk_rise)
                 fail("olink_valid or olink_data changed away from a clk rising edge");
             else if (olink_clk !== 1'b1)
@@ -470,13 +481,13 @@ module magway_tb;
     end
 
     always @(olink_clk) begin
-        if (rst_n && $realtime != last_clk_fall)
+        if (powered && rst_n && $realtime != last_clk_fall)
             fail("olink_clk changed away from a clk falling edge");
     end
 
     // JTAG data out changes only after a rising tck edge.
     always @(tdo) begin
-        if (!probe_active && trst_n && $realtime > 0.0 && $realtime != last_tck_rise)
+        if (powered && !probe_active && trst_n && $realtime != last_tck_rise)
             fail("tdo changed away from a rising tck edge");
     end
 
@@ -500,14 +511,16 @@ module magway_tb;
     end
 
     always @(posedge stat_learn_busy) begin
-        busy_rises++;
-        busy_cycles = 0;
-        update_start_ns = $realtime;
-        $display("[%0.3f ns] update starts", $realtime);
+        if (powered) begin
+            busy_rises++;
+            busy_cycles = 0;
+            update_start_ns = $realtime;
+            $display("[%0.3f ns] update starts", $realtime);
+        end
     end
 
     always @(negedge stat_learn_busy) begin
-        if (rst_n) begin
+        if (powered && rst_n) begin
             busy_falls++;
             last_update_cycles = busy_cycles;
             busy_fall_cycle = clk_cycles;
@@ -522,7 +535,7 @@ module magway_tb;
     end
 
     always @(negedge stat_irq) begin
-        if (rst_n) begin
+        if (powered && rst_n) begin
             irq_pulses++;
             if (irq_cycles != IRQ_CYCLES)
                 fail($sformatf("stat_irq high for %0d cycles", irq_cycles));
@@ -913,7 +926,9 @@ module magway_tb;
     endtask
 
     // Resets
+    // Both resets fall after time 0, so that asynchronous resets see an edge.
     task automatic power_on();
+        #1.0;
         rst_n = 1'b0;
         trst_n = 1'b0;
         wait_cycles(4);
@@ -921,9 +936,12 @@ module magway_tb;
         trst_n = 1'b1;
         #20.0;
         rst_n = 1'b1;
+        powered = 1'b1;
         wait_cycles(4);
         jtag_move(1'b0);
     endtask
+
+
 
     task automatic pulse_rst_n();
         rst_n = 1'b0;
@@ -1609,8 +1627,8 @@ module magway_tb;
                name == "link_errors" || name == "saturation" || name == "resets" || name == "halt_restart" ||
                name == "commit_pending" || name == "short_scans";
     endfunction
-    bit powered = 1'b0;
     bit run_done = 1'b0;
+    bit run_started = 1'b0;
     bit run_known = 1'b0;
 
     initial begin
@@ -1622,7 +1640,7 @@ module magway_tb;
         if (test_name != "jtag")
             load_case();
         power_on();
-        powered = 1'b1;
+        run_started = 1'b1;
         wait (run_done || !run_known);
         wait_cycles(100);
         $display("[%0.3f ns] run %s ends: %0d output frames, worst latency %0d cycles", $realtime, test_name,
@@ -1632,16 +1650,16 @@ module magway_tb;
     end
 
     // Each run has a process of its own, which keeps the generated code of any one process small.
-    initial begin wait (powered); if (test_name == "workload") begin run_workload(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "jtag") begin run_jtag(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "mbist") begin run_mbist_refusal(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "drop_scan") begin run_drop_scan(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "coef_switch") begin run_coef_switch(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "link_errors") begin run_link_errors(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "saturation") begin run_saturation(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "resets") begin run_resets(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "halt_restart") begin run_halt_restart(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "commit_pending") begin run_commit_pending(); run_done = 1'b1; end end
-    initial begin wait (powered); if (test_name == "short_scans") begin run_short_scans(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "workload") begin run_workload(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "jtag") begin run_jtag(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "mbist") begin run_mbist_refusal(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "drop_scan") begin run_drop_scan(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "coef_switch") begin run_coef_switch(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "link_errors") begin run_link_errors(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "saturation") begin run_saturation(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "resets") begin run_resets(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "halt_restart") begin run_halt_restart(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "commit_pending") begin run_commit_pending(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "short_scans") begin run_short_scans(); run_done = 1'b1; end end
 
 endmodule
