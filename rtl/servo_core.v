@@ -69,8 +69,8 @@ module servo_core (
 
     // Coefficient banks. A pending commit switches at the start of the next
     // processed frame, but the switch only stands if that frame turns out
-    // good; a dropped frame hands the commit back. Until then commit_pending
-    // stays high, so no coefficient write can slip in between.
+    // good, and a dropped frame hands the commit back. Until then
+    // commit_pending stays high, so no coefficient write can slip in between.
     reg coef_bank_reg;
     reg commit_waiting;
     reg switch_unconfirmed;
@@ -148,7 +148,7 @@ module servo_core (
         end
     end
 
-    // e = sat32(s - p)
+    // e = sat32(s - p), formed as the fourth beat of an axis arrives
     wire [32:0] error_wide = {setpoint_high[15], setpoint_high, beat_data} - {position_high[15], position_high, position_low};
     wire [31:0] error_value = error_wide[32] == error_wide[31] ? error_wide[31:0]
                             : (error_wide[32] ? 32'h8000_0000 : 32'h7fff_ffff);
@@ -196,12 +196,12 @@ module servo_core (
     wire        matrix_valid;
     wire [2:0]  matrix_row;
     wire        matrix_half;
+    wire        matrix_first;
+    wire        matrix_last;
     wire        lend;
     wire [23:0] lend_coef;
     wire [57:0] lent_sum;
     wire [57:0] lent_carry;
-    wire        matrix_first;
-    wire        matrix_last;
     wire [31:0] w_value;
 
     servo_sequencer u_sequencer (
@@ -235,16 +235,16 @@ module servo_core (
     wire [31:0] axis_error = block < 3'd6 ? axis_errors[block] : 32'd0;
 
     servo_filter_mac u_filter (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .zero_states  (zero_states),
-        .op_valid     (filter_valid),
-        .op_step      (filter_step),
-        .op_odd       (filter_odd),
-        .op_high      (filter_high),
-        .axis_error   (axis_error),
-        .c0_rdata     (c0_rdata),
-        .c1_rdata     (c1_rdata),
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .zero_states   (zero_states),
+        .op_valid      (filter_valid),
+        .op_step       (filter_step),
+        .op_odd        (filter_odd),
+        .op_high       (filter_high),
+        .axis_error    (axis_error),
+        .c0_rdata      (c0_rdata),
+        .c1_rdata      (c1_rdata),
         .write_select  (write_select),
         .lend          (lend),
         .lend_coef     (lend_coef),

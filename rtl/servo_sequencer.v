@@ -97,9 +97,16 @@ module servo_sequencer (
     wire [6:0] coef_index = {block_reg, 3'b000} + {1'b0, block_reg, 2'b00} + {4'b0000, block_reg} + {3'b000, term};
     wire [5:0] coef_word = coef_index[6:1];
 
-    // u_coef1 schedule of a block, one access per step. Blocks 1 to 5 read
-    // the matrix words of the previous column at steps 4, 8 and 12, block 6
-    // reads those of column 5 at steps 4, 6 and 8.
+    // u_coef1 schedule of a block, one access per step. Sn is a state read of
+    // axis b, Wn a state write of axis b - 1 and Mn a matrix read of column
+    // b - 1 (block 6 reads M1 at step 6 and M2 at step 8 instead).
+    //
+    //   step  0   1   2   3   4   5   6   7   8   9   10  11  12
+    //   use   S1  W1  S2  S0  M0  W0  -   S2  M1  W2  S3  W3  M2
+    //
+    // Each write comes before the read that replaces the old u1, v1 or w1 it
+    // carries, and W2 and W3 come after v and w of axis b - 1 exist, also
+    // when the block has waited for its beats at step 4.
     localparam [2:0] ACCESS_NONE = 3'd0;
     localparam [2:0] ACCESS_STATE = 3'd1;
     localparam [2:0] ACCESS_WRITE = 3'd2;

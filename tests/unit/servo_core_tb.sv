@@ -333,6 +333,8 @@ module servo_core_tb;
     integer gap_mode = 0;
     integer good_delay = 3;
     integer cut_after = 24;
+    bit     overlong = 1'b0;
+    bit     commit_with_start = 1'b0;
     integer halt_at_beat = -1;
     longint frame_positions [0:5];
     longint frame_setpoints [0:5];
@@ -366,6 +368,7 @@ module servo_core_tb;
             beat_index = 5'(beat);
             beat_data = (beat % 2 == 0) ? word[31:16] : word[15:0];
             frame_start = beat == 0;
+            commit = commit_with_start && beat == 0;
             if (beat == 23) begin
                 last_beat_cycle = cycle;
             end
@@ -375,6 +378,7 @@ module servo_core_tb;
             @(negedge clk);
             beat_valid = 1'b0;
             frame_start = 1'b0;
+            commit = 1'b0;
             if (beat == 7) begin
                 ff_value = {32'(frame_feedforward[5]), 32'(frame_feedforward[4]), 32'(frame_feedforward[3]),
                             32'(frame_feedforward[2]), 32'(frame_feedforward[1]), 32'(frame_feedforward[0])};
@@ -382,7 +386,7 @@ module servo_core_tb;
             repeat (beat_gap(beat) - 1) @(negedge clk);
         end
         repeat (good_delay) @(negedge clk);
-        if (cut_after == 24) begin
+        if (cut_after == 24 && !overlong) begin
             frame_good = 1'b1;
         end else begin
             frame_bad = 1'b1;
@@ -695,6 +699,25 @@ module servo_core_tb;
         cut_after = 24;
         random_frame(24);
         run_frame("commit after cut frame", 1'b1);
+
+        $display("servo_core_tb: frame with more than 24 beats, dropped after its result is ready");
+        overlong = 1'b1;
+        good_delay = 70;
+        random_frame(24);
+        run_frame("overlong frame", 1'b0);
+        overlong = 1'b0;
+        good_delay = 3;
+        random_frame(24);
+        run_frame("frame after overlong frame", 1'b1);
+
+        $display("servo_core_tb: commit in the cycle of frame_start");
+        write_inactive(0);
+        drain_writes();
+        commit_with_start = 1'b1;
+        model_pending = 1'b1;
+        random_frame(24);
+        run_frame("commit with frame_start", 1'b1);
+        commit_with_start = 1'b0;
 
         $display("servo_core_tb: saturation");
         write_inactive(1);
