@@ -245,6 +245,8 @@ module servo_filter_mac (
 
     // Load the multiplier operands. In the last block the matrix MAC borrows
     // the multiplier for the final column, while no filter work is left.
+    // Between products the coefficient is zero, which keeps the Booth array
+    // still while the lanes read u_coef0 during an update.
     reg [31:0] data_operand;
     reg [23:0] coef_operand;
     reg        negate_operand;
@@ -255,7 +257,7 @@ module servo_filter_mac (
             negate_operand <= 1'b0;
             data_operand <= w_value;
         end else begin
-            coef_operand <= coef_word;
+            coef_operand <= valid_4 ? coef_word : 24'd0;
             negate_operand <= negate;
             case (source)
                 SOURCE_STATE: data_operand <= state_word[31:0];
