@@ -6,10 +6,7 @@ module learn_lane #(
     localparam AXES = (LANES == 3) ? 2 : 1
 ) (
     input  wire                     clk,
-    // pure datapath, no flop takes the reset
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire                     rst_n,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // coefficient words from u_coef0
     input  wire [53:0]              coef_word,
@@ -162,13 +159,19 @@ module learn_lane #(
         coefficient <= tap_select ? tap : l_rows[18 * row_select +: 18];
     end
 
-    // Multiply
+    // Multiply into carry-save rows
     wire [31:0] operand = multiply_high ? ring_high : ring_low;
-    reg  signed [49:0] product;
+    wire [55:0] sum_row;
+    wire [55:0] carry_row;
 
-    always @(posedge clk) begin
-        product <= $signed(operand) * $signed(coefficient);
-    end
+    learn_lane_multiply u_multiply (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .multiplicand (operand),
+        .multiplier   (coefficient),
+        .sum_row      (sum_row),
+        .carry_row    (carry_row)
+    );
 
     // Accumulate from the rounding constant. In phase B the sum also starts
     // from f, shifted up by 16, which gives f + rnd(x) without an adder
@@ -180,7 +183,7 @@ module learn_lane #(
 
     always @(posedge clk) begin
         if (accumulate) begin
-            sum <= (accumulate_first ? sum_start : sum) + {{6{product[49]}}, product};
+            sum <= (accumulate_first ? sum_start : sum) + sum_row + carry_row;
         end
     end
 
