@@ -87,7 +87,6 @@ module trace_seq #(
 
     localparam AXES = (LANES == 3) ? 2 : 1;
 
-    // ------------------------------------------------------------------
     // Scan control
 
     reg  [10:0] scan_length_q;
@@ -179,7 +178,6 @@ module trace_seq #(
         end
     endgenerate
 
-    // ------------------------------------------------------------------
     // Update phases
 
     wire        update_c0_req;
@@ -268,7 +266,6 @@ module trace_seq #(
 
     assign lane_clk_en = {LANES{lane_enable}};
 
-    // ------------------------------------------------------------------
     // Learning lanes and the error ring
 
     wire [32*AXES*LANES-1:0] ring_bus;
@@ -337,9 +334,7 @@ module trace_seq #(
         end
     endgenerate
 
-    // ------------------------------------------------------------------
-    // SPI requests: after the servo on u_coef0 and u_coef1, trace spaces
-    // only while no scan or update holds the traces
+    // SPI requests, after the servo on u_coef0 and u_coef1
 
     reg  [1:0]  spi_wait;
     reg         spi_guard;
@@ -392,7 +387,6 @@ module trace_seq #(
         endcase
     end
 
-    // ------------------------------------------------------------------
     // Coefficient memory ports: servo first, then SPI, then the update
 
     assign update_c0_grant = !servo_c0_req && !spi_c0;
@@ -424,7 +418,6 @@ module trace_seq #(
         c1_din <= servo_c1_req ? servo_c1_wdata : mem_wdata;
     end
 
-    // ------------------------------------------------------------------
     // Trace memory ports. Scan, SPI and update never meet on the traces,
     // because the control registers refuse SPI trace accesses while a
     // scan or an update runs.
