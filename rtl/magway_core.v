@@ -1,7 +1,7 @@
 // Magway-ILC core
 
 module magway_core #(
-    parameter LANES = 6
+    parameter LANES = 3
 ) (
     input          clk,
     input          rst_n,

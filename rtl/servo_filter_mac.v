@@ -38,7 +38,7 @@ module servo_filter_mac (
 
     localparam [57:0] ROUND_HALF = 58'd524288;
 
-    function [31:0] saturate32;
+    function automatic [31:0] saturate32;
         input [38:0] value;
         begin
             if (value[38:31] == {8{value[38]}}) begin

@@ -16,7 +16,7 @@ module servo_multiplier #(
     // are exact modulo 2^58, which covers every product of 32 x 24 bits.
     localparam ROWS = DIGITS + 1;
 
-    function [57:0] csa_sum;
+    function automatic [57:0] csa_sum;
         input [57:0] a;
         input [57:0] b;
         input [57:0] c;
@@ -25,7 +25,7 @@ module servo_multiplier #(
         end
     endfunction
 
-    function [57:0] csa_carry;
+    function automatic [57:0] csa_carry;
         input [57:0] a;
         input [57:0] b;
         input [57:0] c;
@@ -63,7 +63,7 @@ module servo_multiplier #(
     endgenerate
 
     // Sign constant -sum(2^(33 + 2i)), and the +1 of every negative row
-    function [57:0] sign_constant;
+    function automatic [57:0] sign_constant;
         input integer count;
         integer index;
         begin
@@ -74,7 +74,7 @@ module servo_multiplier #(
         end
     endfunction
 
-    function [57:0] spread_negative;
+    function automatic [57:0] spread_negative;
         input [DIGITS-1:0] negative;
         integer index;
         begin
