@@ -158,14 +158,21 @@ counter and sets the sticky status bit ``frame_dropped`` when
 - the frame has more or fewer than 24 beats,
 - its first beat arrives while the previous sample is still being processed (from the first beat of a frame until
   the last beat of its output frame is in the output register), or
-- a link reset (see Resets) cuts it.
+- a link reset (see Resets) cuts it after its first beat has reached the core, about 6 ``clk`` cycles after the
+  beat's ``ilink_clk`` edge. A frame that starts less than that before the link reset is lost without a count.
+
+A frame is counted once, at its end or when the link reset cuts it. Beats after the 24th are not used.
 
 A frame dropped while a scan runs also ends the scan without an update and sets ``scan_aborted``, because the
 recorded error trace would otherwise hold a stale sample or be shifted by one. A frame dropped while a scan is
 armed but has not yet taken its first sample leaves the scan armed.
 
 While the servo is halted (``CTRL.halt``), frames are received and checked but not processed. They send nothing
-and are not counted as dropped, unless they are malformed.
+and are not counted as dropped, unless they are malformed or cut by a link reset. Setting ``halt`` during a frame
+abandons that frame at once.
+
+A frame belongs to a scan only if its first beat arrived while the scan was armed or running. A scan armed during
+a frame therefore takes its first sample from the next good frame.
 
 Servo
 -----
@@ -192,8 +199,9 @@ The states then become ``e1 = e``, ``i1 = i``, ``u2 = u1``, ``u1 = u``, ``v2 = v
 ``g_r`` is the feedforward sample f[r][n] during sample n of a scan, and zero at every other time.
 
 States are held in two banks. A frame reads the active state bank and writes the other, and the state banks switch
-only when the frame was good, so a dropped frame leaves the states as they were. The first frame processed after
-the servo leaves the halted state reads every state as zero, whatever the memory holds.
+only when the frame was good, so a dropped frame leaves the states as they were. The first good frame processed
+after the servo leaves the halted state reads every state as zero, whatever the memory holds. If that frame is
+dropped, the next one reads zero states too.
 
 Output link
 -----------
@@ -236,7 +244,8 @@ rises.
      - write data from the host, or read data from the chip
 
 A write takes effect after its 64th data bit. A transaction that ends earlier writes nothing. Bits after the data
-are ignored. ``spi_miso`` is driven only while ``spi_cs_n`` is low.
+are ignored. A read is requested after the 24th bit. ``spi_miso`` is driven while ``spi_cs_n`` is low and released
+within 20 ns after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +335,10 @@ Registers are 32 bits wide and sit in bits 31:0 of the data field. Bits 63:32 re
      - read
      - bits 31:0 the ``clk`` cycles of the last update
 
-Other register numbers read as zero and ignore writes.
+Other register numbers read as zero and ignore writes. So do memory words beyond a space's size, trace axes 6 and 7,
+addresses with bits 15:12 set and spaces 5 to 7, without setting ``access_refused``. A refusal is decided when the
+request arrives. Writing ``CTRL`` with ``halt`` 0 while the unhalt is refused still writes ``learn_en``. Any write
+to ``DROP_COUNT`` clears it. ``UPDATE_CYCLES`` counts up while an update runs.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +451,10 @@ Coefficient banks
 The filter coefficients and the decoupling matrix switch banks together. You write the inactive bank and then
 write ``COMMAND.commit``. While the servo runs, the banks switch at the first beat of the next frame that the servo
 processes, so a frame never runs with a mixed set. From the commit until the switch, ``commit_pending`` is set and
-coefficient writes to either bank are refused. While the servo is halted, the banks switch at once. A commit sets
+coefficient writes to either bank are refused. A commit written while one is pending is ignored. While the servo is
+halted, the banks switch at once, and a pending commit switches when ``halt`` is set. A commit that arrives in the
+cycle of a frame's first beat applies to that frame. If the frame that first uses the new set is dropped, the
+banks switch back and the commit stays pending until a frame using the new set is good. A commit sets
 ``coef_valid`` and clears ``reload_required``.
 
 Halt
@@ -454,9 +469,11 @@ Scans and learning
 ------------------
 
 You arm a scan by writing its length N (1 to 1,024) to ``SCAN``. A length of 0 or above 1,024, or an arm while a
-scan is armed or running or an update runs, is refused with ``scan_refused`` and changes nothing. An armed scan
+scan is armed or running or an update runs, is refused with ``scan_refused`` and changes nothing. An arm while the
+servo is halted is ignored. Setting ``halt`` disarms an armed scan without setting ``scan_aborted``. ``SCAN`` bits
+26:16 keep the count of recorded samples after the scan ends or aborts, until the next arm. An armed scan
 takes its first sample from the next good frame. Sample n (0 to N - 1) adds f[a][n] to each axis's force and records
-e[a][n]. When sample N - 1 is recorded the scan ends. If ``learn_en`` is set then, the update starts at once,
+e[a][n]. When sample N - 1 is recorded the scan ends. If ``learn_en`` is set when that sample is recorded, the update starts at once,
 ``stat_learn_busy`` rises, and at its end ``stat_learn_busy`` falls, ``update_done`` is set, ``UPDATE_CYCLES`` holds
 its length and ``stat_irq`` is high for 12 ``clk`` cycles. If ``learn_en`` is clear, the traces keep the recorded
 errors and nothing else happens. The servo keeps running through the update, and an update takes at most 80,000
@@ -473,7 +490,9 @@ The update computes, for every axis a and sample n from 0 to N - 1:
 ``w`` and ``v`` are taken as zero outside samples 0 to N - 1, so the FIR windows never reach past the scan's
 ends. The new trace f' replaces f for samples 0 to N - 1. Samples N and above keep their values, also in the upper
 half of the last word when N is odd. After an update the error traces hold f' and no longer the errors. The update
-reads the taps and L only from its own start, so writes to them are refused while it runs.
+reads the taps and L only from its own start, so writes to them are refused while it runs. A tap write accepted
+before the update starts is in the memory before the update's first tap read. An ``rst_n`` during an update leaves
+the traces partly updated.
 
 MBIST
 -----
@@ -483,8 +502,12 @@ about 12,000 ``clk`` cycles. You start it over JTAG by writing 1 to the ``MBIST_
 change of that bit from 0 to 1, and only while ``halt`` is set, no scan is armed or running and no update runs.
 Otherwise ``refused`` is set and nothing runs. A start bit that is already 1 when ``rst_n`` ends starts nothing.
 When MBIST ends, ``done`` is set and the result bits hold stable until you write ``MBIST_CTRL`` to 0, which clears
-``done`` and ``refused``. MBIST ends by writing zero to every word of every memory, then clears ``coef_valid`` and
-sets ``reload_required``, since the coefficients are gone. Writing ``MBIST_CTRL`` to 0 during a run stops it. While MBIST runs, SPI memory accesses are refused.
+``done`` and ``refused``. The run is March C- on a solid background, the bit-mask test (ones written through a
+checkerboard mask onto zeros), March C- on a checkerboard background, and a pass that writes zero, 23 operations
+per word or 11,776 cycles. MBIST then clears ``coef_valid`` and sets ``reload_required``, since the coefficients are
+gone. Writing ``MBIST_CTRL`` to 0 during a run stops it. A stopped run skips the zero pass and never sets ``done``,
+but still sets ``reload_required``. Start edges in the first 3 cycles after ``rst_n`` ends are ignored. While MBIST
+runs, SPI memory accesses are refused.
 
 JTAG
 ----
@@ -560,6 +583,7 @@ the eight chains from ``scan_in`` to ``scan_out``. In shift the flip-flops are s
 are staggered on chip, so no edge clocks more than 30% of the scan flip-flops at once.
 
 The test clock is 25 MHz (40 ns). It is high only in the first quarter of the cycle (0 to 10 ns). Test inputs
-change 5 ns after the rising edge, ``scan_en`` changes only at 30 ns, and outputs are strobed at 35 ns. Because
-every group clock is low again by 15 ns even at the largest stagger, no stagger multiplexer switches while a clock
-is high.
+change 5 ns after the rising edge, ``scan_en`` changes only at 30 ns, and outputs are strobed at 35 ns. The six
+group clocks are staggered by 0.56 to 0.60 ns a step at the fast corner and 1.31 to 1.42 ns at the slow one, 7.1 ns
+for the last group. Every group clock is therefore low again by about 17 ns, and no stagger multiplexer switches
+while a clock is high.
