@@ -119,8 +119,37 @@ All lanes work in lockstep on the same addresses, each on its own axis.
 In phase A each lane reads one word of its error trace and puts one sample at a time on the error ring, a 32-bit
 register in each lane that passes its value on every cycle, so in six cycles every lane has seen all six axes'
 errors. The taps are packed three to a word, so the lanes read ``u_coef0`` once in three cycles. The servo has
-priority there, and the sequencer holds one word of taps ahead, so the servo's 39 coefficient reads per frame stall
-the update by under 1% at the 6,000-cycle frame interval.
+priority there, then SPI, then the update, and the sequencer holds one word of taps ahead. The servo reads 57 words
+of ``u_coef0`` per frame (each axis's 13 coefficients span seven words), in bursts of at most 9 cycles, so at the
+6,000-cycle frame interval the update loses under 1%.
+
+The update reads L and the centre tap word once at its start and the other tap words for every sample. It reads f
+one group of taps ahead of the write of v, so the two never meet on a port. Phase D copies scratch back with the
+bit mask of the last word set by the scan length.
+
+With three lanes each lane serves two axes in two passes and the update of 1,024 samples takes 142,466 cycles, or
+71,233 scaled to six lanes. With six lanes it takes 71,429 and with twelve 36,566 (measured in the unit bench with
+servo reads every 6,000 cycles).
+
+Model checking
+--------------
+
+The sequencer's ordering of reads and write-backs on the single-port macros was checked in Murphi before its RTL
+(``make model``, about 45 s). The message model covers the servo's feedforward read and error record, the update's
+phases A to D, SPI and MBIST, and treats an unexpected message in a state as an error. It checks ownership of each
+macro, the data of every sample, the order of writes and freedom from deadlock. The pipeline model follows the
+update pipeline cycle by cycle, with its tap buffer and the stalls that the servo causes, at three, six and twelve
+lanes on one axis and scans of three samples (five at twelve lanes). Neither model covers ``u_coef1`` or the timing
+inside MBIST, and the message model abstracts time and lengths. Each design rule below was also removed once, and
+the model then gave a counterexample.
+
+- A frame belongs to a scan only if it started while the scan was armed or running and not halted, and the
+  per-frame scan flag is cleared when a scan ends or aborts.
+- An SPI tap write accepted before the update starts goes ahead of the update's tap reads, because SPI has
+  priority over the update on ``u_coef0``.
+- While ``bist_active`` is high the sequencer acknowledges SPI requests with zero data and no access.
+- The update pipeline is six stages deep; at seven the write-back of w meets the next error read in phase A.
+- f is read one tap group ahead of the write of v.
 
 Sample latency
 --------------
@@ -142,7 +171,8 @@ Sample latency
      - at most 60 of 88
 
 The servo starts an axis as soon as its four beats are in. The matrix accumulates by column, so once the last
-axis's filter output exists only one column of six products remains.
+axis's filter output exists only one column of six products remains. The servo takes 43 cycles from the last beat
+to its result, and the bench measures 52 cycles at the pins.
 
 Clocks
 ------
