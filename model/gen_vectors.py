@@ -212,13 +212,17 @@ LEARN_MAIN = learning_set(21)
 LEARN_SPARSE = sparse_learning_set(22)
 
 
+# Frames after the scan: enough for the longest update at one lane (480,000 cycles plus margin) at 6,000 cycles
+AFTER_SCAN = 96
+
+
 def workload():
-    case = Case("workload", trajectory(31, 1024 + 20))
+    case = Case("workload", trajectory(31, 1024 + AFTER_SCAN))
     case.load(0, LEARN_MAIN.words(), SET_MAIN.words(0))
     case.chip.commit()
     case.chip.control(halt=False, learn_en=True)
     case.chip.arm(1024)
-    case.frames_through(0, 1043)
+    case.frames_through(0, 1024 + AFTER_SCAN - 1)
     assert case.chip.updates == 1
     for axis in range(AXES):
         for word in (0, 1, 7, 8, 255, 256, 503, 504, 511):

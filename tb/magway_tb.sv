@@ -179,7 +179,8 @@ module magway_tb;
 
     initial begin
         wait (configured);
-        #(watchdog_ns);
+        while ($realtime < watchdog_ns)
+            #(watchdog_ns - $realtime);
         fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
         $finish;
     end
@@ -493,6 +494,7 @@ module magway_tb;
 
     // Status pins
     longint busy_cycles = 0;
+    longint busy_rise_cycle = -1000;
     longint busy_fall_cycle = -1000;
     int busy_rises = 0;
     int busy_falls = 0;
@@ -514,6 +516,7 @@ module magway_tb;
         if (powered) begin
             busy_rises++;
             busy_cycles = 0;
+            busy_rise_cycle = clk_cycles;
             update_start_ns = $realtime;
             $display("[%0.3f ns] update starts", $realtime);
         end
@@ -751,6 +754,35 @@ module magway_tb;
             fail($sformatf("%s: no update within %0d cycles", label, limit));
     endtask
 
+    // An update of 1,024 samples may take 80,000 cycles at six lanes, and the time scales inversely with the
+    // lane count. Every wait for an update allows that plus an eighth and 2,000 cycles.
+    int lanes = 0;
+    int update_limit = 0;
+    int update_wait = 0;
+
+    task automatic read_lanes();
+        logic [31:0] value;
+        reg_read(REG_CONFIG, value);
+        lanes = int'(value[7:0]);
+        if (lanes == 0) begin
+            fail("CONFIG reads zero lanes");
+            lanes = 1;
+        end
+        update_limit = 480000 / lanes;
+        update_wait = update_limit + update_limit / 8 + 2000;
+        watchdog_ns += real'(update_wait) * period_ns;
+        $display("[%0.3f ns] %0d lanes, updates may take %0d cycles, waits last %0d", $realtime, lanes,
+                 update_limit, update_wait);
+    endtask
+
+    task automatic wait_update_end(input string label, input int count);
+        longint start = clk_cycles;
+        while (busy_falls < count && clk_cycles - start < update_wait)
+            @(posedge clk);
+        if (busy_falls < count)
+            fail($sformatf("%s: update not ended within %0d cycles", label, update_wait));
+    endtask
+
     task automatic drain(input string label);
         int waited = 0;
         while (expect_queue.size() != 0 && waited < 4000) begin
@@ -966,11 +998,10 @@ module magway_tb;
     task automatic run_workload();
         logic [31:0] value;
         logic [63:0] data;
-        int lanes;
         int index;
+        longint deadline;
         start_servo(1'b1);
-        reg_read(REG_CONFIG, value);
-        lanes = int'(value[7:0]);
+        read_lanes();
         reg_write(REG_SCAN, 32'd1024);
         expect_status("armed", bits(SCAN_ARMED, SCAN_RUNNING), bits(SCAN_ARMED));
         if (stat_scan_active !== 1'b1)
@@ -981,14 +1012,19 @@ module magway_tb;
 
         // Frames every 6,000 cycles through the update, and one more after it
         index = 1024;
+        deadline = clk_cycles + update_wait;
         fork
             begin
-                while (index < 1044 && !(busy_falls > 0 && clk_cycles > busy_fall_cycle + 10)) begin
+                while (index < int'(frame_words[0]) && clk_cycles < deadline &&
+                       !(busy_falls > 0 && clk_cycles > busy_fall_cycle + 10)) begin
                     frame_gap(6000);
                     send_frame(index, 24, 1'b1);
                     index++;
                 end
-                if (index < 1044) begin
+                if (busy_falls == 0)
+                    fail($sformatf("update not ended %0d cycles after the scan, %0d frames sent after it",
+                                   update_wait, index - 1024));
+                else if (index < int'(frame_words[0])) begin
                     frame_gap(6000);
                     send_frame(index, 24, 1'b1);
                     index++;
@@ -1019,8 +1055,9 @@ module magway_tb;
         reg_read(REG_UPDATE_CYCLES, value);
         if (longint'(value) > last_update_cycles + 2 || longint'(value) + 2 < last_update_cycles)
             fail($sformatf("UPDATE_CYCLES %0d, stat_learn_busy high for %0d cycles", value, last_update_cycles));
-        if (lanes == 6 && last_update_cycles > 80000)
-            fail($sformatf("update takes %0d cycles at six lanes, above 80000", last_update_cycles));
+        if (last_update_cycles > update_limit)
+            fail($sformatf("update takes %0d cycles at %0d lanes, above %0d", last_update_cycles, lanes,
+                           update_limit));
         check_reads(0);
         expect_register("frame count", REG_FRAME_COUNT, 32'hFFFFFFFF, 32'(index));
 
@@ -1570,6 +1607,7 @@ module magway_tb;
         logic [31:0] scan_before;
         logic [63:0] data;
         start_servo(1'b0);
+        read_lanes();
 
         // Refused lengths and a second arm change nothing.
         reg_read(REG_SCAN, scan_before);
@@ -1603,11 +1641,7 @@ module magway_tb;
         reg_write(REG_CTRL, 32'h2);
         reg_write(REG_SCAN, 32'd5);
         play(7, 11, 1000, 1'b1);
-        begin
-            longint start = clk_cycles;
-            while (busy_falls == 0 && clk_cycles - start < 40000)
-                @(posedge clk);
-        end
+        wait_update_end("five-sample scan", 1);
         if (busy_falls != 1)
             fail("no update after the five-sample scan");
         play(12, 13, 1000, 1'b1);
