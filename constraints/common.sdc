@@ -150,6 +150,12 @@ set_input_delay -clock clk -min 0.0 $scan_inputs
 set_output_delay -clock clk -max [expr {$port_share * $core_period}] $scan_outputs
 set_output_delay -clock clk -min 0.0 $scan_outputs
 
+# In the functional modes scan_en is low, so a scan output only repeats the last register of its chain, which
+# nobody reads there. These paths are timed in shift and capture.
+if {!$test_mode_on} {
+    set_false_path -to $scan_outputs
+}
+
 # Asynchronous inputs
 # SPI, rst_n and trst_n reach the logic only through two-register synchronizers, so they carry no clock.
 # Their delay from the pin is bounded by one core period, and their hold check is cut.

@@ -12,13 +12,15 @@ foreach macro $::env(SRAM_MACROS) {
 read_verilog $out_dir/1_synth.v
 link_design $::env(TOP)
 
-# Size the die from the pads and the core from the macro columns
-set die_width 2620
-set die_height 2600
-set core_x 360
-set core_y 378
-set core_width [expr {3958 * 0.48}]
-set core_height [expr {489 * 3.78}]
+# Size the die from the pads and the core from the macro columns, centred and snapped to the row grid
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {floor($::env(CORE_WIDTH) / $site_width) * $site_width}]
+set core_height [expr {floor($::env(CORE_HEIGHT) / $row_height) * $row_height}]
+set core_x [expr {round(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
+set core_y [expr {round(($die_height - $core_height) / 2.0 / $row_height) * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
@@ -32,10 +34,10 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Remove the mapper's buffers, leaving the wrapped clock cells alone
+# Remove the mapper's buffers. The RTL's own clock buffers are larger cells behind wrappers and stay.
 set mapper_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_1" && [string match {_*_} [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} {
         lappend mapper_buffers [$inst getName]
     }
 }

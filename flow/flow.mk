@@ -8,11 +8,16 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_DIR ?= constraints
 SRAM_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 ABC_PERIOD_PS ?= 8333
+DIE_WIDTH ?= 2620
+DIE_HEIGHT ?= 2600
+CORE_WIDTH ?= 1900
+CORE_HEIGHT ?= 1850
 OPENROAD ?= openroad -no_init -exit
 YOSYS ?= yosys
 KLAYOUT ?= klayout
 
-export FLOW_OUT PLATFORM_DIR THREADS TOP RTL_FILES SDC_DIR SRAM_MACROS ABC_PERIOD_PS
+export FLOW_OUT PLATFORM_DIR THREADS TOP RTL_FILES SDC_DIR SRAM_MACROS ABC_PERIOD_PS \
+	DIE_WIDTH DIE_HEIGHT CORE_WIDTH CORE_HEIGHT
 
 SDC_FILES := $(SDC_DIR)/common.sdc $(SDC_DIR)/func.sdc $(SDC_DIR)/mbist.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/capture.sdc
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(FLOW_OUT)/lib/$(macro)_$(corner).lib))
@@ -50,7 +55,7 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp
 	@grep "cells$$\|Chip area" $(FLOW_OUT)/synth_stat.txt | tail -2
 
 $(FLOW_OUT)/floorplan.stamp: flow/floorplan.tcl flow/load.tcl $(FLOW_OUT)/1_synth.v $(SRAM_LIBS) FORCE
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT))
 $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 || (tail -20 $(FLOW_OUT)/floorplan.log; exit 1)
 
@@ -107,7 +112,7 @@ check-floorplan-fails: $(FLOW_OUT)/3_3_placed.odb
 	@if CHECK_DB=$(FLOW_OUT)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_OUT)/damaged_check.log 2>&1; then \
 		echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 	@grep "^FAIL" $(FLOW_OUT)/damaged_check.log
-	@for name in macro_orientation halos pad_sides chain_order supply_pins; do \
+	@for name in macro_orientation halos pad_sides chain_ends supply_pins; do \
 		grep -q "^FAIL $$name:" $(FLOW_OUT)/damaged_check.log || { echo "check_floorplan missed $$name"; exit 1; }; done
 	@echo "check_floorplan failed the damaged floorplan as expected"
 

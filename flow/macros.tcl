@@ -39,8 +39,6 @@ proc snap {value origin pitch} {
 }
 
 proc place_memory {inst x y orientation} {
-    set master [$inst getMaster]
-    set width [expr {[$master getWidth] / double($::dbu)}]
     set x [snap $x $::core_left $::site_width]
     set y [snap $y $::core_bottom $::row_height]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -48,8 +46,8 @@ proc place_memory {inst x y orientation} {
     return $y
 }
 
-# Stack the axis strips in two columns, each strip a feedforward macro with pins down facing its error
-# macro mirrored with pins up across the lane channel; strips of a column stand back to back
+# Stack the axis strips in two columns. In each strip the feedforward macro has its pins down and faces the
+# error macro, mirrored with its pins up, across the lane channel. Strips of a column stand back to back.
 set edge_gutter 15
 set top_gap 12
 set channel 150

@@ -16,7 +16,8 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core grid with its ring fed from the twelve core supply pads
+# Build the core grid. Its ring is strapped to the pad ring's core supply bus at every pad, and the twelve
+# core supply pads feed that bus.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10 -spacings 5 -core_offsets 4 \
     -connect_to_pads

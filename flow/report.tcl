@@ -90,7 +90,7 @@ lassign [area_in [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] [expr
 note [format "  whole core       %5.1f%%  (%.0f of %.0f um2)" [expr {100 * $cells / $rows}] $cells $rows]
 
 # Estimate routing congestion
-global_route -congestion_report_file $out_dir/place_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $out_dir/place_congestion.rpt -allow_congestion -congestion_iterations 15 -verbose
 
 # Report slack at the slow corner
 estimate_parasitics -global_routing

@@ -42,7 +42,8 @@ dict for {name entry} [shift_groups $block] {
 }
 
 # Find the first stages of synchronizers, whose input comes from a pad or from a register of another clock
-proc clocks_at {pin} {
+proc clocks_of {inst} {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
     return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
@@ -61,12 +62,8 @@ foreach inst [$block getInsts] {
     set source_master [[$source getMaster] getName]
     if {[string match sg13g2_IOPad* $source_master]} {
         dict set first_stages $name 1
-    } elseif {[regexp {^sg13g2_(s?df|dl)} $source_master]} {
-        set here [clocks_at [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]]
-        set there [clocks_at [get_pins [get_full_name [get_cells [$source getName]]]/CLK]]
-        if {$here ne $there} {
-            dict set first_stages $name 1
-        }
+    } elseif {[regexp {^sg13g2_s?df} $source_master] && [clocks_of $inst] ne [clocks_of $source]} {
+        dict set first_stages $name 1
     }
 }
 puts "scan stitching: [llength $scan_cells] scan registers, [dict size $first_stages] synchronizer first stages"

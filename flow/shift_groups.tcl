@@ -17,7 +17,7 @@ proc net_behind_buffers {net} {
 proc stagger_muxes {block} {
     set clock_net ""
     foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "pad"} {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
             set clock_net [[[$iterm getInst] findITerm p2c] getNet]
         }
     }

@@ -1,5 +1,4 @@
 # Floorplan and scan check
-# Run as: openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DB naming the placed database
 
 set platform $::env(PLATFORM_DIR)
 read_db $::env(CHECK_DB)
