@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_core\.([^.]+)\.} $name -> unit]} {
         regsub {\[\d+\]$} $unit {} unit
     } else {
-        set unit (core)
+        set unit "(buffers and top)"
     }
     dict incr units $unit
 }
