@@ -1,5 +1,6 @@
 """Testbench vectors for Magway-ILC"""
 
+import copy
 import math
 import os
 import random
@@ -127,6 +128,17 @@ def extreme_frames(seed, count, last_axis_errors):
 def random_words(seed, keys):
     generator = random.Random(seed)
     return {key: generator.getrandbits(64) for key in keys}
+
+
+def sample_words(seed, keys, scale):
+    """Trace words of two samples each, within plus or minus scale"""
+    generator = random.Random(seed)
+    image = {}
+    for key in keys:
+        low = generator.randint(-scale, scale) & 0xFFFFFFFF
+        high = generator.randint(-scale, scale) & 0xFFFFFFFF
+        image[key] = low | high << 32
+    return image
 
 
 class Case:
@@ -416,8 +428,115 @@ def short_scans():
     case.write_files()
 
 
+def run_frames(chip, frames, first, last):
+    return [chip.frame(*frames[index]) for index in range(first, last + 1)]
+
+
+def changed_word(learning, key, values):
+    """The word at key after writing values into its three 18-bit fields"""
+    _, address = key
+    taps = learning.h + learning.q
+    matrix = [list(row) for row in learning.matrix]
+    for slot, value in enumerate(values):
+        if address < 160:
+            taps[3 * (address - 128) + slot] = value
+        else:
+            index = 3 * (address - 160) + slot
+            matrix[index // AXES][index % AXES] = value
+    return LearningSet(taps[:H_TAPS], taps[H_TAPS:], matrix).words()[key]
+
+
+# Points of the L write sweep around the update start, and of the trace write sweep around the MBIST start
+L_POINTS = 12
+MBIST_POINTS = 6
+MBIST_WORDS = [(2 << 9) | 0, (4 << 9) | 511, (1 << 9) | 100]
+
+
+def sequencer():
+    frames = trajectory(45, 30 + 2 * L_POINTS + 1)
+    case = Case("sequencer", frames)
+    feedforward = sample_words(46, [(SPACE_FF, (axis << 9) | word) for axis in range(AXES) for word in range(2)],
+                               200000)
+    case.load(0, {**LEARN_MAIN.words(), **feedforward}, SET_MAIN.words(0))
+    case.chip.commit()
+    case.chip.control(halt=False, learn_en=False)
+
+    # A scan armed inside frame 2 starts with frame 3.
+    case.frames_through(0, 2)
+    assert case.chip.arm(4)
+    case.frames_through(3, 7)
+    assert case.chip.scan_sample is None and case.chip.updates == 0
+    for axis in (0, 3, 5):
+        for word in (0, 1):
+            case.check(0, SPACE_ERR, axis, word)
+    for word in (0, 1):
+        case.check(0, SPACE_FF, 1, word)
+
+    # Tap word 138 (h[30], h[31], q[0]) is written while the last frame of a 20-sample scan arrives, and the
+    # update uses it throughout.
+    case.chip.control(halt=False, learn_en=True)
+    assert case.chip.arm(20)
+    case.frames_through(8, 26)
+    old = copy.deepcopy(case.chip)
+    key = (SPACE_COEF0, 138)
+    case.load(2, {key: changed_word(LEARN_MAIN, key, [q16(0.45), q16(-0.3), q16(0.2)])})
+    case.frames_through(27, 29)
+    assert run_frames(old, frames, 27, 29) == case.rows[27:30]
+    assert case.chip.updates == 1
+    for axis in range(AXES):
+        for word in (0, 2, 7, 9):
+            case.check(1, SPACE_FF, axis, word)
+            assert old.read(SPACE_FF, (axis << 9) | word) != case.chip.read(SPACE_FF, (axis << 9) | word)
+    case.check(1, SPACE_COEF0, 0, 138)
+    case.check(1, SPACE_ERR, 4, 9)
+
+    # Two-sample scans, each with a row of L written around the end of its last frame. Point p keeps its
+    # reads in checkpoint 10 + 2p if the write went ahead of the update and 11 + 2p if it was refused,
+    # and block 40 + p puts the row and the feedforward word back.
+    generator = random.Random(47)
+    for point in range(L_POINTS):
+        axis = point % AXES
+        key = (SPACE_COEF0, 160 + 2 * axis)
+        trace = (SPACE_FF, axis << 9)
+        first = 30 + 2 * point
+        assert case.chip.arm(2)
+        case.frame(first)
+        restore = {key: case.chip.read(*key), trace: case.chip.read(*trace)}
+        refused = copy.deepcopy(case.chip)
+        values = [q16(generator.uniform(-1.5, 1.5)) for _ in range(3)]
+        case.load(10 + point, {key: changed_word(LEARN_MAIN, key, values)})
+        case.frame(first + 1)
+        assert refused.frame(*frames[first + 1]) == case.rows[first + 1]
+        assert case.chip.updates == 2 + point
+        assert case.chip.read(*trace) != refused.read(*trace)
+        for checkpoint, chip in ((10 + 2 * point, case.chip), (11 + 2 * point, refused)):
+            for address in (axis << 9, (axis << 9) | 1, ((axis + 1) % AXES) << 9):
+                case.reads.append((checkpoint, SPACE_FF, address, chip.read(SPACE_FF, address)))
+            case.reads.append((checkpoint, SPACE_COEF0, key[1], chip.read(*key)))
+        for (space, address), data in sorted(restore.items()):
+            assert data != 0
+            case.writes.append((40 + point, 0, space, address, data))
+            case.chip.write(space, address, data)
+            refused.write(space, address, data)
+        # Only the error word 0 of the axis differs now, and the next scan records over it.
+        for chip in (case.chip, refused):
+            chip.traces[SPACE_ERR][axis][0] = 0
+        assert vars(case.chip) == vars(refused)
+    case.frame(30 + 2 * L_POINTS)
+
+    # Error trace words written as MBIST starts, block 80 + p for point p, read zero after it.
+    case.chip.control(halt=True, learn_en=False)
+    for point in range(MBIST_POINTS):
+        address = MBIST_WORDS[point % len(MBIST_WORDS)]
+        case.load(80 + point, {(SPACE_ERR, address): generator.getrandbits(64) | 1})
+        case.chip.mbist()
+    for address in MBIST_WORDS:
+        case.check(5, SPACE_ERR, address >> 9, address & 511)
+    case.write_files()
+
+
 RUNS = [workload, mbist, drop_scan, coef_switch, link_errors, saturation, resets, halt_restart,
-        commit_pending, short_scans]
+        commit_pending, short_scans, sequencer]
 
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)

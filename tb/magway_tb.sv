@@ -253,6 +253,7 @@ module magway_tb;
     // Input link
     int frames_started = 0;
     longint frame_start_cycle = -100000;
+    real frame_start_ns = 0.0;
     int beats_sent = 0;
     bit link_busy = 1'b0;
     int expect_queue[$];
@@ -284,6 +285,7 @@ module magway_tb;
                 if (beat == 0) begin
                     frames_started++;
                     frame_start_cycle = clk_cycles;
+                    frame_start_ns = $realtime;
                     ->frame_started;
                 end
                 if (beat == request_beats - 1 && request_expect) begin
@@ -556,6 +558,7 @@ module magway_tb;
     int spi_data_bits;
     bit spi_requested = 1'b0;
     bit spi_active = 1'b0;
+    real spi_last_rise_ns = 0.0;
 
     // mosi changes at the falling edge and miso is sampled at the rising edge.
     initial begin : spi_driver
@@ -579,6 +582,7 @@ module magway_tb;
                     spi_read_data[63 - (bit_index - 40)] = spi_miso;
                 spi_sclk = 1'b1;
                 spi_bits++;
+                spi_last_rise_ns = $realtime;
                 #50.0;
                 spi_sclk = 1'b0;
             end
@@ -810,6 +814,7 @@ module magway_tb;
     logic [31:0] jtag_data_in;
     logic [31:0] jtag_data_out;
     bit jtag_requested = 1'b0;
+    real jtag_update_ns = 0.0;
 
     // Scans go from Run-Test/Idle to Run-Test/Idle.
     initial begin : jtag_driver
@@ -837,6 +842,8 @@ module magway_tb;
                 tck = 1'b1;
                 #50.0;
                 tck = 1'b0;
+                if (jtag_kind != JTAG_CYCLE && step == prefix + length)
+                    jtag_update_ns = $realtime;
             end
             jtag_data_out = data;
             jtag_requested = 1'b0;
@@ -1655,11 +1662,167 @@ module magway_tb;
         check_reads(1);
     endtask
 
+    // Plain writes of one block, without a bank offset
+    task automatic write_block(input int block);
+        for (int record = 0; record < int'(write_words[0]); record++) begin
+            logic [63:0] header = write_words[1 + 2 * record];
+            if (int'(header[63:56]) == block)
+                spi_write(int'(header[18:16]), int'(header[15:0]), write_words[2 + 2 * record]);
+        end
+    endtask
+
+    function automatic int block_record(input int block);
+        for (int record = 0; record < int'(write_words[0]); record++)
+            if (int'(write_words[1 + 2 * record][63:56]) == block)
+                return record;
+        fail($sformatf("block %0d is not in the case file", block));
+        return 0;
+    endfunction
+
+    // The frame and the write start from one ilink_clk rising edge, the write up to 20 ns later, so that
+    // its last data bit is taken last_bit_ns after the frame's first beat. That bit comes 8,750 ns after
+    // spi_cs_n falls, and the frame ends 480 ns after its first beat.
+    localparam real SPI_WRITE_NS = 8750.0;
+    localparam real FRAME_NS = 480.0;
+
+    task automatic write_against_frame(input string label, input int space, input int address,
+                                       input logic [63:0] data, input int index, input real last_bit_ns);
+        int first_beat_ns = 20 * int'($ceil((SPI_WRITE_NS - last_bit_ns) / 20.0));
+        real delay_ns = real'(first_beat_ns) + last_bit_ns - SPI_WRITE_NS;
+        wait (!spi_requested && !frame_requested && !link_busy);
+        @(posedge ilink_clk);
+        fork
+            begin
+                #(delay_ns);
+                spi_write(space, address, data);
+            end
+            begin
+                #(real'(first_beat_ns) - 15.0);
+                start_frame(index, 24, 1'b1, 1'b1);
+            end
+        join
+        wait (!frame_requested);
+        $display("[%0.3f ns] %s: last data bit %0.1f clk cycles after the first beat, %0.1f after the frame end",
+                 $realtime, label, (spi_last_rise_ns - frame_start_ns) / period_ns,
+                 (spi_last_rise_ns - frame_start_ns - FRAME_NS) / period_ns);
+    endtask
+
+    // The start bit is updated at the falling tck edge in Update-DR, 500 ns after the data scan starts.
+    task automatic write_against_mbist(input string label, input int space, input int address,
+                                       input logic [63:0] data, input int offset_cycles);
+        logic [31:0] unused;
+        wait (!spi_requested && !jtag_requested);
+        fork
+            spi_write(space, address, data);
+            begin
+                #(SPI_WRITE_NS - 500.0 + real'(offset_cycles) * period_ns);
+                dr_scan(1, 32'h1, unused);
+            end
+        join
+        $display("[%0.3f ns] %s: MBIST_CTRL updated %0.1f clk cycles after the last data bit", $realtime, label,
+                 (jtag_update_ns - spi_last_rise_ns) / period_ns);
+    endtask
+
+    // Sweeps: L rows from L_FIRST cycles after the frame end, trace words from MBIST_FIRST cycles after the
+    // last bit, one clk cycle apart
+    localparam int L_POINTS = 12;
+    localparam int L_FIRST = -3;
+    localparam int MBIST_POINTS = 6;
+    localparam int MBIST_FIRST = -9;
+
+    function automatic string outcome(input int offset);
+        if (last_status[ACCESS_REFUSED])
+            return $sformatf(" %0d refused,", offset);
+        return $sformatf(" %0d taken,", offset);
+    endfunction
+
+    task automatic run_sequencer();
+        logic [15:0] status;
+        string outcomes;
+        start_servo(1'b0);
+        read_lanes();
+
+        // Scan armed 20 cycles into frame 2: no feedforward and no record for it, sample 0 from frame 3
+        play(0, 1, 1000, 1'b1);
+        write_against_frame("arm inside frame 2", SPACE_REGISTERS, REG_SCAN, 64'd4, 2, 20.0 * period_ns);
+        drain("frame under the arm");
+        expect_register("armed inside a frame", REG_SCAN, 32'h07FF07FF, 32'h00000004);
+        expect_status("armed inside a frame", bits(SCAN_ARMED, SCAN_RUNNING, SCAN_REFUSED), bits(SCAN_ARMED));
+        play(3, 7, 1000, 1'b1);
+        drain("scan after the arm");
+        expect_register("scan count", REG_SCAN, 32'h07FF07FF, 32'h00040004);
+        check_reads(0);
+
+        // Tap word 138 written six cycles before the last scan frame ends is used by the update.
+        reg_write(REG_CTRL, 32'h2);
+        reg_write(REG_SCAN, 32'd20);
+        play(8, 26, 200, 1'b1);
+        write_against_frame("tap word 138", SPACE_COEF0, 138, block_word(2, SPACE_COEF0, 138), 27,
+                            FRAME_NS - 6.0 * period_ns);
+        wait_update_end("tap word before the update", 1);
+        expect_status("tap word before the update", bits(ACCESS_REFUSED, UPDATE_DONE, LEARN_BUSY),
+                      bits(UPDATE_DONE));
+        reg_write(REG_STATUS, 32'(bits(UPDATE_DONE)));
+        play(28, 29, 1000, 1'b1);
+        drain("after the update with new taps");
+        check_reads(1);
+
+        // Rows of L written around the update start are either used by it or refused.
+        outcomes = "";
+        for (int point = 0; point < L_POINTS; point++) begin
+            int axis = point % 6;
+            int address = 160 + 2 * axis;
+            int first = 30 + 2 * point;
+            int offset = L_FIRST + point;
+            string label = $sformatf("L word %0d at %0d cycles after the frame end", address, offset);
+            reg_write(REG_SCAN, 32'd2);
+            play(first, first, 200, 1'b1);
+            write_against_frame(label, SPACE_COEF0, address, block_word(10 + point, SPACE_COEF0, address),
+                                first + 1, FRAME_NS + real'(offset) * period_ns);
+            wait_update_end(label, 2 + point);
+            expect_status(label, bits(UPDATE_DONE, LEARN_BUSY), bits(UPDATE_DONE));
+            outcomes = {outcomes, outcome(offset)};
+            reg_write(REG_STATUS, 32'(bits(ACCESS_REFUSED, UPDATE_DONE)));
+            check_reads(last_status[ACCESS_REFUSED] ? 11 + 2 * point : 10 + 2 * point);
+            write_block(40 + point);
+        end
+        $display("[%0.3f ns] L writes by cycles after the frame end:%s", $realtime, outcomes);
+        play(30 + 2 * L_POINTS, 30 + 2 * L_POINTS, 1000, 1'b1);
+        drain("after the L writes");
+
+        // Error trace writes against the MBIST start: the transaction ends, MBIST passes and the word is zero.
+        reg_write(REG_CTRL, 32'h1);
+        outcomes = "";
+        for (int point = 0; point < MBIST_POINTS; point++) begin
+            int record = block_record(80 + point);
+            logic [63:0] header = write_words[1 + 2 * record];
+            int offset = MBIST_FIRST + point;
+            string label = $sformatf("trace word %03h, MBIST start %0d cycles after the last bit", header[15:0],
+                                     offset);
+            select_ir(IR_MBIST_CTRL);
+            write_against_mbist(label, int'(header[18:16]), int'(header[15:0]), write_words[2 + 2 * record],
+                                offset);
+            check_miso_released();
+            expect_register(label, REG_ID, 32'hFFFFFFFF, CHIP_ID);
+            expect_status(label, bits(MBIST_ACTIVE, HALTED), bits(MBIST_ACTIVE, HALTED));
+            mbist_wait_done(label);
+            mbist_write(1'b0);
+            mbist_read(status);
+            if (status[15:14] !== 2'b00)
+                fail($sformatf("%s: MBIST status %04h after the start bit was cleared", label, status));
+            expect_status(label, bits(MBIST_ACTIVE, RELOAD_REQUIRED, COEF_VALID), bits(RELOAD_REQUIRED));
+            outcomes = {outcomes, outcome(offset)};
+            reg_write(REG_STATUS, 32'(bits(ACCESS_REFUSED)));
+            check_reads(5);
+        end
+        $display("[%0.3f ns] trace writes by cycles from the last bit to the MBIST start:%s", $realtime, outcomes);
+    endtask
+
     // Test sequence
     function automatic bit known_run(input string name);
         return name == "workload" || name == "jtag" || name == "mbist" || name == "drop_scan" || name == "coef_switch" ||
                name == "link_errors" || name == "saturation" || name == "resets" || name == "halt_restart" ||
-               name == "commit_pending" || name == "short_scans";
+               name == "commit_pending" || name == "short_scans" || name == "sequencer";
     endfunction
     bit run_done = 1'b0;
     bit run_started = 1'b0;
@@ -1695,5 +1858,6 @@ module magway_tb;
     initial begin wait (run_started); if (test_name == "halt_restart") begin run_halt_restart(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "commit_pending") begin run_commit_pending(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "short_scans") begin run_short_scans(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "sequencer") begin run_sequencer(); run_done = 1'b1; end end
 
 endmodule
