@@ -32,14 +32,16 @@ module magway_core #(
     output         stat_scan_active
 );
 
-    localparam GROUP_SERVO = 3;
-    localparam GROUP_SEQ   = 2;
-    localparam GROUP_ILINK = 1;
-    localparam GROUP_REGS  = 4;
-    localparam GROUP_OLINK = 4;
-    localparam GROUP_MBIST = 5;
-    localparam GROUP_COEF0 = 0;
-    localparam GROUP_COEF1 = 5;
+    // shift group of each unit, balanced by scan flop count
+    localparam GROUP_ILINK  = 0;
+    localparam GROUP_COEF0  = 0;
+    localparam GROUP_SERVO  = 1;
+    localparam GROUP_REGS   = 2;
+    localparam GROUP_MBIST  = 2;
+    localparam GROUP_MATRIX = 3;
+    localparam GROUP_OLINK  = 3;
+    localparam GROUP_COEF1  = 4;
+    localparam GROUP_SEQ    = 5;
 
     // scan ports stay open until scan insertion
     assign scan_out = 8'b0;
@@ -220,6 +222,7 @@ module magway_core #(
     // servo datapath
     servo_core u_servo (
         .clk            (clk_group[GROUP_SERVO]),
+        .clk_matrix     (clk_group[GROUP_MATRIX]),
         .rst_n          (core_rst_n),
         .beat_valid     (beat_valid),
         .beat_data      (beat_data),
@@ -252,6 +255,7 @@ module magway_core #(
     olink_tx u_olink (
         .clk         (clk_group[GROUP_OLINK]),
         .rst_n       (core_rst_n),
+        .test_mode   (test_mode),
         .force_valid (force_valid),
         .force_word  (force_word),
         .olink_busy  (olink_busy),

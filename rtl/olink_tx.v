@@ -3,6 +3,7 @@
 module olink_tx (
     input          clk,
     input          rst_n,
+    input          test_mode,
     input          force_valid,
     input  [143:0] force_word,
     output         olink_busy,
@@ -34,6 +35,7 @@ module olink_tx (
     end
 
     // buffer both clock roots
+    wire olink_launch_divided;
     wire olink_launch;
 
     clock_buf u_olink_clk_buf (
@@ -43,6 +45,14 @@ module olink_tx (
 
     clock_buf u_olink_launch_buf (
         .clk_in  (launch_divider),
+        .clk_out (olink_launch_divided)
+    );
+
+    // In test mode the beat registers take clk, so that they are scanned
+    clock_mux u_olink_launch_mux (
+        .clk0    (olink_launch_divided),
+        .clk1    (clk),
+        .select  (test_mode),
         .clk_out (olink_launch)
     );
 

@@ -2,6 +2,7 @@
 
 module servo_core (
     input          clk,
+    input          clk_matrix,
     input          rst_n,
     input          beat_valid,
     input  [15:0]  beat_data,
@@ -254,8 +255,9 @@ module servo_core (
         .product_carry (lent_carry)
     );
 
+    // The matrix MAC sits on its own shift group, so that no group holds more than a fifth of the scan flops
     servo_matrix_mac u_matrix (
-        .clk         (clk),
+        .clk         (clk_matrix),
         .rst_n       (rst_n),
         .op_valid    (matrix_valid),
         .op_row      (matrix_row),

@@ -30,6 +30,7 @@ module olink_tx_tb;
     olink_tx dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_mode   (1'b0),
         .force_valid (force_valid),
         .force_word  (force_word),
         .olink_busy  (olink_busy),

@@ -40,6 +40,7 @@ module servo_core_tb;
 
     servo_core dut (
         .clk            (clk),
+        .clk_matrix     (clk),
         .rst_n          (rst_n),
         .beat_valid     (beat_valid),
         .beat_data      (beat_data),
