@@ -56,7 +56,8 @@
       "+test=resets",
       "+test=halt_restart",
       "+test=commit_pending",
-      "+test=short_scans"
+      "+test=short_scans",
+      "+test=sequencer"
     ]
   },
   "spec": "doc/interface.rst",
