@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and again later
 by reading the plan against the requirements. Each row is a fault shown by a worked case, with the fix now in the
-design and the test or run that covers it. A cover marked "open" has not been run yet.
+design and the test or run that covers it. Every bench run named here passes on the RTL (``make bench``). A cover
+marked "open" has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,7 @@ design and the test or run that covers it. A cover marked "open" has not been ru
      - Beat registers clocked every ``clk`` cycle pair a launch with the wrong ``olink_clk`` edge, -3.33 ns
      - medium
      - beat registers on a rising-edge divided clock ``olink_launch`` in the right phase, no exception
-     - bench output link checker in every run; ``signoff`` port budgets on ``olink_*`` (open)
+     - bench output link checker in every run (passes); ``signoff`` port budgets on ``olink_*`` (open)
    * - R8
      - A 512-word March stream aliases on the 256-word macros and fails every good die
      - medium
@@ -70,7 +71,7 @@ design and the test or run that covers it. A cover marked "open" has not been ru
      - A dropped frame in a scan leaves a force value in the error trace or shifts it by a sample
      - medium
      - a dropped frame ends the scan without an update and sets ``scan_aborted``
-     - bench run ``test=drops``
+     - bench run ``test=drop_scan``
    * - R12
      - A falling-edge register stitched after a rising-edge cell loses a chain bit
      - medium
@@ -80,7 +81,7 @@ design and the test or run that covers it. A cover marked "open" has not been ru
      - SPI rewrites coefficients in place and a frame runs with a mixed, possibly unstable set
      - medium
      - two banks, commit at a frame boundary; taps and L refused during an update
-     - bench run ``test=commit``
+     - bench run ``test=coef_switch``
    * - R14
      - Macro input hold at the slow corner needs about 3,800 delay cells
      - medium
@@ -109,12 +110,12 @@ Second reading
      - high
      - ``halt`` is set by ``rst_n``, nothing is sent while halted, ``halt`` cannot clear before a commit, and the
        first frame after the halt reads zero states
-     - bench run ``test=halt``
+     - bench run ``test=halt_restart``
    * - S2
      - Coefficient writes after a commit reach the bank that is about to become active
      - high
      - coefficient writes refused from the commit until the switch; immediate switch while halted
-     - bench run ``test=commit``
+     - bench run ``test=commit_pending``
    * - S3
      - ``scan_en`` changes 30 ns into the cycle but is timed as arriving by 10 ns
      - medium
@@ -129,4 +130,36 @@ Second reading
      - An odd scan length lets a stale error reach the feedforward past the scan's end
      - medium
      - samples at and beyond the scan length keep their values; the upper half of the last word is masked
-     - bench run ``test=odd_scan``
+     - bench run ``test=short_scans``
+
+Model checking
+--------------
+
+The Murphi models of the trace sequencer (``make model``) found the orderings below. Each is now a rule of the
+design and a case of the bench run ``test=sequencer`` where the pins can reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Counterexample
+     - Rule
+     - Cover
+   * - A scan armed during a frame records that frame as sample 0 although its force had no feedforward
+     - a frame belongs to a scan only if it started while the scan was armed or running
+     - ``test=sequencer`` case (a)
+   * - A halt, unhalt and re-arm inside one frame records a stale frame
+     - the per-frame scan flag clears when a scan ends or aborts
+     - unit bench of ``trace_seq`` (three SPI writes cannot fit in one frame at the pins)
+   * - A tap write queued behind servo reads lands between the update's tap reads
+     - SPI goes ahead of the update on ``u_coef0``
+     - ``test=sequencer`` case (b)
+   * - An SPI trace access queued when MBIST starts reaches a macro under test
+     - while ``bist_active`` is high, SPI requests are acknowledged with no access
+     - ``test=sequencer`` case (c)
+   * - A seven-stage update pipeline writes w over the next error read in phase A
+     - the pipeline is six stages
+     - ``make model`` (pipeline model); a wrong sample in any update at the pins
+   * - f read at the first tap of a group meets the write of v after a tap stall
+     - f is read one group ahead
+     - unit bench of ``trace_seq`` with servo reads aimed at the tap buffer
