@@ -30,7 +30,7 @@ module ctrl_regs #(
     output reg        scan_arm,
     output reg [10:0] scan_length,
     output reg        stat_irq,
-    output            stat_fault,
+    output reg        stat_fault,
     output reg        stat_learn_busy,
     output reg        stat_scan_active,
 
@@ -200,8 +200,6 @@ module ctrl_regs #(
         end
     end
 
-    assign stat_fault = frame_dropped;
-
     // assemble STATUS
     wire [15:0] status = {state_bank, unhalt_refused, reload_required, update_done_flag, access_refused,
                           scan_refused, scan_aborted_flag, frame_dropped, coef_bank, mbist_active,
@@ -246,32 +244,49 @@ module ctrl_regs #(
         end
     end
 
-    // pulse stat_irq for 12 cycles
+    // pulse the interrupt for 12 cycles
+    reg       irq_pulse;
     reg [3:0] irq_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stat_irq <= 1'b0;
+            irq_pulse <= 1'b0;
             irq_count <= 4'd0;
         end else if (update_done) begin
-            stat_irq <= 1'b1;
+            irq_pulse <= 1'b1;
             irq_count <= 4'd0;
-        end else if (stat_irq) begin
-            stat_irq <= irq_count != 4'd11;
+        end else if (irq_pulse) begin
+            irq_pulse <= irq_count != 4'd11;
             irq_count <= irq_count + 4'd1;
         end
     end
 
-    // register the status pins
+    // The status pins are timed with two cycles of setup, so they move only on every other edge and hold each
+    // level for two cycles at least.
+    reg pin_phase;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pin_phase <= 1'b0;
+            stat_irq <= 1'b0;
+            stat_fault <= 1'b0;
             stat_learn_busy <= 1'b0;
             stat_scan_active <= 1'b0;
         end else begin
-            stat_learn_busy <= learn_busy;
-            stat_scan_active <= scan_armed || scan_running;
+            pin_phase <= !pin_phase;
+            if (pin_phase) begin
+                stat_irq <= irq_pulse;
+                stat_fault <= frame_dropped;
+                stat_learn_busy <= learn_busy;
+                stat_scan_active <= scan_armed || scan_running;
+            end
         end
     end
+
+    // check the two-cycle hold that the output timing relies on
+    status_pins_hold: assert property (@(posedge clk) disable iff (!rst_n)
+        $changed({stat_irq, stat_fault, stat_learn_busy, stat_scan_active}) |=>
+        $stable({stat_irq, stat_fault, stat_learn_busy, stat_scan_active}));
 
     // Select the read register in the cycle after the request. The SPI slave
     // holds the space and address until the next transaction's address bits,

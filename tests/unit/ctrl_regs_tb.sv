@@ -358,20 +358,21 @@ module ctrl_regs_tb;
         mbist_active = 1'b1;
         expect_register(5, 32'h0000_80FF, "live bits");
         check(stat_learn_busy && stat_scan_active, "status pins high");
+        // the status pins move on every other edge, so allow three
         scan_armed = 1'b0;
         learn_busy = 1'b0;
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         check(!stat_learn_busy && stat_scan_active, "stat_scan_active from scan_running");
         scan_running = 1'b0;
         scan_armed = 1'b1;
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         check(stat_scan_active, "stat_scan_active from scan_armed");
         coef_bank = 1'b0;
         state_bank = 1'b0;
         commit_pending = 1'b0;
         scan_armed = 1'b0;
         mbist_active = 1'b0;
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         check(!stat_scan_active, "stat_scan_active low");
 
         $display("ctrl_regs_tb: counters");

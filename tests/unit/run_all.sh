@@ -18,7 +18,7 @@ for bench in tests/unit/*_tb.sv; do
     top=$(basename "$bench" .sv)
     echo "unit: $top"
     rm -rf "$out/$top"
-    if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MODDUP \
+    if ! verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MODDUP \
         -Wno-SPECIFYIGN +define+FUNCTIONAL --top-module "$top" -Mdir "$out/$top" "$bench" \
         $(for file in rtl/*.v $models; do echo "-v $file"; done) > "$out/$top.build.log" 2>&1; then
         echo "unit: $top FAILED to build, see $out/$top.build.log"
