@@ -108,7 +108,7 @@ Clocks
      - 120 MHz (8.333 ns), 25 MHz in scan
      - the core clock
    * - ``ilink_clk``
-     - 50 MHz
+     - 50 MHz at most
      - asynchronous to ``clk``
    * - ``tck``
      - 10 MHz at most
@@ -578,7 +578,9 @@ Test modes
 ----------
 
 With ``test_mode`` high the clock gates are open, the resets of the core and link domains follow ``rst_n``
-directly, the input link flip-flops are clocked from ``clk``, and the TAP is held in reset. ``scan_en`` high shifts
+directly, the input link flip-flops and the output link's beat registers are clocked from ``clk``, and the TAP is
+held in reset. With ``scan_en`` low the chip then works as in operation, so a tester can run frames in capture
+configuration, with ``ilink_valid`` and ``ilink_data`` sampled at the rising edge of ``clk``. ``scan_en`` high shifts
 the eight chains from ``scan_in`` to ``scan_out``. In shift the flip-flops are split into six groups whose clocks
 are staggered on chip, so no edge clocks more than 30% of the scan flip-flops at once.
 
