@@ -31,6 +31,7 @@ check tools bash -c 'for tool in signoff verilator yosys openroad python3 klayou
 check model make model-test
 check unit env UNIT_THREADS=2 tests/unit/run_all.sh
 check bench make bench SIGNOFF_THREADS=$threads
+check coverage make coverage SIGNOFF_THREADS=$threads
 check mutants make mutants SIGNOFF_THREADS=$threads
 check place make place THREADS=$threads
 check early make early SIGNOFF_THREADS=$threads

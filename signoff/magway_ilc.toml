@@ -31,3 +31,10 @@ hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after floorplan and global placement"
+
+# Power and IR are judged over the update pass alone, where every trace macro and the lanes are busy; the
+# recording phase before it would dilute their switching about four times.
+[power]
+workload = "test=workload"
+from_ns = "update_start_ns"
+to_ns = "update_end_ns"
