@@ -213,8 +213,9 @@ proc stagger_sources {net muxes} {
     return [lsort -unique $found]
 }
 
-# A clock tree is taken as built when no net of the clock network drives more than 32 pins, four times the
-# library's fanout limit. The placed netlist has nets of over a thousand register clock pins.
+# The core clock tree is taken as built when no net that carries clk, or a shift group clock, drives more
+# than 32 pins, four times the library's fanout limit. The placed netlist has nets of over a thousand
+# register clock pins. Other clocks may keep a net without a tree.
 proc require_clock_tree {target} {
     set widest 0
     set widest_net ""
@@ -226,18 +227,27 @@ proc require_clock_tree {target} {
                 incr loads
             }
         }
-        if {$loads > 32} {
-            incr crowded
+        if {$loads <= 32} continue
+        set core_clock 0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            foreach clock [get_property $pin clocks] {
+                if {[regexp {^(clk|shift_group\d)$} [get_name $clock]]} {
+                    set core_clock 1
+                }
+            }
+            break
         }
+        if {!$core_clock} continue
+        incr crowded
         if {$loads > $widest} {
             set widest $loads
             set widest_net [plain [$net getName]]
         }
     }
-    if {$widest == 0} {
+    if {[llength [sta::find_all_clk_nets]] == 0} {
         cannot_run $target "no clock network found"
     }
     if {$crowded} {
-        cannot_run $target "no clock tree: $crowded clock nets drive more than 32 pins, $widest_net drives $widest"
+        cannot_run $target "no clock tree: $crowded nets of the core clock drive more than 32 pins, $widest_net drives $widest"
     }
 }

@@ -12,7 +12,7 @@ database=$1
 layout=${2:-}
 out=${MEASURE_OUT:-build/measure/run}
 jobs=${MEASURE_JOBS:-2}
-openroad=${OPENROAD:-openroad}
+openroad=${MEASURE_OPENROAD:-openroad}
 python=${PYTHON_EXE:-python3}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status

@@ -155,5 +155,5 @@ if {$closest eq ""} {
     verdict $target 1 "no TopMetal2 lines run side by side over $run um with one wider than $wide um"
 }
 verdict $target [expr {[llength $violations] == 0}] \
-    [format "closest run beside a wide line %.2f um (%s), %d pairs closer than %.0f um (limit %.0f um where one line is wider than %.0f um over %.0f um)" \
-        [microns $closest] $closest_place [llength $violations] $spacing $spacing $wide $run]
+    [format "closest run beside a wide line %.2f um (%s), pairs closer than %.0f um: %d (limit %.0f um where one line is wider than %.0f um over %.0f um)" \
+        [microns $closest] $closest_place $spacing [llength $violations] $spacing $wide $run]

@@ -71,5 +71,5 @@ if distances:
 else:
     closest = f"no run beside a wide line within {2 * spacing:.0f} um"
 verdict = "FAIL" if violations else "PASS"
-print(f"{verdict} {target}: {closest}, {len(violations)} closer than {spacing:.0f} um ({limit})")
+print(f"{verdict} {target}: {closest}, edge pairs closer than {spacing:.0f} um: {len(violations)} ({limit})")
 sys.exit(1 if violations else 0)
