@@ -8,6 +8,7 @@ SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
 include model/model.mk
+include scripts/measure/measure.mk
 
 .PHONY: all model unit bench mutants coverage early ci
 
