@@ -936,6 +936,45 @@ module magway_tb;
         status = value[15:0];
     endtask
 
+    // Memories given a fault by +sram_fault, by fail bit: u_ff[0] to u_ff[5], u_err[0] to u_err[5], u_coef0, u_coef1
+    logic [13:0] faulty_memories = 14'h0;
+
+    function automatic int memory_number(input string path);
+        string names [14] = '{"u_ff[0]", "u_ff[1]", "u_ff[2]", "u_ff[3]", "u_ff[4]", "u_ff[5]", "u_err[0]",
+                              "u_err[1]", "u_err[2]", "u_err[3]", "u_err[4]", "u_err[5]", "u_coef0", "u_coef1"};
+        for (int number = 0; number < 14; number++)
+            for (int start = 0; start + names[number].len() <= path.len(); start++)
+                if (path.substr(start, start + names[number].len() - 1) == names[number])
+                    return number;
+        return -1;
+    endfunction
+
+    initial begin : fault_list
+        string list;
+        string path;
+        bit in_path;
+        if ($value$plusargs("sram_fault=%s", list)) begin
+            path = "";
+            in_path = 1'b1;
+            list = {list, ","};
+            for (int index = 0; index < list.len(); index++) begin
+                if (list[index] == ",") begin
+                    if (memory_number(path) < 0)
+                        fail($sformatf("fault on %s, which is no memory of the chip", path));
+                    else
+                        faulty_memories[memory_number(path)] = 1'b1;
+                    path = "";
+                    in_path = 1'b1;
+                end else if (list[index] == ":") begin
+                    in_path = 1'b0;
+                end else if (in_path) begin
+                    path = {path, list.substr(index, index)};
+                end
+            end
+            $display("[%0.3f ns] MBIST must fail memories %04h", $realtime, faulty_memories);
+        end
+    end
+
     task automatic mbist_wait_done(input string label);
         logic [15:0] status;
         longint start = clk_cycles;
@@ -945,8 +984,11 @@ module magway_tb;
         end while (!status[14] && clk_cycles - start < 60000);
         if (!status[14])
             fail($sformatf("%s: MBIST not done after %0d cycles", label, clk_cycles - start));
-        else if (status[13:0] !== 14'h0 || status[15])
-            fail($sformatf("%s: MBIST status %04h", label, status));
+        else if (status[13:0] !== faulty_memories || status[15])
+            fail($sformatf("%s: MBIST status %04h, fail bits %04h expected", label, status, faulty_memories));
+        else if (faulty_memories != 14'h0)
+            $display("[%0.3f ns] %s: MBIST fails exactly the faulty memories %04h within %0d cycles", $realtime,
+                     label, faulty_memories, clk_cycles - start);
         else
             $display("[%0.3f ns] %s: MBIST passes on all 14 memories within %0d cycles", $realtime, label,
                      clk_cycles - start);
