@@ -303,7 +303,7 @@ def coef_switch():
 
 
 def link_errors():
-    case = Case("link_errors", trajectory(36, 12))
+    case = Case("link_errors", trajectory(36, 24))
     case.load(0, {}, SET_MAIN.words(0))
     case.chip.commit()
     case.chip.control(halt=False, learn_en=False)
@@ -314,6 +314,10 @@ def link_errors():
     case.chip.control(halt=True, learn_en=False)
     case.frame(10, good=False)
     case.frame(11)
+
+    # The bench slows the input link for the frames after the halt.
+    case.chip.control(halt=False, learn_en=False)
+    case.frames_through(12, 23)
     case.write_files()
 
 

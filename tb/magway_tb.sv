@@ -136,12 +136,14 @@ module magway_tb;
         end
     end
 
-    // The input link clock is free-running and out of phase with clk.
+    // The input link clock is free-running and out of phase with clk. Runs may slow it between frames.
+    real ilink_half_ns = 10.0;
+
     initial begin
         #3.7;
         forever begin
-            #10.0 ilink_clk = 1'b1;
-            #10.0 ilink_clk = 1'b0;
+            #(ilink_half_ns) ilink_clk = 1'b1;
+            #(ilink_half_ns) ilink_clk = 1'b0;
         end
     end
 
@@ -1342,6 +1344,17 @@ module magway_tb;
         drain("halted");
         expect_register("drop count when halted", REG_DROP_COUNT, 32'hFFFF, 32'd1);
         expect_register("frame count when halted", REG_FRAME_COUNT, 32'hFFFFFFFF, 32'd7);
+
+        // Slower input link clocks: at 5 MHz axis 5 arrives long after axes 0 to 4 are done
+        reg_write(REG_CTRL, 32'h0);
+        for (int index = 12; index < 24; index++) begin
+            ilink_half_ns = (index < 16) ? 100.0 : (index < 20) ? 40.0 : 15.0;
+            frame_gap(1500);
+            send_frame(index, 24, 1'b1);
+        end
+        drain("slow input link");
+        ilink_half_ns = 10.0;
+        expect_register("frame count after the slow link", REG_FRAME_COUNT, 32'hFFFFFFFF, 32'd19);
     endtask
 
     task automatic run_saturation();
