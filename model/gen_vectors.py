@@ -389,6 +389,14 @@ def halt_restart():
     case.frames_through(6, 7)
     case.chip.control(halt=False, learn_en=False)
     case.frames_through(0, 5)
+
+    # The bench resets into capture configuration, commits the same bank and repeats frames 0 to 5.
+    bank = case.chip.coef_bank
+    case.chip.reset()
+    case.chip.coef_bank = bank
+    case.chip.coef_valid = True
+    case.chip.control(halt=False, learn_en=False)
+    case.frames_through(0, 5)
     case.write_files()
 
 

@@ -136,12 +136,15 @@ module magway_tb;
         end
     end
 
-    // The input link clock is free-running and out of phase with clk. Runs may slow it between frames.
+    // The input link clock is free-running and out of phase with clk. Runs may slow it between frames, and
+    // stop it in capture configuration, where the link samples on clk.
     real ilink_half_ns = 10.0;
+    bit ilink_running = 1'b1;
 
     initial begin
         #3.7;
         forever begin
+            wait (ilink_running);
             #(ilink_half_ns) ilink_clk = 1'b1;
             #(ilink_half_ns) ilink_clk = 1'b0;
         end
@@ -269,20 +272,37 @@ module magway_tb;
     bit request_aligned;
     bit frame_requested = 1'b0;
 
-    // Drive each beat 5 ns after the rising edge of ilink_clk, inside the link's input delay window.
+    // Drive each beat 5 ns after the rising edge of ilink_clk, inside the link's input delay window, or 2 ns
+    // after the rising edge of clk in capture configuration.
+    bit link_on_clk = 1'b0;
+
+    task automatic link_edge();
+        if (link_on_clk)
+            @(posedge clk);
+        else
+            @(posedge ilink_clk);
+    endtask
+
+    task automatic beat_delay();
+        if (link_on_clk)
+            #2.0;
+        else
+            #5.0;
+    endtask
+
     initial begin : frame_driver
         forever begin
             wait (frame_requested);
             link_busy = 1'b1;
             beats_sent = 0;
             if (!request_aligned) begin
-                @(posedge ilink_clk);
-                #5.0;
+                link_edge();
+                beat_delay();
             end
             for (int beat = 0; beat < request_beats; beat++) begin
                 ilink_valid = 1'b1;
                 ilink_data = frame_beat(request_index, beat);
-                @(posedge ilink_clk);
+                link_edge();
                 beats_sent = beat + 1;
                 if (beat == 0) begin
                     frames_started++;
@@ -295,7 +315,7 @@ module magway_tb;
                     latency_queue.push_back(clk_cycles - ((last_clk_rise == $realtime) ? 1 : 0));
                     expect_queue.push_back(request_index);
                 end
-                #5.0;
+                beat_delay();
             end
             ilink_valid = 1'b0;
             ilink_data = 16'h0000;
@@ -1587,6 +1607,65 @@ module magway_tb;
         run_mbist("after the resets");
     endtask
 
+    // Capture configuration: test_mode high and scan_en low run the chip as in operation, with the input link
+    // on clk and the TAP in reset. scan_en stays low, because the netlist runs of this bench would shift.
+    task automatic run_capture();
+        logic [31:0] status;
+        logic unused;
+        reg_write(REG_CTRL, 32'h1);
+        reg_read(REG_STATUS, status);
+        loaded_bank = status[COEF_BANK];
+        reg_write(REG_DROP_COUNT, 32'h0);
+
+        // Enter test mode in reset and stop ilink_clk
+        rst_n = 1'b0;
+        wait_cycles(2);
+        test_mode = 1'b1;
+        ilink_running = 1'b0;
+        link_on_clk = 1'b1;
+        wait_cycles(4);
+        $display("[%0.3f ns] capture configuration", $realtime);
+
+        // Release rst_n: with no synchronizer, olink_clk toggles from the first falling clk edge on, and the link
+        // takes a frame that starts at the first rising edge.
+        @(posedge clk);
+        #1.0;
+        rst_n = 1'b1;
+        fork
+            for (int edge_count = 0; edge_count < 6; edge_count++) begin
+                @(negedge clk);
+                #0.5;
+                if (olink_clk !== 1'(edge_count % 2 == 0))
+                    fail($sformatf("olink_clk %b after clk falling edge %0d of test mode", olink_clk, edge_count + 1));
+            end
+            send_frame(0, 23, 1'b0, 1'b1);
+        join
+        wait_cycles(20);
+        expect_register("short frame at the first edge of test mode", REG_DROP_COUNT, 32'hFFFF, 32'd1);
+        expect_status("test mode after rst_n", RESET_MASK & ~bits(FRAME_DROPPED), RESET_VALUE);
+        reg_write(REG_STATUS, 32'(bits(FRAME_DROPPED)));
+
+        // The TAP stays in reset, so tdo is never driven.
+        jtag_move(1'b1);
+        jtag_move(1'b0);
+        jtag_move(1'b0);
+        for (int step = 0; step < 8; step++) begin
+            jtag_cycle(1'b0, 1'b1, unused);
+            check_tdo_released("Shift-DR in test mode");
+        end
+        jtag_move(1'b1);
+        jtag_move(1'b1);
+        jtag_move(1'b0);
+        check_tdo_released("test mode");
+
+        // Frames from zero states, checked against the model beat by beat
+        activate_loaded_bank();
+        reg_write(REG_CTRL, 32'h0);
+        play(0, 5, 1000, 1'b1);
+        drain("capture configuration");
+        expect_register("frames in test mode", REG_FRAME_COUNT, 32'hFFFFFFFF, 32'd6);
+    endtask
+
     task automatic run_halt_restart();
         run_mbist("start");
 
@@ -1617,6 +1696,7 @@ module magway_tb;
         reg_write(REG_CTRL, 32'h0);
         play(0, 5, 1000, 1'b1);
         drain("second run");
+        run_capture();
     endtask
 
     task automatic run_commit_pending();
