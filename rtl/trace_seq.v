@@ -106,6 +106,12 @@ module trace_seq #(
     wire update_finish;
     wire feed_read = frame_start && scanning;
 
+    // Next scan and update state, also copied into the write data selects
+    wire scan_stop = stop_running || stop_armed;
+    wire armed_next = !scan_stop && !record && (scan_armed || (scan_arm && !halt));
+    wire running_next = !scan_stop && (record ? !last_sample : scan_running);
+    wire busy_next = !update_finish && ((record && last_sample) ? learn_en : learn_busy);
+
     assign scan_count = count;
 
     always @(posedge clk or negedge rst_n) begin
@@ -124,10 +130,12 @@ module trace_seq #(
         end else begin
             update_done <= update_finish;
             scan_aborted <= stop_running;
+            scan_armed <= armed_next;
+            scan_running <= running_next;
+            learn_busy <= busy_next;
 
             // arm, ignored while halted
             if (scan_arm && !halt) begin
-                scan_armed <= 1'b1;
                 scan_length_q <= scan_length;
                 count <= 11'd0;
             end
@@ -147,24 +155,15 @@ module trace_seq #(
             if (record) begin
                 record_pending <= 1'b0;
                 count <= count_next;
-                scan_armed <= 1'b0;
-                scan_running <= !last_sample;
                 if (last_sample) begin
                     frame_in_scan <= 1'b0;
-                    learn_busy <= learn_en;
                 end
             end
 
             // a halt or a dropped frame ends the scan without an update
-            if (stop_running || stop_armed) begin
-                scan_armed <= 1'b0;
-                scan_running <= 1'b0;
+            if (scan_stop) begin
                 record_pending <= 1'b0;
                 frame_in_scan <= 1'b0;
-            end
-
-            if (update_finish) begin
-                learn_busy <= 1'b0;
             end
         end
     end
@@ -195,7 +194,7 @@ module trace_seq #(
     wire [8:0]  update_ff_addr;
     wire [1:0]  update_ff_bm;
     wire [5:0]  update_ff_axes;
-    wire        update_copy;
+    wire        update_copying;
     wire        lane_enable;
     wire        ring_load;
     wire        ring_shift;
@@ -242,7 +241,7 @@ module trace_seq #(
         .ff_addr          (update_ff_addr),
         .ff_bm            (update_ff_bm),
         .ff_axes          (update_ff_axes),
-        .copy             (update_copy),
+        .copying          (update_copying),
         .ring_load        (ring_load),
         .ring_shift       (ring_shift),
         .window_load      (window_load),
@@ -341,6 +340,19 @@ module trace_seq #(
     reg  [2:0]  spi_source;
     reg  [2:0]  spi_source_axis;
 
+    // Register bist_active once before it gates the ports and the SPI path.
+    // Enables are then low from the second edge after it rises, inside the
+    // wait that MBIST keeps before it enables the BIST ports.
+    reg bist_hold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_hold <= 1'b0;
+        end else begin
+            bist_hold <= bist_active;
+        end
+    end
+
     wire spi_coef0 = mem_space == 3'd1;
     wire spi_coef1 = mem_space == 3'd2;
     wire spi_ff = mem_space == 3'd3 && mem_axis < 3'd6;
@@ -349,12 +361,18 @@ module trace_seq #(
 
     // Answer at once without an access while MBIST owns the macros, and for
     // a space that has no memory here, so the SPI slave never hangs.
-    wire spi_drop = spi_ready && (bist_active || !(spi_coef0 || spi_coef1 || spi_ff || spi_err));
-    wire spi_c0 = spi_ready && !bist_active && spi_coef0 && !servo_c0_req;
-    wire spi_c1 = spi_ready && !bist_active && spi_coef1 && !servo_c1_req;
-    wire spi_ff_go = spi_ready && !bist_active && spi_ff;
-    wire spi_err_go = spi_ready && !bist_active && spi_err;
+    wire spi_drop = spi_ready && (bist_hold || !(spi_coef0 || spi_coef1 || spi_ff || spi_err));
+    wire spi_c0 = spi_ready && !bist_hold && spi_coef0 && !servo_c0_req;
+    wire spi_c1 = spi_ready && !bist_hold && spi_coef1 && !servo_c1_req;
+    wire spi_ff_go = spi_ready && !bist_hold && spi_ff;
+    wire spi_err_go = spi_ready && !bist_hold && spi_err;
     wire spi_issue = spi_drop || spi_c0 || spi_c1 || spi_ff_go || spi_err_go;
+
+    // Address selects leave out the MBIST gate, since the enables alone keep
+    // the ports idle
+    wire spi_c0_address = spi_ready && spi_coef0;
+    wire spi_ff_address = spi_ready && spi_ff;
+    wire spi_err_address = spi_ready && spi_err;
     wire [5:0] spi_axes = 6'd1 << mem_axis;
 
     assign mem_ack = spi_wait == 2'd1;
@@ -402,17 +420,17 @@ module trace_seq #(
             c1_wen <= 1'b0;
             c1_ren <= 1'b0;
         end else begin
-            c0_men <= !bist_active && (servo_c0_req || spi_c0 || update_c0_req);
-            c0_wen <= !bist_active && !servo_c0_req && spi_c0 && mem_write;
-            c0_ren <= !bist_active && (servo_c0_req || (spi_c0 && !mem_write) || (!spi_c0 && update_c0_req));
-            c1_men <= !bist_active && (servo_c1_req || spi_c1);
-            c1_wen <= !bist_active && (servo_c1_req ? servo_c1_write : spi_c1 && mem_write);
-            c1_ren <= !bist_active && (servo_c1_req ? !servo_c1_write : spi_c1 && !mem_write);
+            c0_men <= !bist_hold && (servo_c0_req || spi_c0 || update_c0_req);
+            c0_wen <= !bist_hold && !servo_c0_req && spi_c0 && mem_write;
+            c0_ren <= !bist_hold && (servo_c0_req || (spi_c0 && !mem_write) || (!spi_c0 && update_c0_req));
+            c1_men <= !bist_hold && (servo_c1_req || spi_c1);
+            c1_wen <= !bist_hold && (servo_c1_req ? servo_c1_write : spi_c1 && mem_write);
+            c1_ren <= !bist_hold && (servo_c1_req ? !servo_c1_write : spi_c1 && !mem_write);
         end
     end
 
     always @(posedge clk) begin
-        c0_addr <= servo_c0_req ? servo_c0_addr : (spi_c0 ? mem_addr[7:0] : update_c0_addr);
+        c0_addr <= servo_c0_req ? servo_c0_addr : (spi_c0_address ? mem_addr[7:0] : update_c0_addr);
         c0_din <= mem_wdata;
         c1_addr <= servo_c1_req ? servo_c1_addr : mem_addr[7:0];
         c1_din <= servo_c1_req ? servo_c1_wdata : mem_wdata;
@@ -457,30 +475,49 @@ module trace_seq #(
             err_wen_q <= 6'd0;
             err_ren_q <= 6'd0;
         end else begin
-            ff_men_q <= bist_active ? 6'd0 : ff_read_axes | ff_write_axes;
-            ff_wen_q <= bist_active ? 6'd0 : ff_write_axes;
-            ff_ren_q <= bist_active ? 6'd0 : ff_read_axes;
-            err_men_q <= bist_active ? 6'd0 : err_read_axes | err_write_axes;
-            err_wen_q <= bist_active ? 6'd0 : err_write_axes;
-            err_ren_q <= bist_active ? 6'd0 : err_read_axes;
+            ff_men_q <= bist_hold ? 6'd0 : ff_read_axes | ff_write_axes;
+            ff_wen_q <= bist_hold ? 6'd0 : ff_write_axes;
+            ff_ren_q <= bist_hold ? 6'd0 : ff_read_axes;
+            err_men_q <= bist_hold ? 6'd0 : err_read_axes | err_write_axes;
+            err_wen_q <= bist_hold ? 6'd0 : err_write_axes;
+            err_ren_q <= bist_hold ? 6'd0 : err_read_axes;
         end
     end
 
     always @(posedge clk) begin
-        ff_addr_q <= feed_read ? scan_word : (spi_ff_go ? mem_addr : update_ff_addr);
-        ff_bm_q <= spi_ff_go ? 2'b11 : update_ff_bm;
-        err_addr_q <= record_write ? scan_word : (spi_err_go ? mem_addr : update_err_addr);
-        err_bm_q <= record_write ? scan_bm : (spi_err_go ? 2'b11 : update_err_bm);
+        ff_addr_q <= feed_read ? scan_word : (spi_ff_address ? mem_addr : update_ff_addr);
+        ff_bm_q <= spi_ff_address ? 2'b11 : update_ff_bm;
+        err_addr_q <= record_write ? scan_word : (spi_err_address ? mem_addr : update_err_addr);
+        err_bm_q <= record_write ? scan_bm : (spi_err_address ? 2'b11 : update_err_bm);
     end
 
     // Write data, one register per axis shared by its two macros, which
-    // never take a write in the same cycle
+    // never take a write in the same cycle. Scans, updates and SPI trace
+    // accesses never overlap, so the source follows the state alone, and
+    // each source has its own select register to keep the selects of the
+    // 384 data registers apart.
+    reg         source_scan;
+    reg         source_update;
+    reg         source_spi;
     reg  [63:0] trace_din [0:5];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source_scan <= 1'b0;
+            source_update <= 1'b0;
+            source_spi <= 1'b1;
+        end else begin
+            source_scan <= armed_next || running_next;
+            source_update <= busy_next && !(armed_next || running_next);
+            source_spi <= !(armed_next || running_next || busy_next);
+        end
+    end
 
     generate
         for (axis = 0; axis < 6; axis = axis + 1) begin : g_din
             wire [31:0] error_sample = err_value[32 * axis +: 32];
             wire [63:0] result_word;
+            wire [63:0] update_word;
 
             if (LANES == 12) begin : g_pair_result
                 assign result_word = {lane_result[32 * (axis + 6) +: 32], lane_result[32 * axis +: 32]};
@@ -488,16 +525,12 @@ module trace_seq #(
                 assign result_word = {2{lane_result[32 * (axis % LANES) +: 32]}};
             end
 
+            assign update_word = update_copying ? err_dout[64 * axis +: 64] : result_word;
+
             always @(posedge clk) begin
-                if (record_write) begin
-                    trace_din[axis] <= {error_sample, error_sample};
-                end else if (spi_ff_go || spi_err_go) begin
-                    trace_din[axis] <= mem_wdata;
-                end else if (update_copy) begin
-                    trace_din[axis] <= err_dout[64 * axis +: 64];
-                end else begin
-                    trace_din[axis] <= result_word;
-                end
+                trace_din[axis] <= ({64{source_scan}} & {error_sample, error_sample}) |
+                                   ({64{source_update}} & update_word) |
+                                   ({64{source_spi}} & mem_wdata);
             end
 
             assign ff_din[64 * axis +: 64] = trace_din[axis];

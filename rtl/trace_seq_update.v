@@ -30,7 +30,7 @@ module trace_seq_update #(
     output wire [8:0]   ff_addr,
     output wire [1:0]   ff_bm,
     output wire [5:0]   ff_axes,
-    output wire         copy,
+    output reg          copying,
 
     // lane controls, consume stage
     output wire         ring_load,
@@ -254,7 +254,6 @@ module trace_seq_update #(
     assign ff_addr = read_feed ? feed_word : (ff_write ? write_count[9:1] : window_word);
     assign ff_bm = write_bm;
     assign ff_axes = (copy_write || read_feed) ? 6'b111111 : (ff_write ? write_axes : pass_axes);
-    assign copy = copy_write;
 
     // Phase, token and group registers
     always @(posedge clk or negedge rst_n) begin
@@ -267,14 +266,17 @@ module trace_seq_update #(
             write_count <= 11'd0;
             done <= 1'b0;
             lane_enable <= 1'b0;
+            copying <= 1'b0;
         end else begin
             done <= finish;
 
-            // phase changes
+            // phase changes, with phase D also in its own register for the
+            // write data selects
             if (start) begin
                 phase <= LOAD;
                 sub <= 1'b0;
                 lane_enable <= 1'b1;
+                copying <= 1'b0;
             end else if (start_a) begin
                 phase <= PHASE_A;
             end else if (start_b) begin
@@ -287,8 +289,10 @@ module trace_seq_update #(
                 phase <= PHASE_D;
                 sub <= 1'b0;
                 lane_enable <= 1'b0;
+                copying <= 1'b1;
             end else if (finish) begin
                 phase <= IDLE;
+                copying <= 1'b0;
             end
 
             // token and group counters

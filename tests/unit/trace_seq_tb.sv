@@ -644,6 +644,51 @@ module trace_seq_tb;
         compare_traces(1, "SPI under MBIST");
     endtask
 
+    // Servo reads on both coefficient memories every cycle while bist_active
+    // rises and falls: every enable must be low by the third edge after the
+    // rise, stay low, and come back after the fall
+    task automatic mbist_enables();
+        int edges;
+        bit stayed_low;
+        $display("memory enables against bist_active");
+        wait_frames_idle();
+        @(negedge clk);
+        servo_c0_req = 1'b1;
+        servo_c0_addr = 8'd0;
+        servo_c1_req = 1'b1;
+        servo_c1_write = 1'b0;
+        servo_c1_addr = 8'd64;
+        repeat (3) @(negedge clk);
+        check(c0_men && c1_men, "servo reads reach both coefficient memories");
+
+        bist_active = 1'b1;
+        edges = 0;
+        do begin
+            @(negedge clk);
+            edges++;
+        end while ((c0_men || c1_men || |ff_men || |err_men) && edges < 10);
+        $display("  enables low %0d edges after bist_active rises", edges);
+        check(edges <= 3, $sformatf("enables low %0d edges after bist_active rises", edges));
+
+        stayed_low = 1'b1;
+        repeat (20) begin
+            @(negedge clk);
+            if (c0_men || c1_men || |ff_men || |err_men) stayed_low = 1'b0;
+        end
+        check(stayed_low, "enables stay low while bist_active is high");
+
+        bist_active = 1'b0;
+        edges = 0;
+        do begin
+            @(negedge clk);
+            edges++;
+        end while (!(c0_men && c1_men) && edges < 10);
+        check(edges <= 3, $sformatf("servo reads resume %0d edges after bist_active falls", edges));
+        servo_c0_req = 1'b0;
+        servo_c1_req = 1'b0;
+        repeat (4) @(negedge clk);
+    endtask
+
     // ------------------------------------------------------------------
 
     initial begin
@@ -667,6 +712,7 @@ module trace_seq_tb;
         scan_armed_in_frame();
         rearm_in_frame();
         spi_under_mbist();
+        mbist_enables();
         scan_and_update(1024, 220, 6000);
         $display("update cycles for 1024 samples at %0d lanes: %0d", LANES, update_cycles);
 
