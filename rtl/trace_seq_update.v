@@ -32,7 +32,8 @@ module trace_seq_update #(
     output wire [5:0]   ff_axes,
     output reg          copying,
 
-    // lane controls, consume stage
+    // Lane controls one cycle ahead of their stage, since every lane
+    // registers its own copy. The tap is for the consume stage itself.
     output wire         ring_load,
     output wire         ring_shift,
     output wire         window_load,
@@ -47,13 +48,15 @@ module trace_seq_update #(
     output wire [17:0]  tap,
     output wire [3:0]   row_select,
 
-    // lane controls, multiply and accumulate stages
+    // multiply stage, and the f operand taken at the multiply stage
     output wire         multiply_high,
-    output wire         accumulate,
-    output wire         accumulate_first,
     output wire         add_feed,
     output wire         feed_half,
-    output wire         feed_sub
+    output wire         feed_sub,
+
+    // accumulate stage
+    output wire         accumulate,
+    output wire         accumulate_first
 );
 
     localparam STEP = (LANES == 12) ? 2 : 1;
@@ -138,24 +141,23 @@ module trace_seq_update #(
     reg  [6:1] valid;
     reg  [6:1] kind_a;
     reg  [6:1] kind_b;
-    reg  [3:1] kind_c;
+    reg  [2:1] kind_c;
     reg  [6:1] kind_d;
-    reg  [5:1] first;
+    reg  [4:1] first;
     reg  [6:1] last;
     reg  [6:1] high;
     reg  [6:1] pass;
-    reg  [3:1] half_e;
-    reg  [3:1] prev_e;
-    reg  [3:1] zero_e;
-    reg  [3:1] half_o;
-    reg  [3:1] zero_o;
-    reg  [5:1] feed_upper;
+    reg  [2:1] half_e;
+    reg  [2:1] prev_e;
+    reg  [2:1] zero_e;
+    reg  [2:1] half_o;
+    reg  [2:1] zero_o;
+    reg  [3:1] feed_upper;
     reg  [17:0] tap_1;
     reg  [17:0] tap_2;
     reg  [17:0] tap_3;
     reg  [4:0]  token_1;
     reg  [4:0]  token_2;
-    reg  [4:0]  token_3;
 
     wire first_now = in_a ? (token == 5'd0 || token == 5'd6) : token == 5'd0;
     wire last_now = in_a ? (token == 5'd5 || token == 5'd11) : group_end;
@@ -171,46 +173,45 @@ module trace_seq_update #(
     always @(posedge clk) begin
         kind_a <= {kind_a[5:1], in_a};
         kind_b <= {kind_b[5:1], in_b};
-        kind_c <= {kind_c[2:1], in_c};
+        kind_c <= {kind_c[1], in_c};
         kind_d <= {kind_d[5:1], in_d};
-        first <= {first[4:1], first_now};
+        first <= {first[3:1], first_now};
         last <= {last[5:1], last_now};
         high <= {high[5:1], in_a && token >= 5'd6};
         pass <= {pass[5:1], sub};
-        half_e <= {half_e[2:1], in_a ? group[0] : sample[0]};
-        prev_e <= {prev_e[2:1], in_window && sample[0]};
-        zero_e <= {zero_e[2:1], in_window && !even_inside};
-        half_o <= {half_o[2:1], !sample[0]};
-        zero_o <= {zero_o[2:1], !odd_inside};
-        feed_upper <= {feed_upper[4:1], group[0]};
+        half_e <= {half_e[1], in_a ? group[0] : sample[0]};
+        prev_e <= {prev_e[1], in_window && sample[0]};
+        zero_e <= {zero_e[1], in_window && !even_inside};
+        half_o <= {half_o[1], !sample[0]};
+        zero_o <= {zero_o[1], !odd_inside};
+        feed_upper <= {feed_upper[2:1], group[0]};
         tap_1 <= tap_now;
         tap_2 <= tap_1;
         tap_3 <= tap_2;
         token_1 <= token;
         token_2 <= token_1;
-        token_3 <= token_2;
     end
 
-    // Lane controls
-    assign ring_load = valid[3] && kind_a[3] && token_3 == 5'd0;
-    assign ring_shift = valid[3] && kind_a[3] && token_3 != 5'd0;
-    assign window_load = valid[3] && (kind_b[3] || kind_c[3]);
-    assign window_ff = kind_c[3];
-    assign operand_sub = pass[3] && !kind_a[3];
-    assign half_even = half_e[3];
-    assign prev_even = prev_e[3];
-    assign zero_even = zero_e[3];
-    assign half_odd = half_o[3];
-    assign zero_odd = zero_o[3];
-    assign tap_select = !kind_a[3];
+    // Lane controls, each from the stage before the one it serves
+    assign ring_load = valid[2] && kind_a[2] && token_2 == 5'd0;
+    assign ring_shift = valid[2] && kind_a[2] && token_2 != 5'd0;
+    assign window_load = valid[2] && (kind_b[2] || kind_c[2]);
+    assign window_ff = kind_c[2];
+    assign operand_sub = pass[2] && !kind_a[2];
+    assign half_even = half_e[2];
+    assign prev_even = prev_e[2];
+    assign zero_even = zero_e[2];
+    assign half_odd = half_o[2];
+    assign zero_odd = zero_o[2];
+    assign tap_select = !kind_a[2];
     assign tap = tap_3;
-    assign row_select = token_3[3:0];
-    assign multiply_high = high[4];
-    assign accumulate = valid[5] && !kind_d[5];
-    assign accumulate_first = first[5];
-    assign add_feed = kind_b[5];
-    assign feed_half = feed_upper[5];
-    assign feed_sub = pass[5];
+    assign row_select = token_2[3:0];
+    assign multiply_high = high[3];
+    assign add_feed = kind_b[3];
+    assign feed_half = feed_upper[3];
+    assign feed_sub = pass[3];
+    assign accumulate = valid[4] && !kind_d[4];
+    assign accumulate_first = first[4];
 
     // Results and copies to write
     wire result_write = valid[6] && last[6] && !kind_d[6];

@@ -4,7 +4,7 @@ const
   LANES : 6;
   N : 3;
   DEPTH : 6;
-  ACCUMULATE : 5;
+  FEED_STAGE : 4;
   WORDS : N / 2 + 1;
   SLOTS : 2 * WORDS;
   LAST_WORD : (N + 1) / 2;
@@ -350,8 +350,8 @@ begin
     endswitch;
   endif;
 
-  -- accumulate stage: phase B starts the sum from f
-  tok := pipe[ACCUMULATE];
+  -- multiply stage: phase B takes f, from which the sum starts
+  tok := pipe[FEED_STAGE];
   if tok.valid & tok.phase = P_B & tok.t = 0 then
     a := tok.sub;
     assert dout[a][K_FF].word = floor_half(tok.n) "f word gone from ff_dout";
