@@ -219,12 +219,8 @@ module learn_lane #(
         end
     endgenerate
 
-    // Coefficient operand
-    reg  [17:0] coefficient;
-
-    always @(posedge clk) begin
-        coefficient <= tap_select_q ? tap : l_rows[18 * row_select_q +: 18];
-    end
+    // Coefficient operand, registered by the multiplier
+    wire [17:0] coefficient = tap_select_q ? tap : l_rows[18 * row_select_q +: 18];
 
     // Multiply into carry-save rows
     wire [31:0] operand = multiply_high_q ? ring_high : ring_low;

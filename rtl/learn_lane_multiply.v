@@ -7,6 +7,7 @@ module learn_lane_multiply (
     input  wire         rst_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0]  multiplicand,
+    // a cycle ahead of the multiplicand, registered here as Booth digits
     input  wire [17:0]  multiplier,
     output reg  [55:0]  sum_row,
     output reg  [55:0]  carry_row
@@ -25,19 +26,34 @@ module learn_lane_multiply (
     wire [55:0] rows [0:9];
     wire [16:0] negative;
 
-    // Booth radix-4 partial products
+    // Booth radix-4 digits, recoded before the register so that the
+    // partial product selects leave a register
+    reg  [8:0]  digit_one;
+    reg  [8:0]  digit_two;
+    reg  [8:0]  digit_negative;
+
     genvar digit;
     generate
-        for (digit = 0; digit < 9; digit = digit + 1) begin : g_digit
+        for (digit = 0; digit < 9; digit = digit + 1) begin : g_recode
             wire [2:0] bits = recode[2 * digit +: 3];
-            wire       one = bits[1] ^ bits[0];
-            wire       two = (bits == 3'b011) || (bits == 3'b100);
-            wire [33:0] magnitude = one ? wide : (two ? {wide[32:0], 1'b0} : 34'd0);
-            wire [33:0] row = magnitude ^ {34{bits[2]}};
+
+            always @(posedge clk) begin
+                digit_one[digit] <= bits[1] ^ bits[0];
+                digit_two[digit] <= (bits == 3'b011) || (bits == 3'b100);
+                digit_negative[digit] <= bits[2];
+            end
+        end
+    endgenerate
+
+    // Booth radix-4 partial products
+    generate
+        for (digit = 0; digit < 9; digit = digit + 1) begin : g_digit
+            wire [33:0] magnitude = digit_one[digit] ? wide : (digit_two[digit] ? {wide[32:0], 1'b0} : 34'd0);
+            wire [33:0] row = magnitude ^ {34{digit_negative[digit]}};
             wire [55:0] placed = {22'd0, ~row[33], row[32:0]};
 
             assign rows[digit] = placed << (2 * digit);
-            assign negative[2 * digit] = bits[2];
+            assign negative[2 * digit] = digit_negative[digit];
             if (digit < 8) begin : g_gap
                 assign negative[2 * digit + 1] = 1'b0;
             end
