@@ -168,12 +168,26 @@ module trace_seq #(
         end
     end
 
-    // Feedforward of the current sample, straight from the capture registers
+    // Feedforward of the current sample. Register the selected halves here,
+    // so that the servo's feedforward add starts from a register rather than
+    // from the capture registers at the macros. The value is ready four
+    // cycles after frame_start, inside the servo's eight.
+    reg  [191:0] feed_value;
+
+    assign ff_value = feed_value;
+
     genvar axis;
     generate
         for (axis = 0; axis < 6; axis = axis + 1) begin : g_feed
             wire [63:0] word = ff_dout[64 * axis +: 64];
-            assign ff_value[32 * axis +: 32] = feed_enable ? (feed_upper ? word[63:32] : word[31:0]) : 32'd0;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    feed_value[32 * axis +: 32] <= 32'd0;
+                end else begin
+                    feed_value[32 * axis +: 32] <= feed_enable ? (feed_upper ? word[63:32] : word[31:0]) : 32'd0;
+                end
+            end
         end
     endgenerate
 
