@@ -147,7 +147,8 @@ the model then gave a counterexample.
   per-frame scan flag is cleared when a scan ends or aborts.
 - An SPI tap write accepted before the update starts goes ahead of the update's tap reads, because SPI has
   priority over the update on ``u_coef0``.
-- While ``bist_active`` is high the sequencer acknowledges SPI requests with zero data and no access.
+- From the cycle after ``bist_active`` rises until the cycle after it falls, the sequencer acknowledges SPI
+  requests with zero data and no access.
 - The update pipeline is six stages deep; at seven the write-back of w meets the next error read in phase A.
 - f is read one tap group ahead of the write of v.
 
