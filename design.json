@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=jtag",
-      "+test=mbist",
+      "+test=mbist +sram_fault=u_core.u_ff[1].u_sram:40:stuck0,u_core.u_err[2].u_sram:17:coupling:300:100",
       "+test=drop_scan",
       "+test=coef_switch",
       "+test=link_errors",

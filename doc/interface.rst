@@ -214,8 +214,9 @@ of ``clk`` that comes a quarter of the ``olink_clk`` period (4.17 ns) after a ri
 low between frames.
 
 Sample latency is counted in rising edges of ``clk``, from the ``ilink_clk`` edge that registers the last beat of a
-frame (not counting an edge at the same instant) up to and including the edge at which ``olink_valid`` rises. It is
-at most 88 cycles, and the design aims at 60.
+frame (not counting an edge at the same instant) up to and including the edge at which ``olink_valid`` rises. With
+the 50 MHz link it is at most 88 cycles, and the design aims at 60. A slower ``ilink_clk`` adds its own period,
+because the frame's end is seen only at the next ``ilink_clk`` edge.
 
 SPI
 ---

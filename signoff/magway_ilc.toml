@@ -6,6 +6,36 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# modes, each with its own constraints; func is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The board loads of 5 pF and, on the output link, 10 pF lie above the output pads' Liberty limit of 0.7 to
+# 2.6 pF, while their delay tables reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["g_olink_pads*.u_pad_olink_data/pad", "u_pad_olink_clk/pad", "u_pad_olink_valid/pad",
+        "g_scan_pads*.u_pad_scan_out/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad", "u_pad_stat_*/pad"]
+reason = "board load of 5 or 10 pF on an output pad, within the pad's delay tables but above its max_capacitance"
+
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 0.064 pF at the top
+# of their own delay tables. Each A_DOUT bit drives one register placed beside the macro.
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the SRAM view's A_DOUT limit of 6.4e-14 pF is below any cell's input; the load is held to its delay tables' 0.064 pF"
+
 # the project's behavioural SRAM models, which inject faults for the MBIST run
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
