@@ -246,19 +246,16 @@ module servo_filter_mac (
     // Load the multiplier operands. In the last block the matrix MAC borrows
     // the multiplier for the final column, while no filter work is left.
     // Between products the coefficient is zero, which keeps the Booth array
-    // still while the lanes read u_coef0 during an update.
-    reg [31:0] data_operand;
-    reg [23:0] coef_operand;
-    reg        negate_operand;
+    // still while the lanes read u_coef0 during an update. The coefficient
+    // leaves unregistered, since the multiplier registers its Booth digits.
+    reg  [31:0] data_operand;
+    wire [23:0] coef_operand = lend ? lend_coef : (valid_4 ? coef_word : 24'd0);
+    wire        negate_operand = negate && !lend;
 
     always @(posedge clk) begin
         if (lend) begin
-            coef_operand <= lend_coef;
-            negate_operand <= 1'b0;
             data_operand <= w_value;
         end else begin
-            coef_operand <= valid_4 ? coef_word : 24'd0;
-            negate_operand <= negate;
             case (source)
                 SOURCE_STATE: data_operand <= state_word[31:0];
                 SOURCE_HOLD: data_operand <= data_hold;

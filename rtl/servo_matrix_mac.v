@@ -133,18 +133,22 @@ module servo_matrix_mac (
     assign lend = valid_4 && last_4;
     assign lend_coef = matrix_coef;
 
-    // Zero the coefficient between products to keep the array still
-    reg [31:0] data_operand;
-    reg [13:0] coef_operand;
+    // Zero the coefficient between products to keep the array still. The
+    // multiplier registers it as Booth digits.
+    reg  [31:0] data_operand;
+    reg  [13:0] coef_operand;
 
     always @(posedge clk) begin
         data_operand <= w_value;
+    end
+
+    always @* begin
         if (!valid_4 || last_4) begin
-            coef_operand <= 14'd0;
+            coef_operand = 14'd0;
         end else if (half_4) begin
-            coef_operand <= {{2{matrix_coef[23]}}, matrix_coef[23:12]};
+            coef_operand = {{2{matrix_coef[23]}}, matrix_coef[23:12]};
         end else begin
-            coef_operand <= {2'b00, matrix_coef[11:0]};
+            coef_operand = {2'b00, matrix_coef[11:0]};
         end
     end
 

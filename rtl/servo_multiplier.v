@@ -5,6 +5,7 @@ module servo_multiplier #(
 ) (
     input                     clk,
     input      [31:0]         data,
+    // a cycle ahead of data, registered here as Booth digits
     input      [2*DIGITS-1:0] coef,
     input                     negate,
     output reg [57:0]         product_sum,
@@ -34,26 +35,39 @@ module servo_multiplier #(
         end
     endfunction
 
-    // Radix-4 Booth digits. A digit of -0 gives an all-ones row plus one,
-    // which is zero, so negate can simply invert every digit's sign.
+    // Radix-4 Booth digits, recoded ahead of their register so that the
+    // partial product selects start from a flop. A digit of -0 gives an
+    // all-ones row plus one, which is zero, so negate can simply invert
+    // every digit's sign.
     wire [2*DIGITS:0] coef_shifted = {coef, 1'b0};
-    wire [33:0]       data_single = {data[31], data[31], data};
-    wire [33:0]       data_double = {data[31], data, 1'b0};
-    wire [57:0]       rows [0:ROWS-1];
-    wire [DIGITS-1:0] digit_negative;
+    reg  [DIGITS-1:0] digit_one;
+    reg  [DIGITS-1:0] digit_two;
+    reg  [DIGITS-1:0] digit_negative;
 
     genvar digit;
     generate
-        for (digit = 0; digit < DIGITS; digit = digit + 1) begin : g_digits
-            wire        bit_high = coef_shifted[2 * digit + 2];
-            wire        bit_middle = coef_shifted[2 * digit + 1];
-            wire        bit_low = coef_shifted[2 * digit];
-            wire        one = bit_middle ^ bit_low;
-            wire        two = (bit_high & !bit_middle & !bit_low) | (!bit_high & bit_middle & bit_low);
-            wire [33:0] magnitude = one ? data_single : (two ? data_double : 34'd0);
-            wire [33:0] signed_row = (bit_high ^ negate) ? ~magnitude : magnitude;
+        for (digit = 0; digit < DIGITS; digit = digit + 1) begin : g_recode
+            wire bit_high = coef_shifted[2 * digit + 2];
+            wire bit_middle = coef_shifted[2 * digit + 1];
+            wire bit_low = coef_shifted[2 * digit];
 
-            assign digit_negative[digit] = bit_high ^ negate;
+            always @(posedge clk) begin
+                digit_one[digit] <= bit_middle ^ bit_low;
+                digit_two[digit] <= (bit_high & !bit_middle & !bit_low) | (!bit_high & bit_middle & bit_low);
+                digit_negative[digit] <= bit_high ^ negate;
+            end
+        end
+    endgenerate
+
+    // Partial products
+    wire [33:0] data_single = {data[31], data[31], data};
+    wire [33:0] data_double = {data[31], data, 1'b0};
+    wire [57:0] rows [0:ROWS-1];
+
+    generate
+        for (digit = 0; digit < DIGITS; digit = digit + 1) begin : g_digits
+            wire [33:0] magnitude = digit_one[digit] ? data_single : (digit_two[digit] ? data_double : 34'd0);
+            wire [33:0] signed_row = digit_negative[digit] ? ~magnitude : magnitude;
 
             // Invert the row's sign bit and add the constant below instead of
             // extending the sign to the top.
