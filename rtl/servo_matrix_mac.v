@@ -19,37 +19,41 @@ module servo_matrix_mac (
     output reg [143:0] force_word
 );
 
-    localparam [57:0] ROUND_HALF = 58'd524288;
-
-    // Delay the operation to the cycle its matrix word arrives
+    // Delay the operation to the cycle its matrix word arrives, and on
+    // through the multiplier, the addend, the ring and the force stages
     reg       valid_2;
     reg       valid_3;
     reg       valid_4;
     reg       valid_5;
     reg       valid_6;
     reg       valid_7;
+    reg       valid_8;
     reg [2:0] row_2;
     reg [2:0] row_3;
     reg [2:0] row_4;
     reg [2:0] row_5;
     reg [2:0] row_6;
     reg [2:0] row_7;
+    reg [2:0] row_8;
     reg       half_2;
     reg       half_3;
     reg       half_4;
     reg       half_5;
     reg       half_6;
+    reg       half_7;
     reg       first_2;
     reg       first_3;
     reg       first_4;
     reg       first_5;
     reg       first_6;
+    reg       restart_7;
     reg       last_2;
     reg       last_3;
     reg       last_4;
     reg       last_5;
     reg       last_6;
     reg       last_7;
+    reg       last_8;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,28 +63,33 @@ module servo_matrix_mac (
             valid_5 <= 1'b0;
             valid_6 <= 1'b0;
             valid_7 <= 1'b0;
+            valid_8 <= 1'b0;
             row_2 <= 3'd0;
             row_3 <= 3'd0;
             row_4 <= 3'd0;
             row_5 <= 3'd0;
             row_6 <= 3'd0;
             row_7 <= 3'd0;
+            row_8 <= 3'd0;
             half_2 <= 1'b0;
             half_3 <= 1'b0;
             half_4 <= 1'b0;
             half_5 <= 1'b0;
             half_6 <= 1'b0;
+            half_7 <= 1'b0;
             first_2 <= 1'b0;
             first_3 <= 1'b0;
             first_4 <= 1'b0;
             first_5 <= 1'b0;
             first_6 <= 1'b0;
+            restart_7 <= 1'b0;
             last_2 <= 1'b0;
             last_3 <= 1'b0;
             last_4 <= 1'b0;
             last_5 <= 1'b0;
             last_6 <= 1'b0;
             last_7 <= 1'b0;
+            last_8 <= 1'b0;
         end else begin
             valid_2 <= op_valid;
             valid_3 <= valid_2;
@@ -88,28 +97,33 @@ module servo_matrix_mac (
             valid_5 <= valid_4;
             valid_6 <= valid_5;
             valid_7 <= valid_6;
+            valid_8 <= valid_7;
             row_2 <= op_row;
             row_3 <= row_2;
             row_4 <= row_3;
             row_5 <= row_4;
             row_6 <= row_5;
             row_7 <= row_6;
+            row_8 <= row_7;
             half_2 <= op_half;
             half_3 <= half_2;
             half_4 <= half_3;
             half_5 <= half_4;
             half_6 <= half_5;
+            half_7 <= half_6;
             first_2 <= op_first;
             first_3 <= first_2;
             first_4 <= first_3;
             first_5 <= first_4;
             first_6 <= first_5;
+            restart_7 <= first_6 && !half_6;
             last_2 <= op_last;
             last_3 <= last_2;
             last_4 <= last_3;
             last_5 <= last_4;
             last_6 <= last_5;
             last_7 <= last_6;
+            last_8 <= last_7;
         end
     end
 
@@ -166,64 +180,73 @@ module servo_matrix_mac (
         .product_carry (product_carry)
     );
 
-    // Accumulate the six rows in a ring that turns once per column, so the
-    // row in front is always the one the next product belongs to. The low
-    // half stays in front, the high half turns the ring.
-    reg [57:0] ring [0:5];
-    reg [37:0] rounded;
+    // Add each product's carry-save pair into one addend. The high half
+    // sits 12 bits up, and the last column's products come from the filter
+    // multiplier.
+    reg [57:0] addend;
 
     wire [57:0] addend_sum = last_6 ? lent_sum : (half_6 ? {product_sum[45:0], 12'd0} : product_sum);
     wire [57:0] addend_carry = last_6 ? lent_carry : (half_6 ? {product_carry[45:0], 12'd0} : product_carry);
-    wire [57:0] acc_base = (first_6 && !half_6) ? ROUND_HALF : ring[0];
-    wire [57:0] acc_next = acc_base + addend_sum + addend_carry;
-    wire        ring_turn = half_6 || last_6;
+
+    always @(posedge clk) begin
+        addend <= addend_sum + addend_carry;
+    end
+
+    // Select the feedforward of the row whose sum restarts. The value is
+    // stable from 8 cycles after frame_start to the next frame_start, and
+    // column 0 starts only after axis 0 has been filtered.
+    reg [31:0] feedforward;
+
+    always @(posedge clk) begin
+        case (row_6)
+            3'd0: feedforward <= ff_value[31:0];
+            3'd1: feedforward <= ff_value[63:32];
+            3'd2: feedforward <= ff_value[95:64];
+            3'd3: feedforward <= ff_value[127:96];
+            3'd4: feedforward <= ff_value[159:128];
+            default: feedforward <= ff_value[191:160];
+        endcase
+    end
+
+    // Accumulate the six rows in a ring that turns once per column, so the
+    // row in front is always the one the next product belongs to. The low
+    // half stays in front, the high half turns the ring. A row's sum starts
+    // from f * 2^20 + 2^19, so its bits 57 to 20 end as rnd(x, 20) + f, and
+    // the sum stays far inside 58 bits.
+    reg [57:0] ring [0:5];
+
+    wire [57:0] acc_base = restart_7 ? {{6{feedforward[31]}}, feedforward, 20'h8_0000} : ring[0];
+    wire [57:0] acc_next = acc_base + addend;
+    wire        ring_turn = half_7 || last_7;
 
     integer slot;
 
     always @(posedge clk) begin
-        if (valid_6 && ring_turn) begin
+        if (valid_7 && ring_turn) begin
             for (slot = 0; slot < 5; slot = slot + 1) begin
                 ring[slot] <= ring[slot + 1];
             end
             ring[5] <= acc_next;
-        end else if (valid_6) begin
+        end else if (valid_7) begin
             ring[0] <= acc_next;
         end
     end
 
-    // Only the last column's sums are used here, one cycle after they form
-    always @(posedge clk) begin
-        rounded <= acc_next[57:20];
-    end
-
-    // Add the feedforward and saturate to 24 bits
-    reg [31:0] feedforward;
+    // Saturate to 24 bits. The last column's sum is at the back of the ring
+    // for the cycle after it forms.
+    reg [23:0] force_value;
 
     always @* begin
-        case (row_7)
-            3'd0: feedforward = ff_value[31:0];
-            3'd1: feedforward = ff_value[63:32];
-            3'd2: feedforward = ff_value[95:64];
-            3'd3: feedforward = ff_value[127:96];
-            3'd4: feedforward = ff_value[159:128];
-            default: feedforward = ff_value[191:160];
-        endcase
-    end
-
-    wire [38:0] force_wide = {rounded[37], rounded} + {{7{feedforward[31]}}, feedforward};
-    reg  [23:0] force_value;
-
-    always @* begin
-        if (force_wide[38:23] == {16{force_wide[38]}}) begin
-            force_value = force_wide[23:0];
-        end else if (force_wide[38]) begin
+        if (ring[5][57:43] == {15{ring[5][57]}}) begin
+            force_value = ring[5][43:20];
+        end else if (ring[5][57]) begin
             force_value = 24'h80_0000;
         end else begin
             force_value = 24'h7f_ffff;
         end
     end
 
-    wire force_step = valid_7 && last_7;
+    wire force_step = valid_8 && last_8;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -233,6 +256,6 @@ module servo_matrix_mac (
         end
     end
 
-    assign result_done = force_step && row_7 == 3'd5;
+    assign result_done = force_step && row_8 == 3'd5;
 
 endmodule
