@@ -280,49 +280,70 @@ module servo_filter_mac (
     // Carry the accumulate control beside the multiplier
     reg       valid_5;
     reg       valid_6;
-    reg       valid_7;
     reg [1:0] target_5;
     reg [1:0] target_6;
     reg       first_5;
-    reg       first_6;
+    reg       base_round_6;
+    reg       base_biquad1_6;
+    reg       base_shared_6;
     reg [2:0] final_5;
     reg [2:0] final_6;
-    reg [2:0] final_7;
+    reg       addend_i1_7;
+    reg       addend_integral_7;
+    reg       write_i_7;
+    reg       write_u_7;
+    reg       write_v_7;
+    reg       write_w_7;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_5 <= 1'b0;
             valid_6 <= 1'b0;
-            valid_7 <= 1'b0;
             target_5 <= TARGET_BIQUAD1;
             target_6 <= TARGET_BIQUAD1;
             first_5 <= 1'b0;
-            first_6 <= 1'b0;
+            base_round_6 <= 1'b0;
+            base_biquad1_6 <= 1'b0;
+            base_shared_6 <= 1'b0;
             final_5 <= FINAL_NONE;
             final_6 <= FINAL_NONE;
-            final_7 <= FINAL_NONE;
+            addend_i1_7 <= 1'b0;
+            addend_integral_7 <= 1'b0;
+            write_i_7 <= 1'b0;
+            write_u_7 <= 1'b0;
+            write_v_7 <= 1'b0;
+            write_w_7 <= 1'b0;
         end else begin
             valid_5 <= valid_4;
             valid_6 <= valid_5;
-            valid_7 <= valid_6;
             target_5 <= target;
             target_6 <= target_5;
             first_5 <= first;
-            first_6 <= first_5;
+            base_round_6 <= first_5;
+            base_biquad1_6 <= !first_5 && target_5 == TARGET_BIQUAD1;
+            base_shared_6 <= !first_5 && target_5 != TARGET_BIQUAD1;
             final_5 <= final_kind;
             final_6 <= final_5;
-            final_7 <= final_6;
+            addend_i1_7 <= final_6 == FINAL_I;
+            addend_integral_7 <= final_6 == FINAL_U;
+            write_i_7 <= valid_6 && final_6 == FINAL_I;
+            write_u_7 <= valid_6 && final_6 == FINAL_U;
+            write_v_7 <= valid_6 && final_6 == FINAL_V;
+            write_w_7 <= valid_6 && final_6 == FINAL_W;
         end
     end
 
     // Accumulate. The first product of a sum starts from 2^19, so rnd(x, 20)
     // is the sum shifted right by 20. The shared accumulator holds the PID
     // sum and then the second biquad, whose first product lands after u.
+    // Each result comes from the sum that its own product completes a cycle
+    // earlier, so one register with the latest rounded sum serves them all.
     reg [57:0] acc_biquad1;
     reg [57:0] acc_shared;
-    reg [37:0] acc_integral;
+    reg [37:0] acc_rounded;
 
-    wire [57:0] acc_base = first_6 ? ROUND_HALF : (target_6 == TARGET_BIQUAD1 ? acc_biquad1 : acc_shared);
+    wire [57:0] acc_base = ({58{base_biquad1_6}} & acc_biquad1) | ({58{base_shared_6}} & acc_shared)
+                         | (base_round_6 ? ROUND_HALF : 58'd0);
     wire [57:0] acc_next = acc_base + product_sum + product_carry;
 
     always @(posedge clk) begin
@@ -332,48 +353,30 @@ module servo_filter_mac (
         if (valid_6 && target_6 == TARGET_SHARED) begin
             acc_shared <= acc_next;
         end
-        if (valid_6 && target_6 == TARGET_INTEGRAL) begin
-            acc_integral <= acc_next[57:20];
+        if (valid_6) begin
+            acc_rounded <= acc_next[57:20];
         end
     end
 
-    // Round and saturate i, u, v and w
-    reg [37:0] result_sum;
-    reg [31:0] result_addend;
+    // Round and saturate i, u, v and w. The addend has selects of its own,
+    // apart from the write enables, to keep their fan-out down.
+    wire [31:0] result_addend = ({32{addend_i1_7}} & state_i1) | ({32{addend_integral_7}} & integral_reg);
 
     always @* begin
-        case (final_7)
-            FINAL_I: begin
-                result_sum = acc_integral;
-                result_addend = state_i1;
-            end
-            FINAL_U: begin
-                result_sum = acc_shared[57:20];
-                result_addend = integral_reg;
-            end
-            FINAL_V: begin
-                result_sum = acc_biquad1[57:20];
-                result_addend = 32'd0;
-            end
-            default: begin
-                result_sum = acc_shared[57:20];
-                result_addend = 32'd0;
-            end
-        endcase
-        result = saturate32({result_sum[37], result_sum} + {{7{result_addend[31]}}, result_addend});
+        result = saturate32({acc_rounded[37], acc_rounded} + {{7{result_addend[31]}}, result_addend});
     end
 
     always @(posedge clk) begin
-        if (valid_7 && final_7 == FINAL_I) begin
+        if (write_i_7) begin
             integral_reg <= result;
         end
-        if (valid_7 && final_7 == FINAL_U) begin
+        if (write_u_7) begin
             u_reg <= result;
         end
-        if (valid_7 && final_7 == FINAL_V) begin
+        if (write_v_7) begin
             v_reg <= result;
         end
-        if (valid_7 && final_7 == FINAL_W) begin
+        if (write_w_7) begin
             w_value <= result;
         end
     end
