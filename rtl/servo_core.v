@@ -128,14 +128,19 @@ module servo_core (
 
     assign state_bank = state_bank_reg;
 
-    // Beats. Beat 0 comes with frame_start, before busy is set.
+    // Beats. Beat 0 comes with frame_start, before busy is set, and no other
+    // beat does, so the last beat of an axis counts on busy alone. This keeps
+    // halt out of the error writes and the sequencer.
     wire       beat_take = beat_valid && (busy || accept) && beat_index < 5'd24;
     wire [2:0] beat_axis = beat_index[4:2];
-    wire       beat_last = beat_take && beat_index[1:0] == 2'd3;
+    wire       beat_last = beat_valid && busy && beat_index < 5'd24 && beat_index[1:0] == 2'd3;
 
     reg [15:0] position_high;
     reg [15:0] position_low;
-    reg [15:0] setpoint_high;
+    reg [16:0] upper_difference;
+    reg [16:0] upper_borrowed;
+
+    wire [16:0] upper_next = {beat_data[15], beat_data} - {position_high[15], position_high};
 
     always @(posedge clk) begin
         if (beat_take && beat_index[1:0] == 2'd0) begin
@@ -145,14 +150,18 @@ module servo_core (
             position_low <= beat_data;
         end
         if (beat_take && beat_index[1:0] == 2'd2) begin
-            setpoint_high <= beat_data;
+            upper_difference <= upper_next;
+            upper_borrowed <= upper_next - 17'd1;
         end
     end
 
-    // e = sat32(s - p), formed as the fourth beat of an axis arrives
-    wire [32:0] error_wide = {setpoint_high[15], setpoint_high, beat_data} - {position_high[15], position_high, position_low};
-    wire [31:0] error_value = error_wide[32] == error_wide[31] ? error_wide[31:0]
-                            : (error_wide[32] ? 32'h8000_0000 : 32'h7fff_ffff);
+    // e = sat32(s - p), formed as the fourth beat of an axis arrives. The
+    // upper half is ready from the third beat for either borrow, so only the
+    // lower half's borrow is left in the cycle of the fourth.
+    wire [16:0] lower_wide = {1'b0, beat_data} - {1'b0, position_low};
+    wire [16:0] upper = lower_wide[16] ? upper_borrowed : upper_difference;
+    wire [31:0] error_value = upper[16] == upper[15] ? {upper[15:0], lower_wide[15:0]}
+                            : (upper[16] ? 32'h8000_0000 : 32'h7fff_ffff);
 
     reg [31:0] axis_errors [0:5];
     reg [5:0]  axis_ready;
