@@ -288,8 +288,6 @@ module servo_filter_mac (
     reg       base_shared_6;
     reg [2:0] final_5;
     reg [2:0] final_6;
-    reg       addend_i1_7;
-    reg       addend_integral_7;
     reg       write_i_7;
     reg       write_u_7;
     reg       write_v_7;
@@ -307,8 +305,6 @@ module servo_filter_mac (
             base_shared_6 <= 1'b0;
             final_5 <= FINAL_NONE;
             final_6 <= FINAL_NONE;
-            addend_i1_7 <= 1'b0;
-            addend_integral_7 <= 1'b0;
             write_i_7 <= 1'b0;
             write_u_7 <= 1'b0;
             write_v_7 <= 1'b0;
@@ -324,8 +320,6 @@ module servo_filter_mac (
             base_shared_6 <= !first_5 && target_5 != TARGET_BIQUAD1;
             final_5 <= final_kind;
             final_6 <= final_5;
-            addend_i1_7 <= final_6 == FINAL_I;
-            addend_integral_7 <= final_6 == FINAL_U;
             write_i_7 <= valid_6 && final_6 == FINAL_I;
             write_u_7 <= valid_6 && final_6 == FINAL_U;
             write_v_7 <= valid_6 && final_6 == FINAL_V;
@@ -358,10 +352,15 @@ module servo_filter_mac (
         end
     end
 
-    // Round and saturate i, u, v and w. The addend has selects of its own,
-    // apart from the write enables, to keep their fan-out down.
-    wire [31:0] result_addend = ({32{addend_i1_7}} & state_i1) | ({32{addend_integral_7}} & integral_reg);
+    // Register the addend of the next result: i1 for i, and for u the i
+    // that the result stage forms in the same cycle, since u follows i.
+    reg [31:0] result_addend;
 
+    always @(posedge clk) begin
+        result_addend <= ({32{final_6 == FINAL_I}} & state_i1) | ({32{final_6 == FINAL_U}} & result);
+    end
+
+    // Round and saturate i, u, v and w
     always @* begin
         result = saturate32({acc_rounded[37], acc_rounded} + {{7{result_addend[31]}}, result_addend});
     end
