@@ -1,0 +1,93 @@
+# Magway-ILC back end: clock tree, routing, ECO, GDS and sign-off
+
+PLACED_DB ?= $(FLOW_OUT)/3_3_placed.odb
+MODE ?= func
+ROUTE_THREADS ?= 6
+
+# Clock tree settings. The root buffers stand at most CTS_BUF_DISTANCE um apart, the stagger keeps its five
+# steps of three delay cells, and the macros are clocked MACRO_CLOCK_LEAD ns ahead of their registers.
+CTS_BUF_DISTANCE ?= 300
+STAGGER_CELLS ?= 15
+MACRO_CLOCK_LEAD ?= 0.4
+HOLD_MARGIN ?= 0.1
+SETUP_REPAIR_TNS ?= 100
+
+SIGNOFF_OUT ?= build/signoff/magway_ilc
+
+export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_LEAD HOLD_MARGIN SETUP_REPAIR_TNS
+
+BACKEND_COMMON := flow/load.tcl flow/checks.tcl flow/clock_cells.tcl $(SDC_FILES)
+
+.PHONY: cts global_route route eco finish gds backend_image signoff
+
+cts: $(FLOW_OUT)/4_cts.odb
+global_route: $(FLOW_OUT)/5_1_grt.odb
+route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
+finish: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
+backend_image: $(FLOW_OUT)/routed.png
+
+$(FLOW_OUT)/cts.stamp: flow/cts.tcl flow/shift_groups.tcl $(BACKEND_COMMON) $(PLACED_DB) FORCE
+	$(call stamp,$(THREADS) $(MODE) $(CTS_BUF_DISTANCE) $(STAGGER_CELLS) $(MACRO_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS))
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
+	$(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || (tail -20 $(FLOW_OUT)/cts.log; exit 1)
+	@grep "^stagger\|^macro clock\|^corner" $(FLOW_OUT)/cts.log
+
+$(FLOW_OUT)/global_route.stamp: flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_OUT)/4_cts.odb FORCE
+	$(call stamp,$(THREADS) $(MODE) $(HOLD_MARGIN))
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.stamp
+	$(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || (tail -20 $(FLOW_OUT)/global_route.log; exit 1)
+	@grep "^overflow\|^antennas\|^corner" $(FLOW_OUT)/global_route.log
+
+$(FLOW_OUT)/route.stamp: flow/route.tcl flow/route_checks.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_THREADS))
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp
+	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
+	@grep "^router\|^antennas" $(FLOW_OUT)/route.log
+
+$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/route_checks.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) $(FLOW_OUT)/5_2_route.odb FORCE
+	$(call stamp,$(ROUTE_THREADS))
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
+	@grep "^eco\|^router" $(FLOW_OUT)/eco.log
+
+$(FLOW_OUT)/finish.stamp: flow/finish.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
+	$(call stamp,$(THREADS))
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
+	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || (tail -20 $(FLOW_OUT)/finish.log; exit 1)
+	@grep "^corner\|^final" $(FLOW_OUT)/finish.log
+$(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
+
+# Stream the layout, then add the seal ring and the metal fill
+$(FLOW_OUT)/gds.stamp: flow/stream.py $(FLOW_OUT)/6_final.def FORCE
+	$(call stamp,$(DIE_WIDTH) $(DIE_HEIGHT) $(SRAM_MACROS))
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
+	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(FLOW_OUT)/6_final.def -rd top=$(TOP) \
+		-rd out_file=$(FLOW_OUT)/6_streamed.gds > $(FLOW_OUT)/stream.log 2>&1 || (tail -20 $(FLOW_OUT)/stream.log; exit 1)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz \
+		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+		-rd width=$(DIE_WIDTH) -rd height=$(DIE_HEIGHT) -rd input=$(FLOW_OUT)/6_streamed.gds \
+		-rd output=$(FLOW_OUT)/6_sealed.gds > $(FLOW_OUT)/sealring.log 2>&1 || (tail -20 $(FLOW_OUT)/sealring.log; exit 1)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz \
+		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd no_activ \
+		-rd output_file=$(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_sealed.gds > $(FLOW_OUT)/metal_fill.log 2>&1 \
+		|| (tail -20 $(FLOW_OUT)/metal_fill.log; exit 1)
+	@grep "^stream" $(FLOW_OUT)/stream.log
+
+# Picture of the routed chip
+$(FLOW_OUT)/routed.png: flow/routed_image.py $(FLOW_OUT)/6_final.def
+	$(KLAYOUT) -zz -r flow/routed_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image_file=$@ -rd width=1600
+
+# Rebuild everything from the checkout to GDS, then run sign-off and the project's own measurements and
+# simulations. Every part runs, and the target fails if any of them failed.
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png
+	@failed=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory measure MEASURE_DB=$(FLOW_OUT)/6_final.odb \
+		MEASURE_GDS=$(FLOW_OUT)/6_final.gds MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed=1; \
+	for script in scripts/sim/*.sh; do \
+		[ "$$script" = scripts/sim/common.sh ] && continue; \
+		SIM_DB=$(FLOW_OUT)/6_final.odb $$script || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: some part failed"; exit 1; fi

@@ -1,0 +1,469 @@
+# Clock cells of the RTL and the macro clock taps
+
+proc is_register {master} {
+    return [regexp {^sg13g2_(s?df|dl)} [$master getName]]
+}
+
+# Collect the cells that carry a clock: everything between the clock sources and the register clock pins,
+# found forward from every clock source and back from each generated clock's source to its register
+proc rtl_clock_cells {block} {
+    set found {}
+    set waiting {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set name [string map {\\ {}} [get_full_name $source]]
+            set port [$block findBTerm $name]
+            if {$port ne "NULL"} {
+                lappend waiting [$port getNet]
+                continue
+            }
+            set pin [$block findITerm $name]
+            lappend waiting [$pin getNet]
+
+            # Walk back through the buffers and muxes ahead of a generated clock
+            set behind [list [$pin getInst]]
+            while {[llength $behind]} {
+                set behind [lassign $behind inst]
+                if {[dict exists $found [$inst getName]] || [is_register [$inst getMaster]]} continue
+                dict set found [$inst getName] $inst
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                    if {[[$iterm getMTerm] getName] eq "S"} continue
+                    set driver [[$iterm getNet] getFirstOutput]
+                    if {$driver ne "NULL"} {
+                        lappend behind [$driver getInst]
+                    }
+                }
+            }
+        }
+    }
+
+    # Walk forward to the register clock pins, through pads, buffers, delay cells, inverters, muxes and gates
+    set seen {}
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set inst [$sink getInst]
+            set master [$inst getMaster]
+            set pin [[$sink getMTerm] getName]
+            if {[$master isBlock] || [is_register $master]} continue
+            if {[string match sg13g2_IOPad* [$master getName]]} {
+                set core_side [$inst findITerm p2c]
+                if {$pin eq "pad" && $core_side ne "NULL"} {
+                    lappend waiting [$core_side getNet]
+                }
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|dlygate|inv|mux2|s?lgcp)} [$master getName]]} continue
+            if {[string match sg13g2_mux2* [$master getName]] && $pin eq "S"} continue
+            dict set found [$inst getName] $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend waiting [$iterm getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Stop unless the shift stagger is whole: six group muxes, their select gate and the delay cells ahead of them
+proc check_stagger {block expected} {
+    set muxes [stagger_muxes $block]
+    set delay_cells {}
+    foreach mux $muxes {
+        set net [[$mux findITerm A1] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} break
+            dict set delay_cells [[$driver getInst] getName] [$driver getInst]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    set select [[[[lindex $muxes 0] findITerm S] getNet] getFirstOutput]
+    set kept [concat $muxes [dict values $delay_cells] [list [$select getInst]]]
+    puts "stagger: [llength $muxes] group muxes, [dict size $delay_cells] delay cells"
+    if {[dict size $delay_cells] != $expected} {
+        error "stagger: [dict size $delay_cells] delay cells ahead of the group muxes, expected $expected"
+    }
+    return $kept
+}
+
+# Mean clock arrival at the registers that drive a macro's inputs
+proc driver_arrival {macro} {
+    set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input && name !~ *CLK"]
+    set sum 0.0
+    set count 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![get_property $start is_register_clock]} continue
+        set arrival [get_property $start arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no register drives [$macro getName]"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        arrival_max_rise]
+}
+
+# Nets of the tree below a net, each with its driver's output pin
+proc tree_nets {net} {
+    set nets {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        lappend nets $net
+        foreach sink [$net getITerms] {
+            set inst [$sink getInst]
+            if {![$sink isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[string match *_clock_tap [$inst getName]]} continue
+            if {[[$inst findITerm X] getNet] ne "NULL"} {
+                lappend waiting [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc distance {point box} {
+    lassign $point x y
+    return [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+}
+
+# Predicted arrival at a macro's clock pins through a tap buffer fed from a tree net: the net's arrival, the
+# tap buffer with its stub, which costs about 0.3 ps per um at the slow corner, and the correction measured
+# for this macro in the previous round
+proc tap_arrival {net point correction} {
+    set driver [$net getFirstOutput]
+    return [expr {[pin_arrival $driver] + 0.15 + 0.0003 * [distance $point [[$driver getInst] getBBox]] + $correction}]
+}
+
+# Choose the tree net that reaches the target best, looking first close to the macro so that the stub stays
+# short, and further out only when nothing near comes within 50 ps
+proc choose_tap {nets point target correction} {
+    set best ""
+    set best_error 1e9
+    foreach radius {150 300 600 1200 1e9} {
+        foreach net $nets {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads >= 8 || [distance $point [[[$net getFirstOutput] getInst] getBBox]] > $radius} continue
+            set error [expr {abs([tap_arrival $net $point $correction] - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best_error < 0.05} break
+    }
+    return $best
+}
+
+# Clock each macro from its own buffer beside its clock pins, fed from the tree net of its group that reaches
+# it about `lead` ns ahead of the mean arrival at the registers that drive it. Each later round corrects the
+# choice by the error that the one before measured.
+proc hang_macros {block macro_pins lead} {
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set taps {}
+    foreach entry $macro_pins {
+        lassign $entry iterm net
+        set macro [$iterm getInst]
+        set name [$macro getName]
+        if {![dict exists $taps $name]} {
+            set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_tap]
+            set tap_net [odb::dbNet_create $block ${name}_clock]
+            $tap_net setSigType CLOCK
+            [$buffer findITerm X] connect $tap_net
+
+            # Put the buffer just outside the macro's pin edge
+            set pin [$iterm getBBox]
+            set box [$macro getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+                set y [expr {[$box yMin] - 12000 - [$buffer_master getHeight]}]
+            } else {
+                set y [expr {[$box yMax] + 12000}]
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            dict set taps $name [list $macro $buffer $net [list $x $y] 0.0]
+        }
+        $iterm connect [[[lindex [dict get $taps $name] 1] findITerm X] getNet]
+    }
+    global_connect
+    detailed_placement
+
+    estimate_parasitics -placement
+    set targets {}
+    dict for {name tap} $taps {
+        dict set targets $name [expr {[driver_arrival [lindex $tap 0]] - $lead}]
+    }
+
+    set best {}
+    foreach round {1 2 3 4} {
+        dict for {name tap} $taps {
+            lassign $tap macro buffer net origin correction
+            connect_tap $buffer [choose_tap [tree_nets $net] $origin [dict get $targets $name] $correction]
+        }
+        estimate_parasitics -placement
+        dict for {name tap} $taps {
+            lassign $tap macro buffer net origin correction
+            set chosen [[$buffer findITerm A] getNet]
+            set measured [macro_arrival $macro]
+            set error [expr {abs($measured - [dict get $targets $name])}]
+            if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+                dict set best $name [list $chosen $error]
+            }
+            set predicted [tap_arrival $chosen $origin 0.0]
+            dict set taps $name [list $macro $buffer $net $origin [expr {$measured - $predicted}]]
+        }
+    }
+
+    # Keep the best tap that any round found
+    dict for {name tap} $taps {
+        connect_tap [lindex $tap 1] [lindex [dict get $best $name] 0]
+    }
+    foreach tap [dict values $taps] {
+        [lindex $tap 1] setDoNotTouch 1
+    }
+}
+
+proc connect_tap {buffer net} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+}
+
+proc macro_arrival {macro} {
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+            return [pin_arrival $iterm]
+        }
+    }
+    error "[$macro getName] has no A_CLK"
+}
+
+# Report each macro's clock lead over the registers that drive it
+proc report_macro_lead {block macro_pins} {
+    set done {}
+    foreach entry $macro_pins {
+        set macro [[lindex $entry 0] getInst]
+        if {[dict exists $done [$macro getName]]} continue
+        dict set done [$macro getName] 1
+        set arrival [macro_arrival $macro]
+        set registers [driver_arrival $macro]
+        puts [format "macro clock %-44s arrival %6.3f ns, registers %6.3f ns, lead %6.3f ns" \
+            [string map {\\ {}} [$macro getName]] $arrival $registers [expr {$registers - $arrival}]]
+    }
+}
+
+# Clock input pin of a cell in the tree
+proc clock_input {inst} {
+    foreach name {A CLK A0} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Split every clock net that drives more than eight pins, since the kit's fanout limit binds clock nets too.
+# Its loads are cut into groups of eight by position, each behind a buffer of its own.
+proc split_clock_fanout {block} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $loads] <= 8} continue
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set members [lrange $loads $first [expr {$first + $size - 1}]]
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / double([llength $members]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]))}]
+            set pins {}
+            foreach load $members {
+                lappend pins [get_pins [lindex $load 2]]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkfan -net_name clkfan_net
+        }
+        incr split
+    }
+    puts "clock fanout: $split nets split to at most eight loads"
+}
+
+# Latency of every clk sink, less half a period for the falling-edge registers. A low-enable latch opens on
+# the falling transition at its pin.
+proc sink_latencies {} {
+    set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+    set latencies {}
+    foreach {edge offset} [list rise 0.0 fall $half_period] {
+        foreach pin [all_registers -${edge}_clock [get_clocks clk] -clock_pins] {
+            if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
+            set transition [expr {[string match sg13g2_dll* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+            set arrival [get_property $pin arrival_max_$transition]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+            dict set latencies [sta::sta_to_db_pin $pin] [expr {$arrival - $offset}]
+        }
+    }
+    return $latencies
+}
+
+# Pad the early branches of the clk tree with delay cells until every register sees the latest register's
+# latency. A branch is a tree cell, or the registers of a tree net that lack the same delay. Each branch gets
+# the delay that its latest sink lacks beyond what the cells above it already got. Delay cells are counted
+# at the top of their range, so each round falls short and the next one pads the rest from the new timing.
+proc balance_tree {block muxes rounds} {
+    detailed_placement
+    estimate_parasitics -placement
+    set target [tcl::mathfunc::max {*}[dict values [sink_latencies]]]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set latencies [sink_latencies]
+
+        # Once the first rounds have settled, lift the target to just below the latest sink, since a branch
+        # that came out late cannot be made early again
+        if {$round > 3} {
+            set target [expr {max($target, [tcl::mathfunc::max {*}[dict values $latencies]] - 0.05)}]
+        }
+        puts [format "clock balance round %d: %d sinks, latency %.3f to %.3f ns, target %.3f ns" $round \
+            [dict size $latencies] [tcl::mathfunc::min {*}[dict values $latencies]] \
+            [tcl::mathfunc::max {*}[dict values $latencies]] $target]
+
+        # Find the latest sink below each cell of the tree, each cell's parent, and the registers on each net
+        set latest {}
+        set parent {}
+        set registers {}
+        dict for {sink latency} $latencies {
+            set net [$sink getNet]
+            dict lappend registers $net $sink
+            set child ""
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                if {[lsearch -exact $muxes $inst] >= 0 || [clock_input $inst] eq "NULL"} break
+                if {$child ne ""} {
+                    dict set parent $child $inst
+                }
+                if {![dict exists $latest $inst] || [dict get $latest $inst] < $latency} {
+                    dict set latest $inst $latency
+                }
+                set child $inst
+                set net [[clock_input $inst] getNet]
+            }
+        }
+
+        # Pad from the top down, each cell first and then the registers on its output net
+        set given {}
+        set added 0
+        set branches 0
+        foreach inst [lsort -command [list compare_depth $parent] [dict keys $latest]] {
+            set above [expr {[dict exists $parent $inst] ? [dict get $given [dict get $parent $inst]] : 0.0}]
+            set delay [pad_pins [list [clock_input $inst]] [expr {$target - [dict get $latest $inst] - $above}]]
+            dict set given $inst [expr {$above + [lindex $delay 0]}]
+            incr added [lindex $delay 1]
+            incr branches [expr {[lindex $delay 1] > 0}]
+        }
+        dict for {net sinks} $registers {
+            set driver [[$net getFirstOutput] getInst]
+            set above [expr {[dict exists $given $driver] ? [dict get $given $driver] : 0.0}]
+            set by_need {}
+            foreach sink $sinks {
+                set need [expr {int(($target - [dict get $latencies $sink] - $above) / 0.05)}]
+                if {$need > 0} {
+                    dict lappend by_need $need $sink
+                }
+            }
+            dict for {need pins} $by_need {
+                set delay [pad_pins $pins [expr {$need * 0.05}]]
+                incr added [lindex $delay 1]
+                incr branches [expr {[lindex $delay 1] > 0}]
+            }
+        }
+        puts "clock balance round $round: $added delay cells ahead of $branches branches"
+        if {$added == 0} break
+
+        # Legalize before the next round times the padding where it will stay
+        detailed_placement
+    }
+}
+
+# Put a chain of delay cells beside some clock pins of one net, for at most the given delay. Each cell is counted at the top of its delay range at the slow corner. Delay
+# cells scale between the corners as the tree's own buffers do. Returns the delay counted and the cells.
+proc pad_pins {iterms delay} {
+    set chain {}
+    foreach {cell step} {sg13g2_dlygate4sd2_1 0.34 sg13g2_buf_1 0.13} {
+        while {$delay >= $step} {
+            lappend chain $cell
+            set delay [expr {$delay - $step}]
+        }
+    }
+    if {[llength $chain] == 0} {
+        return {0.0 0}
+    }
+    set counted 0.0
+    foreach cell $chain {
+        set counted [expr {$counted + [dict get {sg13g2_dlygate4sd2_1 0.34 sg13g2_buf_1 0.13} $cell]}]
+    }
+
+    # Registers share a buffer that drives them all, after the chain
+    if {[llength $iterms] > 1} {
+        lappend chain sg13g2_buf_4
+    }
+
+    set pins {}
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / double([llength $pins])}]
+    set y [expr {$y / double([llength $pins])}]
+    set count [llength $chain]
+    foreach cell $chain {
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clkpad -net_name clkpad_net
+    }
+    return [list $counted $count]
+}
+
+proc compare_depth {parent first second} {
+    return [expr {[depth_of $parent $first] - [depth_of $parent $second]}]
+}
+
+proc depth_of {parent inst} {
+    set depth 0
+    while {[dict exists $parent $inst]} {
+        set inst [dict get $parent $inst]
+        incr depth
+    }
+    return $depth
+}

@@ -1,0 +1,89 @@
+# Clock tree synthesis
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/clock_cells.tcl
+read_db $::env(PLACED_DB)
+read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
+source $platform/setRC.tcl
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set block [ord::get_db_block]
+
+# Find the clock cells of the RTL
+source [file dirname [info script]]/shift_groups.tcl
+set stagger [stagger_muxes $block]
+set rtl_cells [concat [rtl_clock_cells $block] [check_stagger $block $::env(STAGGER_CELLS)]]
+puts "clock cells of the RTL: [llength [lsort -unique $rtl_cells]]"
+
+# Take the macros off the clock before the tree is built
+# The tree builder would put them on a macro tree of their own, balanced to the registers, while they must be
+# clocked about 0.4 ns ahead of the registers that drive them. They are hung on the register tree below.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *CLK [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_pins [list $iterm $net]
+        $iterm disconnect
+    }
+}
+puts "macro clock pins taken off: [llength $macro_pins]"
+
+# Build the tree
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks. The tree builder's
+# own latency balancing is off: it pads against sinks that are only logic on a divided clock's net.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none -no_insertion_delay -repair_clock_nets
+
+# Time the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
+
+# Balance the tree
+# The gated lane and capture trees come out about a nanosecond later than the plain ones, so the plain
+# branches are padded up to them.
+set_placement_padding -global -left 1 -right 1
+split_clock_fanout $block
+balance_tree $block $stagger 7
+
+# Keep the clock cells of the RTL through the repairs. The tree builder and the balancing insert buffers
+# ahead of their pins, which a dont_touch cell refuses, so they are marked only now.
+foreach inst $rtl_cells {
+    $inst setDoNotTouch 1
+}
+
+# Hang each macro on its own group's tree, ahead of its registers
+hang_macros $block $macro_pins $::env(MACRO_CLOCK_LEAD)
+estimate_parasitics -placement
+report_macro_lead $block $macro_pins
+
+# Report the tree before repair
+report_clock_skew
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Repair setup at the slow corner and hold at the fast one
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_utilization 75
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 75
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the repaired tree
+estimate_parasitics -placement
+report_clock_skew
+report_macro_lead $block $macro_pins
+foreach corner {slow fast} {
+    puts "corner $corner: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\
+        TNS [format %.3f [sta::total_negative_slack -max -corner $corner]] ns,\
+        hold WNS [format %.3f [sta::worst_slack -min -corner $corner]] ns"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_supplies
+
+write_db $out_dir/4_cts.odb
