@@ -172,8 +172,8 @@ Sample latency
      - at most 60 of 88
 
 The servo starts an axis as soon as its four beats are in. The matrix accumulates by column, so once the last
-axis's filter output exists only one column of six products remains. The servo takes 43 cycles from the last beat
-to its result, and the bench measures 52 cycles at the pins.
+axis's filter output exists only one column of six products remains. The servo takes 44 cycles from the last beat
+to its result, and the bench measures 53 cycles at the pins.
 
 Clocks
 ------
