@@ -1,0 +1,32 @@
+# Netlist simulations: scan shift and capture, MBIST, four-state reset
+
+SIM_DB ?= $(firstword $(wildcard $(or $(FLOW_OUT),build/flow)/6_final.odb) $(or $(FLOW_OUT),build/flow)/3_3_placed.odb)
+SIM_BAD := build/sims/bad_inputs
+SIM_OPENROAD := openroad -no_init -exit
+
+.PHONY: sims sims-fails sim-mbist sim-mbist-fails sim-reset sim-reset-fails
+
+sims: sim-mbist sim-reset
+
+sims-fails: sim-mbist-fails sim-reset-fails
+
+sim-mbist:
+	SIM_DB=$(SIM_DB) scripts/sim/mbist.sh
+
+sim-reset:
+	SIM_DB=$(SIM_DB) scripts/sim/reset.sh
+
+# A stuck cell in u_coef1 must fail that memory alone
+sim-mbist-fails:
+	@mkdir -p $(SIM_BAD)
+	scripts/sim/expect_failure.sh $(SIM_BAD)/mbist_stuck_cell.log --only "memory u_coef1" -- \
+		env SIM_DB=$(SIM_DB) SIM_OUT=$(SIM_BAD)/mbist_stuck_cell SIM_SRAM_CORE=tests/cases/sram_stuck_cell.v \
+		scripts/sim/mbist.sh
+
+# The output link divider without its reset must leave olink_clk unknown
+sim-reset-fails:
+	@mkdir -p $(SIM_BAD)
+	SIM_DB=$(SIM_DB) DAMAGED_DB=$(SIM_BAD)/divider_reset.odb $(SIM_OPENROAD) tests/cases/damage_reset.tcl \
+		> $(SIM_BAD)/divider_reset.log 2>&1 || (tail -5 $(SIM_BAD)/divider_reset.log; exit 1)
+	scripts/sim/expect_failure.sh $(SIM_BAD)/reset_divider.log "olink_clk" -- \
+		env SIM_DB=$(SIM_BAD)/divider_reset.odb SIM_OUT=$(SIM_BAD)/reset_divider scripts/sim/reset.sh
