@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] common.sdc]
 # Hold the stagger muxes on the plain clock
 # Capture is not staggered. The protocol changes scan_en only in the last quarter of the cycle, after every
 # group clock has fallen, so the muxes pass clk unstaggered through the capture pulse.
-foreach mux [stagger_muxes] {
+foreach mux [stagger_mux_cells] {
     set_case_analysis 0 [get_pins -of_objects $mux -filter "lib_pin_name == S"]
 }
 

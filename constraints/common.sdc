@@ -4,7 +4,7 @@ set core_period [expr {$mode in {func mbist} ? 8.333 : 40.0}]
 set test_mode_on [expr {$mode in {shift capture}}]
 
 # Find the six stagger muxes, the clock muxes whose two data inputs both come from clk, in order of delay
-proc stagger_muxes {} {
+proc stagger_mux_cells {} {
     set found {}
     foreach cell [get_fanout -from [get_ports clk] -flat -only_cells -trace_arcs all] {
         if {![string match sg13g2_mux2* [get_property $cell ref_name]]} continue
@@ -57,7 +57,7 @@ if {$test_mode_on} {
 # Each shift group gets its own clock at its stagger mux, which passes the delayed clock while shifting.
 if {$mode eq "shift"} {
     set group 0
-    foreach mux [stagger_muxes] {
+    foreach mux [stagger_mux_cells] {
         create_generated_clock -name shift_group$group -source [get_ports clk] -divide_by 1 \
             [get_pins -of_objects $mux -filter "direction == output"]
         incr group
@@ -91,8 +91,12 @@ if {!$test_mode_on || !$launch_muxed} {
     create_generated_clock -name olink_launch -source [get_ports clk] -edges {3 5 7} $launch_driver
 }
 
+# Before the tree is built, the output link clocks are propagated all the same. The forwarded clock runs
+# through its own output pad, which an ideal clock would leave out while the beats keep theirs.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    set_propagated_clock [get_clocks olink_*]
 }
 
 # Clock margins and variation
@@ -154,6 +158,13 @@ set_output_delay -clock clk -min 0.0 $scan_outputs
 # nobody reads there. These paths are timed in shift and capture.
 if {!$test_mode_on} {
     set_false_path -to $scan_outputs
+}
+
+# Likewise no register takes its scan input while scan_en is low, so the setup of a chain head's scan input
+# from its scan_in pin is false in the functional modes. The head of chain 0 is the output link's falling-edge
+# divider beside the east pads, half a period from the south pad. The hold check stays.
+if {!$test_mode_on} {
+    set_false_path -setup -from $scan_inputs
 }
 
 # Asynchronous inputs

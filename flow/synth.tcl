@@ -13,8 +13,8 @@ foreach macro $::env(SRAM_MACROS) {
     read_liberty -lib $sram_dir/${macro}_slow_1p08V_125C.lib
 }
 
-# Read the RTL
-read_slang --top $::env(TOP) --keep-hierarchy --extern-modules {*}$::env(RTL_FILES)
+# Read the RTL, leaving its assertions to the benches
+read_slang --top $::env(TOP) --keep-hierarchy --extern-modules --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
 # Keep every pad, including those of scan inputs that only the scan stage connects
