@@ -38,28 +38,32 @@ proc snap {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
+# Place by the database rather than place_macro, which moves a macro off the site grid to align a few of
+# its pins with the tracks (11 of 346 here) and so leaves its halo edges between sites
 proc place_memory {inst x y orientation} {
     set x [snap $x $::core_left $::site_width]
     set y [snap $y $::core_bottom $::row_height]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus FIRM
     puts [format "placed %-36s %-3s at (%8.2f, %8.2f)" [$inst getName] $orientation $x $y]
     return $y
 }
 
 # Stack the axis strips in two columns. In each strip the feedforward macro has its pins down and faces the
-# error macro, mirrored with its pins up, across the lane channel. Strips of a column stand back to back.
-set edge_gutter 15
-set top_gap 12
+# error macro, mirrored with its pins up, across the lane channel. Strips of a column stand back to back. The
+# columns stand flush with the core's sides and top: a gap there narrower than the halo would keep no rows,
+# yet the global placer would fill it, and legalizing then moved cells up to 800 um.
 set channel 150
 set back_gap 20
 foreach column {0 1} {
     set macro_width [expr {[[[dict get $feedforward 0] getMaster] getWidth] / double($dbu)}]
     if {$column == 0} {
-        set x [expr {$core_left + $edge_gutter}]
+        set x $core_left
     } else {
-        set x [expr {$core_right - $edge_gutter - $macro_width}]
+        set x [expr {$core_right - $macro_width}]
     }
-    set top [expr {$core_top - $top_gap}]
+    set top $core_top
     foreach strip {0 1 2} {
         set axis [expr {3 * $column + $strip}]
         set ff [dict get $feedforward $axis]
@@ -76,13 +80,22 @@ foreach column {0 1} {
     place_memory $coef $x [expr {$top - $height}] R0
 }
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
-    }
-}
+# Check the placement
+source [file dirname [info script]]/checks.tcl
+check_macros
 
 # Keep cells 10 um clear of every macro, and drop row ends too short to reach a strap
-cut_rows -halo_width_x 10 -halo_width_y 10 -row_min_width 20
+set halo 10
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
+
+# Block the halos for the global placer too, which sees the core but not the rows
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set margin [expr {round($halo * $dbu)}]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $margin, [$core xMin])}] [expr {max([$box yMin] - $margin, [$core yMin])}] \
+        [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
+}
 
 write_db $out_dir/2_2_macros.odb

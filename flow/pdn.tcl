@@ -1,5 +1,6 @@
 # Power grid
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
 read_db $out_dir/2_3_scan.odb
 
 # Connect cell, macro and pad supplies
@@ -35,5 +36,8 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Check that every supply pin is on a net and that both grids are connected
+check_supplies
 
 write_db $out_dir/2_4_grid.odb

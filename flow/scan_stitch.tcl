@@ -1,7 +1,8 @@
 # Scan chain stitching
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
 read_db $out_dir/3_1_global.odb
-read_sdc $::env(SDC_DIR)/func.sdc
+read_constraints $::env(SDC_DIR)/func.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
