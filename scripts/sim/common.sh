@@ -44,8 +44,8 @@ need_file() {
     [ -f "$1" ] || give_up "inputs: no file $1"
 }
 
-# run one step under a time limit, keep its log, show the tail of a failure
-run_step() {
+# run one step under a time limit and keep its log; on failure step_problem says why
+attempt() {
     local label=$1 limit=$2 log=$3
     shift 3
     local start=$SECONDS status
@@ -57,13 +57,22 @@ run_step() {
     fi
     status=$?
     if [ "$status" -eq 124 ]; then
-        tail -5 "$log" | sed 's/^/    /'
-        give_up "$label: timed out after $limit s"
+        step_problem="timed out after $limit s"
     elif [ "$status" -ne 0 ]; then
-        grep -v "^\[WARNING" "$log" | tail -15 | sed 's/^/    /'
-        give_up "$label: exit status $status"
+        step_problem="exit status $status"
+    else
+        echo "$label done in $((SECONDS - start)) s"
     fi
-    echo "$label done in $((SECONDS - start)) s"
+    return $status
+}
+
+# run one step and stop when it fails, with the tail of its log
+run_step() {
+    local label=$1 log=$3
+    if ! attempt "$@"; then
+        grep -v "^\[WARNING" "$log" | tail -15 | sed 's/^/    /'
+        give_up "$label: $step_problem"
+    fi
 }
 
 # add up the PASS and FAIL lines of a log, and check that it ended with its own tally
@@ -74,7 +83,7 @@ count_results() {
     grep "^PASS \|^FAIL " "$log"
     passed=$((passed + log_passed))
     failed=$((failed + log_failed))
-    grep -q "$ending" "$log" || fail "$log did not finish"
+    [ -z "$ending" ] || grep -q "$ending" "$log" || fail "$log did not finish"
 }
 
 # Yosys script that writes the kit's cells as Verilog from the slow Liberty, leaving out the flip-flops,

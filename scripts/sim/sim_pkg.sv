@@ -1,0 +1,21 @@
+// Netlist simulation controls and counters
+
+package sim_timing;
+
+    // timing_enabled selects the slow-corner delays, clock_to_output is the flip-flops' and latches' output delay
+    bit  timing_enabled = 1'b0;
+    real clock_to_output = 0.0;
+    bit  timing_refresh = 1'b0;
+
+endpackage
+
+package sim_checks;
+
+    // scan_enable mirrors the scan_en pin, set by the testbench
+    bit scan_enable = 1'b0;
+    bit checks_active = 1'b0;
+    int unsigned shift_edges = 0;
+    int unsigned functional_captures = 0;
+    int unsigned test_resets = 0;
+
+endpackage

@@ -1,0 +1,79 @@
+# Damaged scan chains for the shift simulation
+#
+# DAMAGE=cut leaves the 100th flip-flop of chain 4 without its scan input, which the chain trace must report.
+# DAMAGE=timing ties the scan enable of the 300th flip-flop of chain 2 low, which R4 and the chain 2 shift
+# must report, and clocks the 400th flip-flop of chain 7 through three delay cells, a hold failure on the
+# scan path that only the slow-corner run shows.
+read_db $::env(SIM_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Step from a net to the scan input it feeds, through buffers
+proc next_scan_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+            return $inst
+        }
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set found [next_scan_input [[$inst findITerm X] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+proc scan_flop {chain position} {
+    foreach iterm [[[$::block findBTerm "scan_in\\\[$chain\\\]"] getNet] getITerms] {
+        set p2c [[$iterm getInst] findITerm p2c]
+        if {$p2c ne "NULL"} {
+            set net [$p2c getNet]
+        }
+    }
+    for {set index 0} {$index <= $position} {incr index} {
+        set inst [next_scan_input $net]
+        if {$inst eq ""} {
+            error "chain $chain ends before position $position"
+        }
+        set net [[$inst findITerm Q] getNet]
+    }
+    return $inst
+}
+
+proc tie_low {inst pin} {
+    set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tielo] "damage_tie_[$inst getId]"]
+    set net [odb::dbNet_create $::block "damage_low_[$inst getId]"]
+    [$tie findITerm L_LO] connect $net
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $net
+    $tie setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $tie setPlacementStatus PLACED
+    puts "damage: [$inst getName] $pin tied low"
+}
+
+if {$::env(DAMAGE) eq "cut"} {
+    tie_low [scan_flop 4 100] SCD
+} else {
+    tie_low [scan_flop 2 300] SCE
+
+    # delay one clock pin by three delay cells
+    set inst [scan_flop 7 400]
+    set net [[$inst findITerm CLK] getNet]
+    foreach step {1 2 3} {
+        set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] "damage_delay_$step"]
+        set output [odb::dbNet_create $block "damage_clock_$step"]
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $output
+        $delay setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+        $delay setPlacementStatus PLACED
+        set net $output
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+    puts "damage: [$inst getName] clocked through three delay cells"
+}
+write_db $::env(DAMAGED_DB)
