@@ -2,6 +2,8 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG := signoff/magway_ilc.toml
 SIGNOFF_THREADS ?= 8
