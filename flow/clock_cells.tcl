@@ -124,7 +124,7 @@ proc tree_nets {net} {
         lappend nets $net
         foreach sink [$net getITerms] {
             set inst [$sink getInst]
-            if {![$sink isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {![$sink isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
             if {[string match *_clock_tap [$inst getName]]} continue
             if {[[$inst findITerm X] getNet] ne "NULL"} {
                 lappend waiting [[$inst findITerm X] getNet]
@@ -206,24 +206,27 @@ proc hang_macros {block macro_pins lead} {
     global_connect
     detailed_placement
 
+    # Aim 0.1 ns early, so that a short delay chain can make up what the chosen tap misses
     estimate_parasitics -placement
     set targets {}
+    set aims {}
     dict for {name tap} $taps {
         dict set targets $name [expr {[driver_arrival [lindex $tap 0]] - $lead}]
+        dict set aims $name [expr {[dict get $targets $name] - 0.1}]
     }
 
     set best {}
     foreach round {1 2 3 4} {
         dict for {name tap} $taps {
             lassign $tap macro buffer net origin correction
-            connect_tap $buffer [choose_tap [tree_nets $net] $origin [dict get $targets $name] $correction]
+            connect_tap $buffer [choose_tap [tree_nets $net] $origin [dict get $aims $name] $correction]
         }
         estimate_parasitics -placement
         dict for {name tap} $taps {
             lassign $tap macro buffer net origin correction
             set chosen [[$buffer findITerm A] getNet]
             set measured [macro_arrival $macro]
-            set error [expr {abs($measured - [dict get $targets $name])}]
+            set error [expr {abs($measured - [dict get $aims $name])}]
             if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
                 dict set best $name [list $chosen $error]
             }
@@ -232,10 +235,16 @@ proc hang_macros {block macro_pins lead} {
         }
     }
 
-    # Keep the best tap that any round found
+    # Keep the best tap that any round found, and pad the taps that came out early
     dict for {name tap} $taps {
         connect_tap [lindex $tap 1] [lindex [dict get $best $name] 0]
     }
+    estimate_parasitics -placement
+    dict for {name tap} $taps {
+        set buffer [lindex $tap 1]
+        pad_pins [list [$buffer findITerm A]] [expr {[dict get $targets $name] - [macro_arrival [lindex $tap 0]]}]
+    }
+    detailed_placement
     foreach tap [dict values $taps] {
         [lindex $tap 1] setDoNotTouch 1
     }
@@ -413,14 +422,33 @@ proc balance_tree {block muxes rounds} {
     }
 }
 
-# Put a chain of delay cells beside some clock pins of one net, for at most the given delay. Each cell is counted at the top of its delay range at the slow corner. Delay
-# cells scale between the corners as the tree's own buffers do. Returns the delay counted and the cells.
-proc pad_pins {iterms delay} {
+# Delay cells for at most the given delay, largest first
+proc delay_chain {steps delay} {
     set chain {}
-    foreach {cell step} {sg13g2_dlygate4sd2_1 0.34 sg13g2_buf_1 0.13} {
+    foreach {cell step} $steps {
         while {$delay >= $step} {
             lappend chain $cell
             set delay [expr {$delay - $step}]
+        }
+    }
+    return $chain
+}
+
+# Put a chain of delay cells beside some clock pins of one net, for at most the given delay. Each cell is
+# counted at the top of its delay range at the slow corner. These delay cells scale between the corners about
+# as the tree's own buffers do. Returns the delay counted and the number of cells.
+proc pad_pins {iterms delay} {
+    set steps {sg13g2_dlygate4sd2_1 0.34 sg13g2_buf_1 0.13}
+    set chain [delay_chain $steps $delay]
+
+    # Registers get a buffer of their own after the chain, and so does a pin behind a delay cell, whose
+    # slow edge would reach the clock pin
+    set driver [expr {[llength $iterms] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    set delays [dict replace $steps $driver 0.16]
+    if {[llength $iterms] > 1 || [string match sg13g2_dlygate* [lindex $chain end]]} {
+        set chain [delay_chain $steps [expr {$delay - 0.16}]]
+        if {$delay >= 0.16} {
+            lappend chain $driver
         }
     }
     if {[llength $chain] == 0} {
@@ -428,12 +456,7 @@ proc pad_pins {iterms delay} {
     }
     set counted 0.0
     foreach cell $chain {
-        set counted [expr {$counted + [dict get {sg13g2_dlygate4sd2_1 0.34 sg13g2_buf_1 0.13} $cell]}]
-    }
-
-    # Registers share a buffer that drives them all, after the chain
-    if {[llength $iterms] > 1} {
-        lappend chain sg13g2_buf_4
+        set counted [expr {$counted + [dict get $delays $cell]}]
     }
 
     set pins {}
@@ -466,4 +489,32 @@ proc depth_of {parent inst} {
         incr depth
     }
     return $depth
+}
+
+# Report the spread of clk latency over the registers, late arrivals at the slow corner and early ones at the
+# fast corner
+proc report_tree_latency {} {
+    set late [dict values [sink_latencies]]
+    puts [format "clock tree: %d clk sinks, latency %.3f to %.3f ns at the slow corner" [llength $late] \
+        [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+}
+
+# Fix every cell of the clock network in place, so that later legalizing leaves the balanced tree as it is
+proc fix_clock_cells {} {
+    set fixed {}
+    foreach pin [all_registers -clock_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[dict exists $fixed $inst] || [is_register $master] || [clock_input $inst] eq "NULL"} break
+            if {[string match sg13g2_IOPad* [$master getName]]} break
+            dict set fixed $inst 1
+            $inst setPlacementStatus FIRM
+            set net [[clock_input $inst] getNet]
+        }
+    }
+    puts "clock cells fixed in place: [dict size $fixed]"
 }

@@ -48,7 +48,7 @@ read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
 # branches are padded up to them.
 set_placement_padding -global -left 1 -right 1
 split_clock_fanout $block
-balance_tree $block $stagger 7
+balance_tree $block $stagger 8
 
 # Keep the clock cells of the RTL through the repairs. The tree builder and the balancing insert buffers
 # ahead of their pins, which a dont_touch cell refuses, so they are marked only now.
@@ -58,11 +58,12 @@ foreach inst $rtl_cells {
 
 # Hang each macro on its own group's tree, ahead of its registers
 hang_macros $block $macro_pins $::env(MACRO_CLOCK_LEAD)
+fix_clock_cells
 estimate_parasitics -placement
 report_macro_lead $block $macro_pins
 
 # Report the tree before repair
-report_clock_skew
+report_tree_latency
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
@@ -76,14 +77,16 @@ global_connect
 
 # Report the repaired tree
 estimate_parasitics -placement
-report_clock_skew
+report_tree_latency
 report_macro_lead $block $macro_pins
 foreach corner {slow fast} {
     puts "corner $corner: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\
         TNS [format %.3f [sta::total_negative_slack -max -corner $corner]] ns,\
         hold WNS [format %.3f [sta::worst_slack -min -corner $corner]] ns"
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay min -group_path_count 5 -format end > $out_dir/cts_paths.txt
+report_checks -path_delay max -group_path_count 5 -format end >> $out_dir/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/cts_paths.txt
 check_supplies
 
 write_db $out_dir/4_cts.odb
