@@ -2,19 +2,25 @@
 
 PLACED_DB ?= $(FLOW_OUT)/3_3_placed.odb
 MODE ?= func
-ROUTE_THREADS ?= 6
 
-# Clock tree settings. The root buffers stand at most CTS_BUF_DISTANCE um apart, the stagger keeps its five
-# steps of three delay cells, and the macros are clocked MACRO_CLOCK_LEAD ns ahead of their registers.
+# Clock tree. The root buffers stand at most CTS_BUF_DISTANCE um apart, the stagger keeps its five steps of
+# three delay cells, and the macros are clocked MACRO_CLOCK_LEAD ns ahead of their registers.
 CTS_BUF_DISTANCE ?= 300
 STAGGER_CELLS ?= 15
-MACRO_CLOCK_LEAD ?= 0.4
+MACRO_CLOCK_LEAD ?= 0.3
 HOLD_MARGIN ?= 0.1
 SETUP_REPAIR_TNS ?= 100
 
+# Routing. ALLOW_OVERFLOW=1 routes through global overflow and ROUTE_ITERATIONS stops the detailed router
+# early. Both serve trials on a placement that congests, never a run to sign off.
+ROUTE_THREADS ?= 6
+ALLOW_OVERFLOW ?= 0
+ROUTE_ITERATIONS ?=
+
 SIGNOFF_OUT ?= build/signoff/magway_ilc
 
-export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_LEAD HOLD_MARGIN SETUP_REPAIR_TNS
+export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_LEAD HOLD_MARGIN SETUP_REPAIR_TNS ALLOW_OVERFLOW \
+	ROUTE_ITERATIONS
 
 BACKEND_COMMON := flow/load.tcl flow/checks.tcl flow/clock_cells.tcl $(SDC_FILES)
 
@@ -35,19 +41,19 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
 	@grep "^stagger\|^macro clock\|^corner" $(FLOW_OUT)/cts.log
 
 $(FLOW_OUT)/global_route.stamp: flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_OUT)/4_cts.odb FORCE
-	$(call stamp,$(THREADS) $(MODE) $(HOLD_MARGIN))
+	$(call stamp,$(THREADS) $(MODE) $(HOLD_MARGIN) $(ALLOW_OVERFLOW))
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.stamp
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || (tail -20 $(FLOW_OUT)/global_route.log; exit 1)
 	@grep "^overflow\|^antennas\|^corner" $(FLOW_OUT)/global_route.log
 
 $(FLOW_OUT)/route.stamp: flow/route.tcl flow/route_checks.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_1_grt.odb FORCE
-	$(call stamp,$(ROUTE_THREADS))
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	@grep "^router\|^antennas" $(FLOW_OUT)/route.log
 
 $(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/route_checks.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) $(FLOW_OUT)/5_2_route.odb FORCE
-	$(call stamp,$(ROUTE_THREADS))
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
 	@grep "^eco\|^router" $(FLOW_OUT)/eco.log
@@ -61,13 +67,16 @@ $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
 
 # Stream the layout, then add the seal ring and the metal fill
 $(FLOW_OUT)/gds.stamp: flow/stream.py $(FLOW_OUT)/6_final.def FORCE
-	$(call stamp,$(DIE_WIDTH) $(DIE_HEIGHT) $(SRAM_MACROS))
+	$(call stamp,$(SRAM_MACROS))
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(FLOW_OUT)/6_final.def -rd top=$(TOP) \
 		-rd out_file=$(FLOW_OUT)/6_streamed.gds > $(FLOW_OUT)/stream.log 2>&1 || (tail -20 $(FLOW_OUT)/stream.log; exit 1)
+	@# The seal ring cell runs its height argument along x, so the die's width goes in as its height
+	read -r width height <<< "$$(awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
+		$(FLOW_OUT)/6_final.def)"; \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz \
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-		-rd width=$(DIE_WIDTH) -rd height=$(DIE_HEIGHT) -rd input=$(FLOW_OUT)/6_streamed.gds \
+		-rd width=$$height -rd height=$$width -rd input=$(FLOW_OUT)/6_streamed.gds \
 		-rd output=$(FLOW_OUT)/6_sealed.gds > $(FLOW_OUT)/sealring.log 2>&1 || (tail -20 $(FLOW_OUT)/sealring.log; exit 1)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz \
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd no_activ \

@@ -1,0 +1,95 @@
+# Global routing
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
+read_db $out_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
+source $platform/setRC.tcl
+
+proc compare_pin_area {first second} {
+    return [expr {[pin_area $second] > [pin_area $first] ? 1 : -1}]
+}
+
+proc pin_area {pin} {
+    set area 0
+    foreach box [$pin getBoxes] {
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    return $area
+}
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Route signals and clocks on Metal2 to Metal5, with Metal1 for pin access
+# Metal2 and Metal3 give up most of their tracks to the cell pins and the rails, which keeps the detailed
+# router out of crowded lower layers.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Keep one pin per port, the one on its bond pad. The detailed router takes a single pin per port
+# (DRT-0302), and the floorplan leaves a second, 3 um strip on some ports where the bond pad meets its pad.
+set dropped 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set pins [lsort -command compare_pin_area [$port getBPins]]
+    foreach pin [lrange $pins 1 end] {
+        odb::dbBPin_destroy $pin
+        incr dropped
+    }
+}
+puts "ports: $dropped extra pins removed"
+
+# Route, and stop on any overflow. ALLOW_OVERFLOW=1 routes through it instead, for trials on a placement
+# that is known to congest.
+pin_access
+set overflow_flags [expr {$::env(ALLOW_OVERFLOW) ? "-allow_congestion" : ""}]
+if {$::env(ALLOW_OVERFLOW)} {
+    tee -variable report [list global_route -congestion_report_file $out_dir/grt_congestion.rpt \
+        -congestion_iterations 10 -allow_congestion -verbose]
+    set overflow unknown
+    regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)} $report -> overflow
+    puts "overflow: $overflow, routed through on request"
+} elseif {[catch {global_route -congestion_report_file $out_dir/grt_congestion.rpt -congestion_iterations 50 -verbose} message]} {
+    write_db $out_dir/5_1_grt_failed.odb
+    error "overflow: global routing left congestion, see grt_congestion.rpt ($message)"
+} else {
+    puts "overflow: none"
+}
+
+# Report the slack on global routes
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts "corner $corner before hold repair: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\
+        TNS [format %.3f [sta::total_negative_slack -max -corner $corner]] ns,\
+        hold WNS [format %.3f [sta::worst_slack -min -corner $corner]] ns"
+}
+
+# Repair hold on the routed estimates. Setup reads pessimistic here and is left to the extracted timing.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 75
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_hold.rpt {*}$overflow_flags
+
+# Protect the gates from antenna charge with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $out_dir/grt_antennas.rpt
+puts "antennas: checked after global routing"
+
+# Fill the rows with plain fill cells ahead of detailed routing. Decap cells break Metal1 spacing on this kit.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts "corner $corner: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\
+        TNS [format %.3f [sta::total_negative_slack -max -corner $corner]] ns,\
+        hold WNS [format %.3f [sta::worst_slack -min -corner $corner]] ns"
+}
+
+write_db $out_dir/5_1_grt.odb
