@@ -140,9 +140,10 @@ set port_share [expr {$test_mode_on ? 0.25 : 0.20}]
 set_output_delay -clock clk -max [expr {$port_share * $core_period}] $status_outputs
 set_output_delay -clock clk -min 0.0 $status_outputs
 
-# Each of these registers holds its value for at least two clk cycles (stat_irq pulses for twelve, the others
-# are levels, and spi_miso moves once per SCLK half period), and the board samples them without clk. They get
-# two periods for setup and keep their hold check at the launching edge.
+# Each of these registers holds its value for at least two clk cycles, and the board samples them without clk.
+# The status registers load only on every other clk edge, and spi_miso moves once per SCLK half period; the
+# assertions status_pins_hold in ctrl_regs and miso_hold in spi_slave check it in the unit benches. They get two
+# periods for setup and keep their hold check at the launching edge.
 if {!$test_mode_on} {
     set_multicycle_path -setup 2 -to $status_outputs
     set_multicycle_path -hold 1 -to $status_outputs

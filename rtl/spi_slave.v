@@ -100,6 +100,9 @@ module spi_slave (
 
     assign host_wdata = data;
     assign spi_miso = data[63];
+
+    // check the two-cycle hold that the output timing relies on
+    miso_hold: assert property (@(posedge clk) disable iff (!rst_n) $changed(spi_miso) |=> $stable(spi_miso));
     assign spi_miso_oe = select;
 
     // request a read after the address, a write after the data
