@@ -1,0 +1,86 @@
+Runs
+====
+
+Every run below was judged in ``func`` at slow_1p08V_125C for setup and at fast_1p32V_m40C for hold, with
+ideal clocks, 5% derates and 250 ps of setup uncertainty, on global-route parasitics. None was routed in detail,
+so no DRC count exists yet. The cell area counts standard cells only. Rows that name two commits ran the RTL of
+the first with the flow of the second, changed as the row says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first trial, six lanes, 1900 x 1850 um core
+     - f4cf155
+     - detailed placement, global route
+     - -5.512
+     - -1882.2
+     - -0.266
+     - 17,305
+     - not routed
+     - 1,124,625
+   * - three lanes, 2100 x 1890 um core, smallest buffer allowed
+     - 0fa6d0c, bad632a
+     - detailed placement, global route
+     - -11.975
+     - -850.3
+     - -0.263
+     - 58,439
+     - not routed
+     - 894,800
+   * - as the row above, density 0.60, no padding
+     - 0fa6d0c, bad632a
+     - detailed placement, global route
+     - -11.192
+     - -1598.0
+     - -0.276
+     - 50,259
+     - not routed
+     - 890,277
+   * - 2100 x 1890 um core, smallest buffer kept out of the repair, setup margin 0.4 ns
+     - 0fa6d0c, bad632a
+     - detailed placement, global route
+     - -19.361
+     - -1017.6
+     - -1.759
+     - 58,286
+     - not routed
+     - 917,702
+   * - 2400 x 1890 um core, smallest buffer allowed
+     - 0fa6d0c, bad632a
+     - detailed placement, global route
+     - -2.116
+     - -92.4
+     - -0.270
+     - 531
+     - not routed
+     - 883,907
+   * - 2400 x 1890 um core, smallest buffer kept out of the repair, setup margin 0.4 ns
+     - 0fa6d0c, bad632a
+     - detailed placement, global route
+     - -2.115
+     - -91.1
+     - -0.270
+     - 577
+     - not routed
+     - 899,277
+   * - flow defaults, 2100 x 1890 um core
+     - 0dafe12
+     - detailed placement, global route
+     - -19.479
+     - -1507.8
+     - -0.462
+     - 60,724
+     - not routed
+     - 921,523
+
+The last row is the placement record's run (``runs/placement.rst``). On placement parasitics its setup slack is
+0.000 ns, met before the global route.
