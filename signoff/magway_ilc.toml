@@ -71,3 +71,9 @@ reason = "scan flops and chains are added after floorplan and global placement"
 workload = "test=workload"
 from_ns = "update_start_ns"
 to_ns = "update_end_ns"
+
+# the chains' only latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup0"]
+reason = "lockup latch after the falling-edge registers at the head of scan chain 0, open while clk is low"

@@ -8,9 +8,11 @@ Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from
 
 ![Placed chip](runs/placed.png)
 
-The design is **not signed off**. It has been taken through detailed placement with timing repair. The clock tree,
-routing, GDS and a whole `signoff` run are not done yet, and every check that needs them is listed in
-`signoff/pending`.
+The design is **not signed off**. It has been taken through detailed placement with timing repair on a 2.82 x 2.64 mm
+die. Setup is met on placement parasitics, but the placement does not route: global routing overflows by 60,724,
+because the three lanes each serve one axis of each macro column and their buses cross the spine on Metal2 and
+Metal4 only. The clock tree, routing, GDS and a whole `signoff` run are not done yet, and every check that needs
+them is listed in `signoff/pending`.
 
 ## Documents
 
@@ -51,13 +53,14 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 | cells | about 31,000 | 48,893 after the flow's synthesis, three lanes | runs/first_synthesis.rst |
 | coverage | 90% of lines and branches | 99.4% and 98.1% | `make coverage`, commit 77ff691 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants`, commit 04ab22f |
-| placed setup slack, slow corner | no worse than -0.42 ns | see runs/placement.rst | `make place` |
+| placed setup slack, slow corner, placement parasitics | no worse than -0.42 ns | 0.000 ns (before repair -0.613) | runs/placement.rst, commit 0dafe12 |
+| placed setup slack, slow corner, after global route | no worse than -0.42 ns | -19.48 ns, from detours around an overflow of 60,724 (missed) | runs/placement.rst, commit 0dafe12 |
 | setup and hold, every mode, slow and fast | closed | not measured (no clock tree) | |
 | core-domain skew | at most 0.6 ns | not measured (no clock tree) | |
 | hold buffers | at most 10% of cell area | not measured (no hold repair) | |
-| largest shift group | at most 30% of scan flops | see runs/placement.rst | `make measure` |
+| largest shift group | at most 30% of scan flops | 20.4% | runs/placement.rst, commit 0dafe12 |
 | static IR drop, both workloads | at most 2% at 1.25 times the power | not measured | |
-| utilization | 53% of the free core area | see runs/placement.rst | `make measure` |
+| utilization | 53% of the free core area | 54.0% before the clock tree | runs/placement.rst, commit 0dafe12 |
 
 ## Status
 
@@ -65,8 +68,11 @@ Closed: the specification, the reference model, the Murphi models, the full RTL 
 with its twelve runs, coverage and mutants, the four mode constraints, and the flow through detailed placement on
 the designed floorplan.
 
-Open: the clock tree, routing, GDS and the whole sign-off run (`signoff/pending`); the shift-mode IR workload; the
-netlist simulations of scan and MBIST, which exist as scripts but have not run on a final netlist.
+Open: the routability of the floorplan at three lanes (the lane placement against the macro columns, see
+runs/placement.rst); the clock tree, routing, GDS and the whole sign-off run (`signoff/pending`), whose stages
+exist as scripts (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/eco.tcl`) but have not produced a
+routed chip; the shift-mode IR workload; the netlist simulations of scan, MBIST and the four-state reset, which
+exist as scripts (`scripts/sim/`) but have not run on a final netlist.
 
 Known weaknesses found by probes:
 
