@@ -289,9 +289,13 @@ which expands it onto the macro's BIST pins and compares ``A_DOUT`` after its ca
 Floorplan
 ---------
 
-The pads set the die. 24 pads of 80 um on the east and south sides, 180 um corner cells, and the bond pads and
-seal ring outside the I/O ring give about 2.56 mm a side, which leaves a core of about 1.87 mm. The core is sized
-at RTL freeze to 53% utilization of the area left free by macros and halos.
+The die is 2820 x 2640 um with a core of 2100 x 1890 um. The core is sized to 53% utilization of the area left
+free by macros and halos. The 14 macros with their 10 um halos take about 2.24 mm2. The placed cells of three
+lanes, after scan replacement and timing repair but before the clock tree, take about 0.92 mm2, so the free area
+must be near 1.74 mm2 and the core near 3.98 mm2. Two macro columns of 784.48 um and a spine of about 530 um give
+the 2100 um width, and three axis strips with 150 um channels and the coefficient macro give the 1890 um height.
+The first placement reads 54.0%. The pad ring then needs about 360 um on each side for the I/O cells, bond pads
+and seal ring. The outline is fixed at RTL freeze.
 
 .. code-block:: text
 
@@ -318,6 +322,12 @@ averages to the 53% target. The input link pads are centred on the west edge at 
 and the output serializer sits by the east pads, so the servo path crosses the die once from west to east.
 
 Signals route on Metal1 to Metal5. Metal5 runs horizontally, so buses cross the macros only from west to east.
-The grid has Metal1 rails, Metal5 straps over the rows and over every macro to reach the macros' Metal4 supply pins,
-TopMetal1 and TopMetal2 straps, and a core ring fed from all 12 core supply pads. TopMetal2 lines wider than 5 um
-keep 5 um apart wherever they run side by side for more than 50 um.
+The grid has Metal1 rails, Metal5 straps over every macro to reach the macros' Metal4 supply pins, TopMetal1 and
+TopMetal2 straps, and a core ring fed from all 12 core supply pads. The grid generator refuses Metal5 straps over
+the rows between the Metal1 rails and TopMetal1 (PDN-0179), so the rows are fed from TopMetal1 directly. TopMetal2
+lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um.
+
+With three lanes each lane serves one axis of each column, so it needs the error ring and the traces of both
+columns. The first placement puts the lanes in the spine and in the channels of other axes, and the lane buses
+cross the spine on Metal2 and Metal4, which overflows the global route. A core 2400 um wide routes, at 38.9%
+utilization. The arrangement of lanes and macros is open.
