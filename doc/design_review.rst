@@ -31,7 +31,8 @@ marked "open" has not been run yet.
      - Two macro columns and a 300 um spine do not fit the first 1.85 mm core
      - high
      - outline from the pads and 53% utilization, 10 um halos
-     - first placement's utilization and densities; CI floorplan check
+     - first placement: 54.0% utilization, channels 48.5 to 65.2%, spine 52.6% (runs/placement.rst); CI
+       floorplan check passes
    * - R4
      - The scan flop's hold check on D sees the shift stagger on every functional path between groups
      - high
@@ -41,7 +42,8 @@ marked "open" has not been run yet.
      - A 140 um channel is too small for a lane, its pin registers and collars at the planned density
      - high
      - 150 um channels, 130 um of rows, balanced by a spine near 45%
-     - first placement's congestion map and global-route overflow
+     - first placement's global route: overflow 60,724, missed, because three lanes serve both columns
+       (runs/placement.rst, runs/congestion.png); open
    * - R6
      - A late group clock still high when ``scan_en`` switches makes an extra edge at the slow corner
      - high
