@@ -23,18 +23,22 @@ module sim_delay (
 
 endmodule
 
-// Flip-flop state. With timing off the delay is zero and the update is an ordinary nonblocking one, so
-// clock buffers without delay cause no race.
+// Flip-flop state with the instance's own clock-to-output delay, set by the testbench. With timing off the
+// delay is zero and the update is an ordinary nonblocking one, so clock buffers without delay cause no race.
 `define SIM_FLOP(next_value) \
+    real rise = 0.0; \
+    real fall = 0.0; \
     reg state; \
     always @(posedge CLK or negedge RESET_B) begin \
-        if (!RESET_B) state <= #(clock_to_output) 1'b0; \
-        else state <= #(clock_to_output) (next_value); \
+        if (!RESET_B) state <= #(timing_enabled ? fall : 0.0) 1'b0; \
+        else state <= #(timing_enabled ? ((next_value) ? rise : fall) : 0.0) (next_value); \
     end
 
 // Scan flip-flop state. Count the edges at which the scan_en pin is high and the functional input is
 // selected all the same, and the resets while the test runs with rst_n high.
 `define SIM_SCAN_FLOP \
+    real rise = 0.0; \
+    real fall = 0.0; \
     reg state; \
     always @(negedge RESET_B) begin \
         if (checks_active) begin \
@@ -44,9 +48,9 @@ endmodule
     end \
     always @(posedge CLK or negedge RESET_B) begin \
         if (!RESET_B) begin \
-            state <= #(clock_to_output) 1'b0; \
+            state <= #(timing_enabled ? fall : 0.0) 1'b0; \
         end else begin \
-            state <= #(clock_to_output) (SCE ? SCD : D); \
+            state <= #(timing_enabled ? ((SCE ? SCD : D) ? rise : fall) : 0.0) (SCE ? SCD : D); \
             if (checks_active && scan_enable) begin \
                 shift_edges = shift_edges + 1; \
                 if (SCE !== 1'b1) functional_captures = functional_captures + 1; \
@@ -56,10 +60,12 @@ endmodule
 
 // Latch state, open while gate_open is high
 `define SIM_LATCH(gate_open) \
+    real rise = 0.0; \
+    real fall = 0.0; \
     reg state; \
     always @* begin \
-        if (!RESET_B) state <= #(clock_to_output) 1'b0; \
-        else if (gate_open) state <= #(clock_to_output) D; \
+        if (!RESET_B) state <= #(timing_enabled ? fall : 0.0) 1'b0; \
+        else if (gate_open) state <= #(timing_enabled ? (D ? rise : fall) : 0.0) D; \
     end
 
 // flip-flops

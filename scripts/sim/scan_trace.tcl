@@ -182,11 +182,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 proc scan_successors {net} {
     set found {}
-    set waiting [list [list $net 0]]
+    set waiting [list [list $net 0 {}]]
     set visited {}
     while {[llength $waiting]} {
         set waiting [lassign $waiting entry]
-        lassign $entry net inverted
+        lassign $entry net inverted cells
         if {$net eq "NULL" || [dict exists $visited $net]} continue
         dict set visited $net 1
         foreach iterm [$net getITerms] {
@@ -194,22 +194,24 @@ proc scan_successors {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {[is_flop $inst] && $pin eq "SCD"} {
-                lappend found [list $inst $inverted]
+                lappend found [list $inst $inverted $cells]
             } elseif {[is_latch $inst] && $pin eq "D"} {
-                lappend found [list $inst $inverted]
+                lappend found [list $inst $inverted $cells]
             } elseif {[dict exists $::scan_out_pads $inst]} {
-                lappend found [list $inst $inverted]
+                lappend found [list $inst $inverted $cells]
             } elseif {[is_buffer $inst]} {
-                lappend waiting [list [net_of $inst X] $inverted]
+                lappend waiting [list [net_of $inst X] $inverted [linsert $cells end $inst]]
             } elseif {[is_inverter $inst]} {
-                lappend waiting [list [net_of $inst Y] [expr {!$inverted}]]
+                lappend waiting [list [net_of $inst Y] [expr {!$inverted}] [linsert $cells end $inst]]
             }
         }
     }
     return $found
 }
 
-# Trace each chain from its scan_in pad through the scan inputs to its scan_out pad
+# Trace each chain from its scan_in pad through the scan inputs to its scan_out pad, keeping the buffers and
+# inverters on the way
+set scan_path_cells {}
 set chain_lengths {}
 set chain_inversions {}
 set chain_failures 0
@@ -233,8 +235,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set problem "[llength $next] scan successors after $where"
             break
         }
-        lassign [lindex $next 0] inst step_inversion
+        lassign [lindex $next 0] inst step_inversion path_cells
         set inverted [expr {$inverted ^ $step_inversion}]
+        foreach cell $path_cells {
+            dict set scan_path_cells $cell 1
+        }
         if {[dict exists $scan_out_pads $inst]} {
             if {[dict get $scan_out_pads $inst] != $chain} {
                 set problem "ends on scan_out\[[dict get $scan_out_pads $inst]\]"
@@ -312,7 +317,19 @@ while {[llength $waiting]} {
         }
     }
 }
-puts "timing: [dict size $timed] cells on the clock and scan enable networks"
+set network_nets $visited
+
+# Add the buffers on the scan paths and every delay cell and hold buffer, so that hold repair counts
+set extra 0
+foreach inst [$block getInsts] {
+    if {[dict exists $timed $inst]} continue
+    if {[dict exists $scan_path_cells $inst] || [string match *dlygate* [master_of $inst]] ||
+            ([is_buffer $inst] && [string match hold* [$inst getName]])} {
+        dict set timed $inst A
+        incr extra
+    }
+}
+puts "timing: [dict size $timed] cells on the clock and scan enable networks, $extra of them on scan and hold paths"
 
 # Nets of the networks with more sinks than a tree leaf have no clock tree yet. Their drivers are timed
 # unloaded, as for an ideal clock, so the sinks are cut off in this session after the netlist is written.
@@ -320,6 +337,7 @@ set detached 0
 dict for {inst pins} $timed {
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {![dict exists $network_nets [$output getNet]]} continue
         set sinks {}
         foreach iterm [[$output getNet] getITerms] {
             if {[$iterm isInputSignal]} {
@@ -389,33 +407,36 @@ if {[llength $untimed]} {
     puts "timing: no arc found in [llength [lsort -unique $untimed]] cells, left at zero delay"
 }
 
-# Take the shortest clock-to-output of a sample of flip-flops and of every latch, so that clock skew shows
-# up as a hold failure no later than it would on silicon
-set sequential {}
-set index 0
+# Give every flip-flop and latch its own clock-to-output delay
+set shortest ""
 foreach inst [$block getInsts] {
-    if {[is_latch $inst]} {
-        lappend sequential [list $inst [clock_pin_of $inst]] [list $inst D]
-    } elseif {[is_flop $inst] && [incr index] % 20 == 0} {
-        lappend sequential [list $inst CLK]
+    if {[is_flop $inst]} {
+        set pins CLK
+    } elseif {[is_latch $inst]} {
+        set pins [list [clock_pin_of $inst] D]
+    } else {
+        continue
     }
-}
-set clock_to_output ""
-foreach entry $sequential {
-    lassign $entry inst pin
-    set delays [arc_delays $inst $pin Q]
-    foreach edge {rise fall} {
-        if {$delays ne "" && [dict get $delays $edge] > 0} {
-            if {$clock_to_output eq "" || [dict get $delays $edge] < $clock_to_output} {
-                set clock_to_output [dict get $delays $edge]
-            }
+    set rise 0.0
+    set fall 0.0
+    foreach pin $pins {
+        set delays [arc_delays $inst $pin Q]
+        if {$delays ne ""} {
+            set rise [expr {max($rise, [dict get $delays rise])}]
+            set fall [expr {max($fall, [dict get $delays fall])}]
         }
     }
+    if {$rise <= 0 || $fall <= 0} {
+        error "no clock-to-output delay for [$inst getName]"
+    }
+    set path "dut.[verilog_name [$inst getName]]"
+    lappend lines [format "        %s.rise = %.4f;" $path $rise]
+    lappend lines [format "        %s.fall = %.4f;" $path $fall]
+    if {$shortest eq "" || min($rise, $fall) < $shortest} {
+        set shortest [expr {min($rise, $fall)}]
+    }
 }
-if {$clock_to_output eq ""} {
-    error "no clock-to-output delay found"
-}
-puts [format "timing: shortest clock-to-output of %d flip-flops and latches %.3f ns" [llength $sequential] $clock_to_output]
+puts [format "timing: shortest clock-to-output %.3f ns" $shortest]
 
 # Report the stagger that the delays give
 set step_delays {}
@@ -432,7 +453,6 @@ puts "stagger: delay lines ahead of the group muxes rise after $step_delays ns"
 
 # Write the delays and the scan setup for the testbench
 set file [open $sim_dir/delays.svh w]
-puts $file [format "    localparam real SLOW_CLOCK_TO_OUTPUT = %.4f;" $clock_to_output]
 puts $file "    initial begin"
 puts $file [join $lines "\n"]
 puts $file "    end"

@@ -231,7 +231,6 @@ module shift_tb;
         timed = $test$plusargs("timed");
         if (!$value$plusargs("capture_file=%s", capture_file)) capture_file = "capture.txt";
         timing_enabled = timed;
-        clock_to_output = timed ? SLOW_CLOCK_TO_OUTPUT : 0.0;
         scan_enable = 1'b1;
         for (int step = 0; step < GROUP_COUNT; step++) begin
             step_min[step] = 1.0e9;
@@ -241,8 +240,8 @@ module shift_tb;
             head_rise[chain] = 0.0;
             head_change[chain] = PERIOD;
         end
-        $display("shift_tb: %s run, %0d chains up to %0d cycles long, clock-to-output %.3f ns",
-                 timed ? "slow-corner" : "zero-delay", CHAIN_COUNT, LONGEST_CHAIN, clock_to_output);
+        $display("shift_tb: %s run, %0d chains up to %0d cycles long",
+                 timed ? "slow-corner" : "zero-delay", CHAIN_COUNT, LONGEST_CHAIN);
         $fflush();
 
         // settle the delayed outputs before the first edge

@@ -2,10 +2,9 @@
 
 package sim_timing;
 
-    // timing_enabled selects the slow-corner delays, clock_to_output is the flip-flops' and latches' output delay
-    bit  timing_enabled = 1'b0;
-    real clock_to_output = 0.0;
-    bit  timing_refresh = 1'b0;
+    // timing_enabled selects the slow-corner delays of the testbench's delay file
+    bit timing_enabled = 1'b0;
+    bit timing_refresh = 1'b0;
 
 endpackage
 
