@@ -42,6 +42,10 @@ platform in `$FLOW_HOME`. `.ci/run` installs the Debian packages that are missin
 | `make model` | the Murphi models of the trace sequencer (outside CI) |
 | `make unit` | the unit benches of the RTL |
 
+The back-end stages (clock tree, routing, ECO, GDS and the whole `signoff` run) and the netlist simulations are
+still being brought up and are not part of the default Makefile yet. Run them with
+`make -f Makefile -f flow/backend.mk -f scripts/sim/sims.mk signoff` or `... sims`.
+
 Results go to `build/`, and each flow stage reruns when the content of its inputs changes.
 
 ## Targets
