@@ -73,7 +73,7 @@ var
   c0_pipe : array [1..3] of c0_read_t;
   spi : 0..4;
 
--- Index helpers
+-- Index functions
 
 function floor_half(x : sample_t) : word_t;
 begin
