@@ -31,7 +31,7 @@ marked "open" has not been run yet.
      - Two macro columns and a 300 um spine do not fit the first 1.85 mm core
      - high
      - outline from the pads and 53% utilization, 10 um halos
-     - first placement: 54.0% utilization, channels 48.5 to 65.2%, spine 52.6% (runs/placement.rst); CI
+     - first placement: 54.0% utilization, channels 48.5 to 65.2%, spine 52.6% (run record Placement with timing repair); CI
        floorplan check passes
    * - R4
      - The scan flop's hold check on D sees the shift stagger on every functional path between groups
@@ -43,7 +43,7 @@ marked "open" has not been run yet.
      - high
      - 150 um channels, 130 um of rows, balanced by a spine near 45%
      - first placement's global route: overflow 60,724, missed, because three lanes serve both columns
-       (runs/placement.rst, runs/congestion.png); open
+       (run record Placement with timing repair, Global route); open
    * - R6
      - A late group clock still high when ``scan_en`` switches makes an extra edge at the slow corner
      - high

@@ -82,5 +82,5 @@ the first with the flow of the second, changed as the row says.
      - not routed
      - 921,523
 
-The last row is the placement record's run (``runs/placement.rst``). On placement parasitics its setup slack is
+The last row is the placement record's run (Placement with timing repair). On placement parasitics its setup slack is
 0.000 ns, met before the global route.

@@ -54,17 +54,17 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 |---|---|---|---|
 | sample latency | at most 88 cycles | 53 cycles | bench `test=workload`, commit 1dab45a |
 | update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | bench `test=workload`, commit 1dab45a |
-| cells | about 31,000 | 48,893 after the flow's synthesis, three lanes | runs/first_synthesis.rst |
+| cells | about 31,000 | 48,893 after the flow's synthesis, three lanes | run record First synthesis and the lane count |
 | coverage | 90% of lines and branches | 99.4% and 98.1% | `make coverage`, commit 77ff691 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants`, commit 04ab22f |
-| placed setup slack, slow corner, placement parasitics | no worse than -0.42 ns | 0.000 ns (before repair -0.613) | runs/placement.rst, commit 0dafe12 |
-| placed setup slack, slow corner, after global route | no worse than -0.42 ns | -19.48 ns, from detours around an overflow of 60,724 (missed) | runs/placement.rst, commit 0dafe12 |
+| placed setup slack, slow corner, placement parasitics | no worse than -0.42 ns | 0.000 ns (before repair -0.613) | run record Placement with timing repair, commit 0dafe12 |
+| placed setup slack, slow corner, after global route | no worse than -0.42 ns | -19.48 ns, from detours around an overflow of 60,724 (missed) | run record Placement with timing repair, commit 0dafe12 |
 | setup and hold, every mode, slow and fast | closed | not measured (no clock tree) | |
 | core-domain skew | at most 0.6 ns | not measured (no clock tree) | |
 | hold buffers | at most 10% of cell area | not measured (no hold repair) | |
-| largest shift group | at most 30% of scan flops | 20.4% | runs/placement.rst, commit 0dafe12 |
+| largest shift group | at most 30% of scan flops | 20.4% | run record Placement with timing repair, commit 0dafe12 |
 | static IR drop, both workloads | at most 2% at 1.25 times the power | not measured | |
-| utilization | 53% of the free core area | 54.0% before the clock tree | runs/placement.rst, commit 0dafe12 |
+| utilization | 53% of the free core area | 54.0% before the clock tree | run record Placement with timing repair, commit 0dafe12 |
 
 ## Status
 
@@ -73,7 +73,7 @@ with its twelve runs, coverage and mutants, the four mode constraints, and the f
 the designed floorplan.
 
 Open: the routability of the floorplan at three lanes (the lane placement against the macro columns, see
-runs/placement.rst); the clock tree, routing, GDS and the whole sign-off run (`signoff/pending`), whose stages
+run record Placement with timing repair); the clock tree, routing, GDS and the whole sign-off run (`signoff/pending`), whose stages
 exist as scripts (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/eco.tcl`) but have not produced a
 routed chip; the shift-mode IR workload; the netlist simulations of scan, MBIST and the four-state reset, which
 exist as scripts (`scripts/sim/`) but have not run on a final netlist.
