@@ -67,10 +67,14 @@ report_tree_latency
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay min -group_path_count 3 -format end > $out_dir/cts_unrepaired_paths.txt
+report_checks -path_delay max -group_path_count 3 -format end >> $out_dir/cts_unrepaired_paths.txt
+report_checks -path_delay max -format full_clock_expanded -digits 3 >> $out_dir/cts_unrepaired_paths.txt
+report_checks -path_delay min -format full_clock_expanded -digits 3 >> $out_dir/cts_unrepaired_paths.txt
 
 # Repair setup at the slow corner and hold at the fast one
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_utilization 75
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 75
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -43,7 +43,7 @@ global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rp
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set limit [expr {$::env(ROUTE_ITERATIONS) ne "" ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
-detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 \
     {*}$limit
 
 # Check the result as the routing stage does

@@ -68,7 +68,7 @@ foreach corner {slow fast} {
 
 # Repair hold on the routed estimates. Setup reads pessimistic here and is left to the extracted timing.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 75
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_hold.rpt {*}$overflow_flags

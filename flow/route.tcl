@@ -6,11 +6,11 @@ set_thread_count $::env(ROUTE_THREADS)
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Route on Metal1 to Metal5. ROUTE_ITERATIONS cuts the router's search short, for trials only.
+# Route, with Metal1 for pin access. ROUTE_ITERATIONS cuts the router's search short, for trials only.
 proc route_detail {} {
     set limit [expr {$::env(ROUTE_ITERATIONS) ne "" ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
     detailed_route -output_drc $::out_dir/route_drc.rpt -output_maze $::out_dir/route_maze.log \
-        -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 {*}$limit
+        -verbose 1 {*}$limit
 }
 route_detail
 
