@@ -28,6 +28,7 @@ module shift_tb;
     string steps;
     bit staggered;
     string late_heads;
+    bit heads_in_time;
     real latest_head;
     real earliest_change;
     string capture_file;
@@ -305,8 +306,10 @@ module shift_tb;
                 if (head_change[chain] < earliest_change) earliest_change = head_change[chain];
                 if (head_rise[chain] >= head_change[chain]) late_heads = {late_heads, $sformatf(" %0d", chain)};
             end
-            report(late_heads == "", $sformatf("scan_in hold: chain heads clocked up to %.2f ns into the cycle, scan_in reaches them from %.2f ns, late on chains:%s",
-                                               latest_head, earliest_change, late_heads));
+            heads_in_time = late_heads == "";
+            if (heads_in_time) late_heads = " none";
+            report(heads_in_time, $sformatf("scan_in hold: chain heads clocked up to %.2f ns into the cycle, scan_in reaches them from %.2f ns, late chains:%s",
+                                            latest_head, earliest_change, late_heads));
             report(mux_switch_errors == 0 && pin_switch_errors == 0,
                    $sformatf("R6: every group clock low from %.2f ns, %0d mux switches and %0d scan_en changes with a clock high",
                              latest_fall, mux_switch_errors, pin_switch_errors));
