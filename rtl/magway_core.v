@@ -78,9 +78,10 @@ module magway_core #(
         .clk_out (ilink_clk_muxed)
     );
 
+    // The link reset command comes from a scan flop, so test mode blocks it and shifting cannot reset the link
     reset_sync u_ilink_reset (
         .clk       (ilink_clk_muxed),
-        .rst_n_in  (rst_n & ~link_reset),
+        .rst_n_in  (rst_n & ~(link_reset & ~test_mode)),
         .test_mode (test_mode),
         .rst_n_out (ilink_rst_n)
     );
