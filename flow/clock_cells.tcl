@@ -140,8 +140,8 @@ proc distance {point box} {
 }
 
 # Predicted arrival at a macro's clock pins through a tap buffer fed from a tree net: the net's arrival, the
-# tap buffer with its stub, which costs about 0.3 ps per um at the slow corner, and the correction measured
-# for this macro in the previous round
+# tap buffer with its wire to the macro, which costs about 0.3 ps per um at the slow corner, and the correction
+# measured for this macro in the previous round
 proc tap_arrival {net point correction} {
     set driver [$net getFirstOutput]
     return [expr {[pin_arrival $driver] + 0.15 + 0.0003 * [distance $point [[$driver getInst] getBBox]] + $correction}]
@@ -176,7 +176,7 @@ proc choose_tap {nets point target correction} {
 # it about `lead` ns ahead of the mean arrival at the registers that drive it. Each later round corrects the
 # choice by the error that the one before measured.
 proc hang_macros {block macro_pins lead} {
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
     set taps {}
     foreach entry $macro_pins {
         lassign $entry iterm net
@@ -221,6 +221,7 @@ proc hang_macros {block macro_pins lead} {
             lassign $tap macro buffer net origin correction
             connect_tap $buffer [choose_tap [tree_nets $net] $origin [dict get $aims $name] $correction]
         }
+        place_taps $taps
         estimate_parasitics -placement
         dict for {name tap} $taps {
             lassign $tap macro buffer net origin correction
@@ -239,6 +240,8 @@ proc hang_macros {block macro_pins lead} {
     dict for {name tap} $taps {
         connect_tap [lindex $tap 1] [lindex [dict get $best $name] 0]
     }
+    place_taps $taps
+    detailed_placement
     estimate_parasitics -placement
     dict for {name tap} $taps {
         set buffer [lindex $tap 1]
@@ -247,6 +250,17 @@ proc hang_macros {block macro_pins lead} {
     detailed_placement
     foreach tap [dict values $taps] {
         [lindex $tap 1] setDoNotTouch 1
+    }
+}
+
+# Put each tap buffer beside the driver of the net that it taps, so that the tree net carries only a short
+# stub and the tap buffer drives the long wire to its macro
+proc place_taps {taps} {
+    dict for {name tap} $taps {
+        set buffer [lindex $tap 1]
+        set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+        set box [$driver getBBox]
+        $buffer setLocation [$box xMax] [$box yMin]
     }
 }
 
@@ -325,7 +339,7 @@ proc split_clock_fanout {block} {
     puts "clock fanout: $split nets split to at most eight loads"
 }
 
-# Latency of every clk sink, less half a period for the falling-edge registers. A low-enable latch opens on
+# Latency of every register clocked by clk, less half a period for the falling-edge ones. A low-enable latch opens on
 # the falling transition at its pin.
 proc sink_latencies {} {
     set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
@@ -333,6 +347,7 @@ proc sink_latencies {} {
     foreach {edge offset} [list rise 0.0 fall $half_period] {
         foreach pin [all_registers -${edge}_clock [get_clocks clk] -clock_pins] {
             if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
+            if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
             set transition [expr {[string match sg13g2_dll* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
             set arrival [get_property $pin arrival_max_$transition]
             if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
