@@ -7,7 +7,7 @@ MODE ?= func
 # three delay cells, and the macros are clocked MACRO_CLOCK_LEAD ns ahead of their registers.
 CTS_BUF_DISTANCE ?= 300
 STAGGER_CELLS ?= 15
-MACRO_CLOCK_LEAD ?= 0.3
+MACRO_CLOCK_LEAD ?= 0.25
 HOLD_MARGIN ?= 0.1
 SETUP_REPAIR_TNS ?= 100
 
