@@ -19,8 +19,8 @@ layout.read(def_file, options)
 # Draw the signal layers over the cell and macro outlines, and the top straps faintly
 view = pya.LayoutView()
 view.show_layout(layout, False)
-shown = {"OUTLINE": (0x8090b0, 2), "Metal2": (0x3060d0, 0), "Metal3": (0x30a060, 0), "Metal4": (0xd08030, 0),
-         "Metal5": (0xc03060, 0), "TopMetal1": (0x909090, 5), "TopMetal2": (0x707070, 5)}
+shown = {"OUTLINE": (0x506080, 1), "Metal2": (0x3060d0, 2), "Metal3": (0x30a060, 2), "Metal4": (0xd08030, 2),
+         "Metal5": (0xc03060, 2), "TopMetal2": (0x606060, 3)}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
@@ -37,6 +37,8 @@ while not iterator.at_end():
     iterator.next()
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("guiding-shape-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.max_hier()
 view.zoom_fit()
