@@ -42,9 +42,24 @@ dict for {name net} $::touched_nets {
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+
+# Route. The router can stop on a pin that has lost its access point (DRT-1231), on a net that no edit
+# touched. Those nets lose their wires too, and the router runs again.
 set limit [expr {$::env(ROUTE_ITERATIONS) ne "" ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 \
-    {*}$limit
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable output [list detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 {*}$limit]}]} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$attempt > 2 || [llength $pins] == 0} {
+        error "eco: detailed routing failed"
+    }
+    foreach {match name} $pins {
+        set net [[$block findITerm $name] getNet]
+        puts "eco: rerouting [$net getName], whose pin $name lost its access point"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 
 # Check the result as the routing stage does
 set antenna_nets [check_antennas -report_file $out_dir/eco_antennas.rpt]
