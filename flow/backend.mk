@@ -46,17 +46,17 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.stamp
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || (tail -20 $(FLOW_OUT)/global_route.log; exit 1)
 	@grep "^overflow\|^antennas\|^corner" $(FLOW_OUT)/global_route.log
 
-$(FLOW_OUT)/route.stamp: flow/route.tcl flow/route_checks.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_1_grt.odb FORCE
+$(FLOW_OUT)/route.stamp: flow/route.tcl flow/route_steps.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	@grep "^router\|^antennas" $(FLOW_OUT)/route.log
 
-$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/route_checks.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) $(FLOW_OUT)/5_2_route.odb FORCE
+$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/route_steps.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) $(FLOW_OUT)/5_2_route.odb FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
-	@grep "^eco\|^router" $(FLOW_OUT)/eco.log
+	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 
 $(FLOW_OUT)/finish.stamp: flow/finish.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call stamp,$(THREADS))
