@@ -85,7 +85,12 @@ set beat_pads [get_cells -of_objects [get_nets {olink_valid olink_data*}]]
 set beat_registers [get_fanin -to [get_pins -of_objects $beat_pads -filter "direction == input"] \
     -flat -startpoints_only -only_cells]
 set beat_clock_pins [get_pins -of_objects $beat_registers -filter "is_register_clock"]
-set launch_driver [get_pins -of_objects [get_nets -of_objects $beat_clock_pins] -filter "direction == output"]
+# Walk back through the tree's buffers to the cell that makes the beats' clock
+set launch_driver [get_pins -of_objects [get_nets -of_objects [lindex $beat_clock_pins 0]] -filter "direction == output"]
+while {[regexp {^sg13g2_(buf|dlygate)} [get_property [get_cells -of_objects $launch_driver] ref_name]]} {
+    set buffer_input [get_pins -of_objects [get_cells -of_objects $launch_driver] -filter "direction == input"]
+    set launch_driver [get_pins -of_objects [get_nets -of_objects $buffer_input] -filter "direction == output"]
+}
 set launch_muxed [string match sg13g2_mux2* [get_property [get_cells -of_objects $launch_driver] ref_name]]
 if {!$test_mode_on || !$launch_muxed} {
     create_generated_clock -name olink_launch -source [get_ports clk] -edges {3 5 7} $launch_driver
