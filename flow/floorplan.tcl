@@ -34,16 +34,66 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Remove the mapper's buffers. The RTL's own clock buffers are larger cells behind wrappers and stay.
-set mapper_buffers {}
+# Mark the cells of the clock wrappers dont_touch, so that no buffer removal or repair takes them. Their
+# supplies are connected first, because global_connect leaves out a dont_touch cell.
+set supply_nets {}
+foreach {name type} {VDD POWER VSS GROUND} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $net setSpecial
+        $net setSigType $type
+    }
+    dict set supply_nets $type $net
+}
+set clock_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} {
-        lappend mapper_buffers [$inst getName]
+    set leaf [lindex [split [string map {\\ {}} [$inst getName]] .] end]
+    set master [[$inst getMaster] getName]
+    if {$leaf in {u_buf u_gate u_mux u_shift_select u_delay_first u_delay_second u_delay_third} &&
+            [regexp {^sg13g2_(buf_|dlygate|mux2_|slgcp_|and2_)} $master]} {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND}} {
+                $iterm connect [dict get $supply_nets $type]
+            }
+        }
+        $inst setDoNotTouch 1
+        lappend clock_cells [$inst getName]
     }
 }
-if {[llength $mapper_buffers]} {
+
+# Remove the mapper's buffers by object. remove_buffers with no instance, or with names that match nothing,
+# strips every buffer of the design, the stagger's delay cells among them.
+set mapper_buffers [get_cells -quiet * -filter "ref_name == sg13g2_buf_1"]
+set expected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+        incr expected
+    }
+}
+if {[llength $mapper_buffers] != $expected} {
+    error "found [llength $mapper_buffers] of $expected mapper buffers"
+}
+if {$expected > 0} {
     remove_buffers {*}$mapper_buffers
 }
+
+# Stop unless every clock wrapper cell is still there, with the stagger's 15 delay cells
+set stagger_delays 0
+foreach name $clock_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock wrapper cell $name was removed"
+    }
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && [string match *u_stagger.* $name]} {
+        incr stagger_delays
+    }
+}
+if {$stagger_delays != 15} {
+    error "found $stagger_delays stagger delay cells, expected 15"
+}
+puts "clock wrapper cells kept dont_touch: [llength $clock_cells], $stagger_delays of them stagger delay cells"
 
 # Connect pad supplies
 add_global_connection -net VDD -pin_pattern {^vdd$} -power

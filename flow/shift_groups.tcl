@@ -13,7 +13,8 @@ proc net_behind_buffers {net} {
 }
 
 # Find the stagger muxes, the clock muxes whose two inputs both come from the clk pad, ordered by the delay
-# cells ahead of their shifted input
+# cells ahead of their shifted input. Tree buffers on the way are not counted, so the order holds after the
+# clock tree too.
 proc stagger_muxes {block} {
     set clock_net ""
     foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
@@ -29,15 +30,23 @@ proc stagger_muxes {block} {
         set steps 0
         set net [[$inst findITerm A1] getNet]
         while {$net ne $clock_net} {
-            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-            incr steps
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+                incr steps
+            }
+            set net [[$driver findITerm A] getNet]
         }
         lappend found [list $steps $inst]
     }
     if {[llength $found] != 6} {
         error "found [llength $found] stagger muxes on clk, expected six"
     }
-    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+    set found [lsort -integer -index 0 $found]
+    set depths [lmap entry $found {lindex $entry 0}]
+    if {[llength [lsort -unique $depths]] != 6} {
+        error "stagger muxes have delay lines of $depths cells, expected six different lengths"
+    }
+    return [lmap entry $found {lindex $entry 1}]
 }
 
 # Walk down from each stagger mux through buffers, inverters, clock gates and test clock muxes to the registers,
