@@ -34,8 +34,10 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Mark the cells of the clock wrappers dont_touch, so that no buffer removal or repair takes them. Their
-# supplies are connected first, because global_connect leaves out a dont_touch cell.
+# Find the cells of the clock wrappers and mark their buffers and delay cells dont_touch, so that no buffer
+# removal or repair takes them. Their supplies are connected first, because global_connect leaves out a
+# dont_touch cell. The muxes, gates and the shift select stay free, since the pad buffering after placement
+# moves their test pins.
 set supply_nets {}
 foreach {name type} {VDD POWER VSS GROUND} {
     set net [[ord::get_db_block] findNet $name]
@@ -52,6 +54,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$leaf in {u_buf u_gate u_mux u_shift_select u_delay_first u_delay_second u_delay_third} &&
             [regexp {^sg13g2_(buf_|dlygate|mux2_|slgcp_|and2_)} $master]} {
+        lappend clock_cells [$inst getName]
+        if {![regexp {^sg13g2_(buf_|dlygate)} $master]} continue
         foreach iterm [$inst getITerms] {
             set type [[$iterm getMTerm] getSigType]
             if {$type in {POWER GROUND}} {
@@ -59,7 +63,6 @@ foreach inst [[ord::get_db_block] getInsts] {
             }
         }
         $inst setDoNotTouch 1
-        lappend clock_cells [$inst getName]
     }
 }
 
@@ -93,7 +96,7 @@ foreach name $clock_cells {
 if {$stagger_delays != 15} {
     error "found $stagger_delays stagger delay cells, expected 15"
 }
-puts "clock wrapper cells kept dont_touch: [llength $clock_cells], $stagger_delays of them stagger delay cells"
+puts "clock wrapper cells kept: [llength $clock_cells], $stagger_delays of them stagger delay cells"
 
 # Connect pad supplies
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
