@@ -117,6 +117,10 @@ module magway_tb;
     bit configured = 1'b0;
     bit finished = 1'b0;
 
+    // Scan test clock: 25 MHz, high in the first quarter of its cycle
+    localparam real TEST_PERIOD_NS = 40.0;
+    localparam real TEST_HIGH_NS = 10.0;
+
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
@@ -124,6 +128,10 @@ module magway_tb;
             period_ns = 8.333;
         clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
         clk_low_ns = period_ns - clk_high_ns;
+        if (test_name == "shift") begin
+            clk_high_ns = TEST_HIGH_NS;
+            clk_low_ns = TEST_PERIOD_NS - TEST_HIGH_NS;
+        end
         configured = 1'b1;
     end
 
@@ -1953,11 +1961,203 @@ module magway_tb;
         $display("[%0.3f ns] trace writes by cycles from the last bit to the MBIST start:%s", $realtime, outcomes);
     endtask
 
+    // Scan shift with random fill on all eight chains. The netlist's chains must pass scan_in to scan_out after
+    // their length, and the TAP stays in reset. Views without chains (RTL, synthesized netlist) keep scan_out low.
+    localparam int SHIFT_CYCLES = 4800;
+    localparam int CHAIN_MOST = 1200;
+    localparam int CHAIN_SPREAD = 2;
+    localparam real TEST_INPUT_NS = 5.0;
+    localparam real SCAN_EN_NS = 30.0;
+    localparam real STROBE_NS = 35.0;
+
+    logic [7:0] shift_in [0:SHIFT_CYCLES-1];
+    logic [7:0] shift_out [0:SHIFT_CYCLES-1];
+    real shift_start_ns = 0.0;
+    real shift_end_ns = 0.0;
+
+    // Test clock protocol
+    bit test_clock_checked = 1'b0;
+    real test_rise_ns = -1.0;
+
+    function automatic bit near(input real value, input real expected);
+        return value > expected - 0.001 && value < expected + 0.001;
+    endfunction
+
+    always @(posedge clk) begin
+        if (test_clock_checked && test_rise_ns >= 0.0 && !near($realtime - test_rise_ns, TEST_PERIOD_NS))
+            fail($sformatf("test clock period %0.3f ns", $realtime - test_rise_ns));
+        test_rise_ns = $realtime;
+    end
+
+    always @(negedge clk)
+        if (test_clock_checked && !near($realtime - test_rise_ns, TEST_HIGH_NS))
+            fail($sformatf("test clock high for %0.3f ns", $realtime - test_rise_ns));
+
+    always @(scan_en)
+        if (test_clock_checked && (clk !== 1'b0 || !near($realtime - test_rise_ns, SCAN_EN_NS)))
+            fail($sformatf("scan_en changed %0.3f ns after the test clock rose", $realtime - test_rise_ns));
+
+    always @(test_mode)
+        if (test_clock_checked && !near($realtime - test_rise_ns, TEST_INPUT_NS))
+            fail($sformatf("test_mode changed %0.3f ns after the test clock rose", $realtime - test_rise_ns));
+
+    function automatic bit chain_repeats(input int chain, input int lag, input bit inverted);
+        for (int cycle = CHAIN_MOST; cycle < SHIFT_CYCLES; cycle++)
+            if (shift_out[cycle][chain] !== (shift_in[cycle - lag][chain] ^ inverted))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Count the cycles in which scan_out matches scan_in at one lag, to show how a chain is broken
+    function automatic int chain_matches(input int chain, input int lag, input bit inverted);
+        int count = 0;
+        for (int cycle = CHAIN_MOST; cycle < SHIFT_CYCLES; cycle++)
+            if (shift_out[cycle][chain] === (shift_in[cycle - lag][chain] ^ inverted))
+                count++;
+        return count;
+    endfunction
+
+    function automatic bit chain_low(input int chain);
+        for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++)
+            if (shift_out[cycle][chain] !== 1'b0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic run_shift();
+        logic unused;
+        int lag [8];
+        bit inverted [8];
+        int through = 0;
+        int low = 0;
+        int shortest = CHAIN_MOST;
+        int longest = 0;
+        string lengths = "";
+
+        // Enter test mode, then shift. The functional pin checks stop here, because in the netlist every output
+        // that a scan flop drives now carries fill.
+        test_clock_checked = 1'b1;
+        ilink_running = 1'b0;
+        @(posedge clk);
+        #(TEST_INPUT_NS);
+        powered = 1'b0;
+        test_mode = 1'b1;
+        @(posedge clk);
+        #(SCAN_EN_NS);
+        scan_en = 1'b1;
+        $display("[%0.3f ns] shift configuration, %0d cycles of random fill", $realtime, SHIFT_CYCLES);
+
+        // Shift, and walk the TAP into Shift-DR meanwhile
+        fork
+            for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+                @(posedge clk);
+                if (cycle == CHAIN_MOST)
+                    shift_start_ns = $realtime;
+                #(TEST_INPUT_NS);
+                scan_in = 8'($urandom);
+                shift_in[cycle] = scan_in;
+                #(STROBE_NS - TEST_INPUT_NS);
+                shift_out[cycle] = scan_out;
+            end
+            begin
+                jtag_move(1'b1);
+                jtag_move(1'b0);
+                jtag_move(1'b0);
+                for (int step = 0; step < 8; step++) begin
+                    jtag_cycle(1'b0, 1'b1, unused);
+                    check_tdo_released("Shift-DR in shift configuration");
+                end
+                jtag_move(1'b1);
+                jtag_move(1'b1);
+                jtag_move(1'b0);
+            end
+        join
+        @(posedge clk);
+        shift_end_ns = $realtime;
+
+        // Leave shift, then test mode in reset
+        #(SCAN_EN_NS);
+        scan_en = 1'b0;
+        @(posedge clk);
+        #(TEST_INPUT_NS);
+        test_mode = 1'b0;
+        rst_n = 1'b0;
+        scan_in = 8'h00;
+        wait_cycles(4);
+        test_clock_checked = 1'b0;
+
+        // Restore the operating clock, then release rst_n
+        @(posedge clk);
+        #1.0;
+        clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+        clk_low_ns = period_ns - clk_high_ns;
+        ilink_running = 1'b1;
+        wait_cycles(16);
+        rst_n = 1'b1;
+        powered = 1'b1;
+        wait_cycles(4);
+        expect_register("after shift", REG_ID, 32'hFFFFFFFF, CHIP_ID);
+        expect_status("reset after shift", RESET_MASK, RESET_VALUE);
+
+        // Find each chain's length as the lag at which scan_out repeats scan_in
+        for (int chain = 0; chain < 8; chain++) begin
+            lag[chain] = 0;
+            inverted[chain] = 1'b0;
+            for (int candidate = 1; candidate <= CHAIN_MOST && lag[chain] == 0; candidate++)
+                for (int polarity = 0; polarity < 2 && lag[chain] == 0; polarity++)
+                    if (chain_repeats(chain, candidate, 1'(polarity))) begin
+                        lag[chain] = candidate;
+                        inverted[chain] = 1'(polarity);
+                    end
+            if (lag[chain] != 0) begin
+                through++;
+                shortest = lag[chain] < shortest ? lag[chain] : shortest;
+                longest = lag[chain] > longest ? lag[chain] : longest;
+                lengths = {lengths, $sformatf(" %0d", lag[chain])};
+                if (inverted[chain])
+                    lengths = {lengths, " inverted"};
+            end else if (chain_low(chain)) begin
+                low++;
+            end else begin
+                int best = 0;
+                int best_lag = 0;
+                for (int candidate = 1; candidate <= CHAIN_MOST; candidate++)
+                    for (int polarity = 0; polarity < 2; polarity++)
+                        if (chain_matches(chain, candidate, 1'(polarity)) > best) begin
+                            best = chain_matches(chain, candidate, 1'(polarity));
+                            best_lag = candidate;
+                        end
+                fail($sformatf("scan_out[%0d] neither repeats scan_in within %0d cycles nor stays low (best lag %0d, %0d of %0d cycles)",
+                               chain, CHAIN_MOST, best_lag, best, SHIFT_CYCLES - CHAIN_MOST));
+            end
+        end
+
+        if (through > 0)
+            $display("[%0.3f ns] chain lengths in cycles:%s", $realtime, lengths);
+
+        // A view with chains must have all eight, balanced. The power workload asks for them with +scan_through.
+        if (through == 8) begin
+            $display("[%0.3f ns] scan_out repeats scan_in on all eight chains", $realtime);
+            if (longest - shortest > CHAIN_SPREAD)
+                fail($sformatf("chain lengths from %0d to %0d cycles, more than %0d apart", shortest, longest,
+                               CHAIN_SPREAD));
+        end else if (low == 8 && !$test$plusargs("scan_through")) begin
+            $display("[%0.3f ns] scan_out low on all eight pins: this view has no chains", $realtime);
+        end else begin
+            fail($sformatf("%0d chains repeat scan_in and %0d keep scan_out low, expected all eight alike%s", through,
+                           low, $test$plusargs("scan_through") ? " and repeating" : ""));
+        end
+
+        $display("FIGURE shift_chains %0d", through);
+        $display("FIGURE shift_start_ns %0d", longint'(shift_start_ns));
+        $display("FIGURE shift_end_ns %0d", longint'(shift_end_ns));
+    endtask
+
     // Test sequence
     function automatic bit known_run(input string name);
         return name == "workload" || name == "jtag" || name == "mbist" || name == "drop_scan" || name == "coef_switch" ||
                name == "link_errors" || name == "saturation" || name == "resets" || name == "halt_restart" ||
-               name == "commit_pending" || name == "short_scans" || name == "sequencer";
+               name == "commit_pending" || name == "short_scans" || name == "sequencer" || name == "shift";
     endfunction
     bit run_done = 1'b0;
     bit run_started = 1'b0;
@@ -1969,7 +2169,7 @@ module magway_tb;
         run_known = known_run(test_name);
         if (!run_known)
             fail($sformatf("no run named %s", test_name));
-        if (test_name != "jtag")
+        if (test_name != "jtag" && test_name != "shift")
             load_case();
         power_on();
         run_started = 1'b1;
@@ -1994,5 +2194,6 @@ module magway_tb;
     initial begin wait (run_started); if (test_name == "commit_pending") begin run_commit_pending(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "short_scans") begin run_short_scans(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "sequencer") begin run_sequencer(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "shift") begin run_shift(); run_done = 1'b1; end end
 
 endmodule
