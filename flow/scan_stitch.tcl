@@ -49,6 +49,7 @@ proc clocks_of {inst} {
 }
 
 set first_stages {}
+set resettable {}
 set scan_cells {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -57,6 +58,13 @@ foreach inst [$block getInsts] {
         error "scan register $name is in no shift group"
     }
     lappend scan_cells $inst
+
+    # Note the registers whose reset pin is driven, not tied off
+    set reset_driver [[[$inst findITerm RESET_B] getNet] getFirstOutput]
+    if {$reset_driver ne "NULL" && ![string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]]} {
+        dict set resettable $name 1
+    }
+
     set driver [[[$inst findITerm D] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set source [$driver getInst]
@@ -67,7 +75,8 @@ foreach inst [$block getInsts] {
         dict set first_stages $name 1
     }
 }
-puts "scan stitching: [llength $scan_cells] scan registers, [dict size $first_stages] synchronizer first stages"
+puts "scan stitching: [llength $scan_cells] scan registers, [dict size $resettable] with a reset,\
+    [dict size $first_stages] synchronizer first stages"
 
 # Order the registers: falling-edge ones first, then the groups from the latest-clocked to the earliest,
 # each group in a serpentine through bands 20 um tall, so that every hop between groups runs backwards in
@@ -95,23 +104,45 @@ foreach group [lsort -integer -decreasing [dict keys $by_group]] {
 
 # Cut the order into eight chains of balanced length
 set total [llength $order]
-set chains {}
+set ends {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set members [lrange $order $first $last]
+    lappend ends [expr {($chain + 1) * $total / $chain_count - 1}]
+}
 
-    # Move a synchronizer first stage away from the chain end
-    set end [expr {[llength $members] - 1}]
-    while {$end > 0 && [dict exists $first_stages [[lindex $members $end] getName]]} {
-        incr end -1
+# End every chain on a register with a reset that is no synchronizer's first stage, so that scan_out is known
+# after reset. The register nearest the chain end in the order is swapped with the last one. Both are in the
+# same group, so the group order and the lengths stay as they were.
+proc can_end {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::resettable $name] && ![dict exists $::first_stages $name] &&
+        ![dict get $::inverted $name]}]
+}
+foreach end $ends {
+    set group [dict get $group_of [[lindex $order $end] getName]]
+    set found ""
+    for {set distance 0} {$distance < $total && $found eq ""} {incr distance} {
+        foreach index [list [expr {$end - $distance}] [expr {$end + $distance}]] {
+            if {$index < [llength $heads] || $index >= $total || $index in $ends && $index != $end} continue
+            set inst [lindex $order $index]
+            if {[dict get $group_of [$inst getName]] == $group && [can_end $inst]} {
+                set found $index
+                break
+            }
+        }
     }
-    if {$end < [llength $members] - 1} {
-        set tail [lindex $members $end]
-        set members [lreplace $members $end $end]
-        lappend members $tail
+    if {$found eq ""} {
+        error "no register with a reset in group $group to end the chain at position $end"
     }
-    lappend chains $members
+    set tail [lindex $order $found]
+    lset order $found [lindex $order $end]
+    lset order $end $tail
+}
+
+set chains {}
+set first 0
+foreach end $ends {
+    lappend chains [lrange $order $first $end]
+    set first [expr {$end + 1}]
 }
 
 # Connect scan enable to every scan register
@@ -120,24 +151,45 @@ foreach inst $scan_cells {
     [$inst findITerm SCE] connect $scan_enable
 }
 
-# Put a lockup latch after the falling-edge registers at the head of chain 0. It is open while clk is low,
-# so the bit that the falling edge launched waits there until the rising edge that follows.
-set lockup ""
+# Make a lockup latch beside a register, open while its clock is low
+proc lockup_latch {name clock beside} {
+    set latch [odb::dbInst_create $::block [$::db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] ${name}_tie]
+    set tie_net [odb::dbNet_create $::block ${name}_reset_n]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm GATE_N] connect $clock
+    lassign [center $beside] x y
+    foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    return $latch
+}
+
+# Put a lockup latch after the falling-edge registers at the head of chain 0, so that the bit that the falling
+# edge launched waits there until the rising edge that follows
+set after {}
 if {[llength $heads]} {
     set last_head [lindex $heads end]
     set inverter [[[$last_head findITerm CLK] getNet] getFirstOutput]
     set rising_clock [[[$inverter getInst] findITerm A] getNet]
-    set lockup [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup0]
-    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup0_tie]
-    set tie_net [odb::dbNet_create $block scan_lockup0_reset_n]
-    [$tie findITerm L_HI] connect $tie_net
-    [$lockup findITerm RESET_B] connect $tie_net
-    [$lockup findITerm GATE_N] connect $rising_clock
-    lassign [center $last_head] x y
-    foreach cell [list $lockup $tie] {
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
+    dict set after $last_head [lockup_latch scan_lockup0 $rising_clock $last_head]
+}
+
+# Put a lockup latch on the earliest group's clock ahead of every chain head in a later group. The tester
+# changes scan_in 5 ns into the cycle, before the last groups are clocked, so those heads would take the new
+# bit. The latch closes on the earliest edge and opens again when that clock falls, after the last group has
+# been clocked.
+set earliest_clock [[[lindex [stagger_muxes $block] 0] findITerm X] getNet]
+set before {}
+set chain 0
+foreach members $chains {
+    set head [lindex $members 0]
+    if {![dict get $inverted [$head getName]] && [dict get $group_of [$head getName]] > 0} {
+        dict set before $head [lockup_latch scan_head$chain $earliest_clock $head]
     }
+    incr chain
 }
 
 # Thread each chain from its scan_in pad to its scan_out pad
@@ -145,18 +197,32 @@ set chain 0
 foreach members $chains {
     set previous [output_net [pad_of "scan_in\\\[$chain\\\]"] p2c]
     foreach inst $members {
+        if {[dict exists $before $inst]} {
+            [[dict get $before $inst] findITerm D] connect $previous
+            set previous [output_net [dict get $before $inst] Q]
+        }
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst Q]
-        if {$lockup ne "" && $inst eq [lindex $heads end]} {
-            [$lockup findITerm D] connect $previous
-            set previous [output_net $lockup Q]
+        if {[dict exists $after $inst]} {
+            [[dict get $after $inst] findITerm D] connect $previous
+            set previous [output_net [dict get $after $inst] Q]
         }
     }
     set c2p [[pad_of "scan_out\\\[$chain\\\]"] findITerm c2p]
     $c2p disconnect
     $c2p connect $previous
-    puts [format "chain %d: %4d registers, groups %s" $chain [llength $members] \
-        [lsort -unique [lmap inst $members {dict get $group_of [$inst getName]}]]]
+
+    # Stop on a chain that could end unknown after reset
+    set head [lindex $members 0]
+    set tail [lindex $members end]
+    if {![can_end $tail]} {
+        error "chain $chain ends on [$tail getName], which has no reset or is a synchronizer first stage"
+    }
+    set head_group [dict get $group_of [$head getName]]
+    puts [format "chain %d: %4d registers, groups %s, head in group %d%s, tail %s in group %d" $chain \
+        [llength $members] [lsort -unique [lmap inst $members {dict get $group_of [$inst getName]}]] $head_group \
+        [expr {[dict exists $before $head] ? " behind a lockup latch" : [dict get $inverted [$head getName]] ? " on the falling edge" : ""}] \
+        [string map {\\ {}} [$tail getName]] [dict get $group_of [$tail getName]]]
     incr chain
 }
 
