@@ -419,7 +419,9 @@ foreach inst $cells {
     }
 }
 set stagger [lsort -integer -index 0 $stagger]
-check stagger_muxes [expr {[llength $stagger] == 6}] "[llength $stagger] group clock muxes on clk"
+set depths [lmap entry $stagger {lindex $entry 0}]
+check stagger_muxes [expr {[llength $stagger] == 6 && [llength [lsort -unique $depths]] == 6}] \
+    "[llength $stagger] group clock muxes on clk behind $depths delay and buffer cells"
 
 # Give each sequential cell its shift group and clock polarity
 set group_of {}
@@ -563,12 +565,18 @@ foreach members $chains {
 }
 check chain_order [expr {[llength $order_faults] == 0}] "faults: [llength $order_faults] [lrange $order_faults 0 2]"
 
-# No chain ends on the first stage of a synchronizer
+# Every chain ends on a register with a reset that is not the first stage of a synchronizer, so that each
+# scan output is known after reset
 set tail_faults {}
 set chain 0
 foreach members $chains {
     set last [lindex $members end]
     if {$last ne ""} {
+        set reset_pin [$last findITerm RESET_B]
+        set reset_driver [expr {$reset_pin eq "NULL" ? "NULL" : [real_driver [$reset_pin getNet]]}]
+        if {$reset_driver eq "NULL" || [string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]]} {
+            lappend tail_faults "chain $chain ends on [plain [$last getName]], which has no reset"
+        }
         set source [real_driver [[$last findITerm D] getNet]]
         if {$source ne "NULL"} {
             set source_inst [$source getInst]
@@ -584,7 +592,7 @@ foreach members $chains {
     }
     incr chain
 }
-check chain_tails [expr {[llength $tail_faults] == 0}] "$tail_faults"
+check chain_tails [expr {[llength $tail_faults] == 0}] "faults: [llength $tail_faults] [join $tail_faults {; }]"
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
