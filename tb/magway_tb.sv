@@ -2165,7 +2165,7 @@ module magway_tb;
 
     initial begin
         wait (configured);
-        $display("[%0.3f ns] run %s, clk period %0.3f ns", $realtime, test_name, period_ns);
+        $display("[%0.3f ns] run %s, clk period %0.3f ns", $realtime, test_name, clk_low_ns + clk_high_ns);
         run_known = known_run(test_name);
         if (!run_known)
             fail($sformatf("no run named %s", test_name));
