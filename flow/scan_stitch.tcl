@@ -66,6 +66,9 @@ foreach inst [$block getInsts] {
     }
 
     set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
     if {$driver eq "NULL"} continue
     set source [$driver getInst]
     set source_master [[$source getMaster] getName]
@@ -78,12 +81,32 @@ foreach inst [$block getInsts] {
 puts "scan stitching: [llength $scan_cells] scan registers, [dict size $resettable] with a reset,\
     [dict size $first_stages] synchronizer first stages"
 
+# Count the cells between a register's clock pin and its stagger mux. Clock gates and the test clock muxes of the
+# output link put a register behind the others of its group until the clock tree balances them.
+proc clock_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {[lsearch -exact $::stagger $cell] >= 0} break
+        incr depth
+        set master [[$cell getMaster] getName]
+        set input [expr {[string match sg13g2_*lgcp* $master] ? "CLK" : [string match sg13g2_mux2* $master] ? "A1" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+    }
+    return $depth
+}
+
 # Order the registers: falling-edge ones first, then the groups from the latest-clocked to the earliest,
-# each group in a serpentine through bands 20 um tall, so that every hop between groups runs backwards in
-# time and keeps its hold margin
+# inside a group the registers with the most cells on their clock path first, each part in a serpentine
+# through bands 20 um tall, so that every hop runs backwards in time and keeps its hold margin
+set stagger [stagger_muxes $block]
 set band [expr {20 * [$block getDbUnitsPerMicron]}]
 set heads {}
 set by_group {}
+set depth_of {}
 foreach inst $scan_cells {
     set name [$inst getName]
     if {[dict get $inverted $name]} {
@@ -92,13 +115,15 @@ foreach inst $scan_cells {
         lassign [center $inst] x y
         set row [expr {$y / $band}]
         set key [expr {$row % 2 ? -$x : $x}]
-        dict lappend by_group [dict get $group_of $name] [list $row $key $inst]
+        dict set depth_of $name [clock_depth $inst]
+        dict lappend by_group [dict get $group_of $name] [list [dict get $depth_of $name] $row $key $inst]
     }
 }
 set order $heads
 foreach group [lsort -integer -decreasing [dict keys $by_group]] {
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $by_group $group]]] {
-        lappend order [lindex $entry 2]
+    set entries [lsort -integer -index 2 [dict get $by_group $group]]
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $entries]] {
+        lappend order [lindex $entry 3]
     }
 }
 
@@ -111,7 +136,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # End every chain on a register with a reset that is no synchronizer's first stage, so that scan_out is known
 # after reset. The register nearest the chain end in the order is swapped with the last one. Both are in the
-# same group, so the group order and the lengths stay as they were.
+# same group at the same clock depth, so the order and the lengths stay as they were.
 proc can_end {inst} {
     set name [$inst getName]
     return [expr {[dict exists $::resettable $name] && ![dict exists $::first_stages $name] &&
@@ -119,12 +144,14 @@ proc can_end {inst} {
 }
 foreach end $ends {
     set group [dict get $group_of [[lindex $order $end] getName]]
+    set depth [dict get $depth_of [[lindex $order $end] getName]]
     set found ""
     for {set distance 0} {$distance < $total && $found eq ""} {incr distance} {
         foreach index [list [expr {$end - $distance}] [expr {$end + $distance}]] {
             if {$index < [llength $heads] || $index >= $total || $index in $ends && $index != $end} continue
             set inst [lindex $order $index]
-            if {[dict get $group_of [$inst getName]] == $group && [can_end $inst]} {
+            if {[dict get $group_of [$inst getName]] == $group && [can_end $inst] &&
+                    [dict get $depth_of [$inst getName]] == $depth} {
                 set found $index
                 break
             }
@@ -181,7 +208,7 @@ if {[llength $heads]} {
 # changes scan_in 5 ns into the cycle, before the last groups are clocked, so those heads would take the new
 # bit. The latch closes on the earliest edge and opens again when that clock falls, after the last group has
 # been clocked.
-set earliest_clock [[[lindex [stagger_muxes $block] 0] findITerm X] getNet]
+set earliest_clock [[[lindex $stagger 0] findITerm X] getNet]
 set before {}
 set chain 0
 foreach members $chains {
