@@ -264,8 +264,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set kind rising
         }
         puts $members_file "$chain $kind $group [expr {$inverted}] [string map {\\ {}} [$inst getName]]"
-        if {$last eq "" && $kind eq "rising"} {
+        if {$last eq ""} {
+            set entry $inst
+            set entry_kind $kind
+        }
+        if {$head eq "" && $kind ne "latch"} {
             set head $inst
+            set head_group $group
+            set head_kind $kind
         }
         set last $inst
         set net [net_of $inst Q]
@@ -279,9 +285,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     puts [format "PASS chain %d: %d rising-edge and %d falling-edge flip-flops, %d lockup latches, groups %s%s" \
         $chain $rising $falling $latches [lsort -integer [dict keys $groups]] [expr {$inverted ? ", inverting" : ""}]]
+
+    # Name the element that takes scan_in, the head flip-flop's group and the tail
+    set reset_driver [driver_of [net_of $last RESET_B]]
+    set tail_reset [expr {$reset_driver ne "NULL" && ![string match sg13g2_tie* [master_of $reset_driver]]}]
+    set tail_group [lindex [clock_source_of [net_of $last [clock_pin_of $last]]] 0]
+    puts [format "chain %d: head in group %d%s, tail in group %d %s, %s" $chain $head_group \
+        [expr {$entry_kind eq "latch" ? " behind a lockup latch in group [lindex [clock_source_of [net_of $entry GATE_N]] 0]" :
+               $head_kind eq "falling" ? " on the falling edge" : ""}] \
+        $tail_group [expr {$tail_reset ? "with a reset" : "without a reset"}] [string map {\\ {}} [$last getName]]]
     lappend chain_lengths $rising
     lappend chain_inversions $inverted
-    lappend chain_heads $head
+    lappend chain_entries [expr {$entry_kind eq "falling" ? "" : $entry}]
+    lappend chain_heads [expr {$head_kind eq "falling" ? "" : $head}]
+    lappend chain_head_groups $head_group
     incr scan_flops [expr {$rising + $falling}]
 }
 close $members_file
@@ -475,16 +492,40 @@ foreach {function values} [list chain_length $chain_lengths chain_inverted $chai
     puts $file "        endcase"
     puts $file "    endfunction"
 }
-# clock pins of the rising-edge flip-flops that take scan_in directly
-foreach {signal pin} {head_clock CLK head_data SCD} {
+# Closing clock and input of the rising-edge flip-flop or lockup latch that takes scan_in directly. A falling-edge
+# head takes the bit of its own cycle and is left out.
+foreach signal {head_clock head_data} {
     puts $file "    wire \[$chain_count-1:0\] $signal;"
     set chain 0
-    foreach head $chain_heads {
-        set source [expr {$head eq "" ? "0" : "dut.[verilog_name [$head getName]].$pin"}]
+    foreach entry $chain_entries {
+        if {$entry eq ""} {
+            set source 0
+        } elseif {[is_latch $entry]} {
+            set source "dut.[verilog_name [$entry getName]].[dict get {head_clock GATE_N head_data D} $signal]"
+        } else {
+            set source "dut.[verilog_name [$entry getName]].[dict get {head_clock CLK head_data SCD} $signal]"
+        }
         puts $file "    assign $signal\[$chain\] = $source;"
         incr chain
     }
 }
+# clock pins of the first rising-edge flip-flops, each chain's head group
+puts $file "    wire \[$chain_count-1:0\] head_flop_clock;"
+set chain 0
+foreach head $chain_heads {
+    puts $file "    assign head_flop_clock\[$chain\] = [expr {$head eq "" ? "0" : "dut.[verilog_name [$head getName]].CLK"}];"
+    incr chain
+}
+puts $file "    function automatic int head_group(input int chain);"
+puts $file "        case (chain)"
+set chain 0
+foreach group $chain_head_groups {
+    puts $file "            $chain: return $group;"
+    incr chain
+}
+puts $file "            default: return 0;"
+puts $file "        endcase"
+puts $file "    endfunction"
 foreach {signal pin} {group_clock X group_select S group_input0 A0 group_input1 A1} {
     puts $file "    wire \[$group_count-1:0\] $signal;"
     set group 0

@@ -20,7 +20,7 @@ if ! attempt "trace chains" 1200 "$out/trace.log" \
     count_results "$out/trace.log" ""
     give_up "trace chains: $step_problem"
 fi
-grep "^netlist\|^stagger\|^timing\|^scan trace" "$out/trace.log"
+grep "^netlist\|^stagger\|^timing\|^chain\|^scan trace" "$out/trace.log"
 count_results "$out/trace.log" "^scan trace:"
 
 # build one model for the zero-delay and the slow-corner runs
@@ -35,5 +35,6 @@ run_step "zero-delay run" 1800 "$out/zero_delay.log" vvp -n "$out/shift_tb.vvp" 
 count_results "$out/zero_delay.log" "^shift_tb:"
 run_step "slow-corner run" 3600 "$out/slow.log" vvp -n "$out/shift_tb.vvp" +timed +capture_file="$out/capture.txt"
 grep "stagger mux\|capture differs\| reset at " "$out/slow.log" | head -10
+grep "^chain [0-9]*: head" "$out/slow.log"
 count_results "$out/slow.log" "^shift_tb:"
 finish

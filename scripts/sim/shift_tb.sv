@@ -115,15 +115,23 @@ module shift_tb;
         if (checks_active && |group_clock) pin_switch_errors++;
     end
 
-    // Record when the flip-flops that take scan_in directly are clocked and when their scan input changes
+    // Record when the flip-flops and lockup latches that take scan_in directly close and when their input
+    // changes
     real head_rise [CHAIN_COUNT];
     real head_change [CHAIN_COUNT];
+    real head_flop_rise [CHAIN_COUNT];
     genvar head;
     generate
         for (head = 0; head < CHAIN_COUNT; head = head + 1) begin : g_head
             always @(posedge head_clock[head]) begin
                 if (checks_active && shift_cycle && $realtime - cycle_start > head_rise[head]) begin
                     head_rise[head] = $realtime - cycle_start;
+                end
+            end
+
+            always @(posedge head_flop_clock[head]) begin
+                if (checks_active && shift_cycle && $realtime - cycle_start > head_flop_rise[head]) begin
+                    head_flop_rise[head] = $realtime - cycle_start;
                 end
             end
 
@@ -240,6 +248,7 @@ module shift_tb;
         for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
             head_rise[chain] = 0.0;
             head_change[chain] = PERIOD;
+            head_flop_rise[chain] = 0.0;
         end
         $display("shift_tb: %s run, %0d chains up to %0d cycles long",
                  timed ? "slow-corner" : "zero-delay", CHAIN_COUNT, LONGEST_CHAIN);
@@ -306,9 +315,19 @@ module shift_tb;
                 if (head_change[chain] < earliest_change) earliest_change = head_change[chain];
                 if (head_rise[chain] >= head_change[chain]) late_heads = {late_heads, $sformatf(" %0d", chain)};
             end
+            // Give each chain's head group and the hold that its scan_in would need without a lockup latch
+            for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+                if (head_flop_rise[chain] == 0.0) begin
+                    $display("chain %0d: head in group %0d on the falling edge", chain, head_group(chain));
+                end else begin
+                    $display("chain %0d: head in group %0d clocked at %.2f ns, scan_in reaches the chain at %.2f ns, %.2f ns after its pin; a head without a latch needs %.2f ns of scan_in hold at %.1f ns input delay and %.2f ns at 0 ns",
+                             chain, head_group(chain), head_flop_rise[chain], head_change[chain], head_change[chain] - INPUT_AT,
+                             head_flop_rise[chain] - head_change[chain], INPUT_AT, head_flop_rise[chain] - head_change[chain] + INPUT_AT);
+                end
+            end
             heads_in_time = late_heads == "";
             if (heads_in_time) late_heads = " none";
-            report(heads_in_time, $sformatf("scan_in hold: chain heads clocked up to %.2f ns into the cycle, scan_in reaches them from %.2f ns, late chains:%s",
+            report(heads_in_time, $sformatf("scan_in hold: the elements that take scan_in close up to %.2f ns into the cycle, scan_in reaches them from %.2f ns, late chains:%s",
                                             latest_head, earliest_change, late_heads));
             report(mux_switch_errors == 0 && pin_switch_errors == 0,
                    $sformatf("R6: every group clock low from %.2f ns, %0d mux switches and %0d scan_en changes with a clock high",
