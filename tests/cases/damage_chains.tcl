@@ -8,7 +8,7 @@ read_db $::env(SIM_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Step from a net to the scan input it feeds, through buffers
+# Step from a net to the scan input it feeds, through buffers and lockup latches
 proc next_scan_input {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -17,8 +17,8 @@ proc next_scan_input {net} {
         if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
             return $inst
         }
-        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-            set found [next_scan_input [[$inst findITerm X] getNet]]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master] || ([string match sg13g2_dl?rq* $master] && [[$iterm getMTerm] getName] eq "D")} {
+            set found [next_scan_input [[$inst findITerm [expr {[string match sg13g2_dl?rq* $master] ? "Q" : "X"}]] getNet]]
             if {$found ne ""} {
                 return $found
             }
