@@ -81,8 +81,9 @@ foreach inst [$block getInsts] {
 puts "scan stitching: [llength $scan_cells] scan registers, [dict size $resettable] with a reset,\
     [dict size $first_stages] synchronizer first stages"
 
-# Count the cells between a register's clock pin and its stagger mux. Clock gates and the test clock muxes of the
-# output link put a register behind the others of its group until the clock tree balances them.
+# Rank the cells between a register's clock pin and its stagger mux, two for a test clock mux and one for a clock
+# gate. Until the clock tree balances them, the output link's test clock mux puts its registers about 0.6 ns
+# and a gate about 0.1 ns behind the others of their group.
 proc clock_depth {inst} {
     set depth 0
     set net [[$inst findITerm CLK] getNet]
@@ -91,8 +92,8 @@ proc clock_depth {inst} {
         if {$driver eq "NULL"} break
         set cell [$driver getInst]
         if {[lsearch -exact $::stagger $cell] >= 0} break
-        incr depth
         set master [[$cell getMaster] getName]
+        incr depth [expr {[string match sg13g2_mux2* $master] ? 2 : [string match sg13g2_*lgcp* $master] ? 1 : 0}]
         set input [expr {[string match sg13g2_*lgcp* $master] ? "CLK" : [string match sg13g2_mux2* $master] ? "A1" : "A"}]
         set net [[$cell findITerm $input] getNet]
     }
