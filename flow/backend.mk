@@ -13,7 +13,7 @@ SETUP_REPAIR_TNS ?= 100
 
 # Routing. ALLOW_OVERFLOW=1 routes through global overflow and ROUTE_ITERATIONS stops the detailed router
 # early. Both serve trials on a placement that congests, never a run to sign off.
-ROUTE_THREADS ?= 6
+ROUTE_THREADS ?= 10
 ALLOW_OVERFLOW ?= 0
 ROUTE_ITERATIONS ?=
 

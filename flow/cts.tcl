@@ -16,6 +16,15 @@ set stagger [stagger_muxes $block]
 set rtl_cells [concat [rtl_clock_cells $block] [check_stagger $block $::env(STAGGER_CELLS)]]
 puts "clock cells of the RTL: [llength [lsort -unique $rtl_cells]]"
 
+# Free the cells that placement kept, since the tree builder inserts buffers ahead of their pins
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
+
 # Take the macros off the clock before the tree is built
 # The tree builder would put them on a macro tree of their own, balanced to the registers, while they must be
 # clocked about 0.4 ns ahead of the registers that drive them. They are hung on the register tree below.
@@ -52,7 +61,7 @@ balance_tree $block $stagger 8
 
 # Keep the clock cells of the RTL through the repairs. The tree builder and the balancing insert buffers
 # ahead of their pins, which a dont_touch cell refuses, so they are marked only now.
-foreach inst $rtl_cells {
+foreach inst [concat $rtl_cells $kept] {
     $inst setDoNotTouch 1
 }
 

@@ -13,6 +13,21 @@ global_connect
 check_supplies
 write_db $out_dir/6_1_fill.odb
 
+# Give the bus ports their bits' names again. Synthesis splits them into single-bit ports with escaped names
+# (scan_in\[0\]), which the flow's scripts use up to here, while the final views must keep the RTL's ports.
+set renamed 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match {*\\\[*} $name]} continue
+    set plain [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+    if {[[$port getNet] getName] eq $name} {
+        [$port getNet] rename $plain
+    }
+    $port rename $plain
+    incr renamed
+}
+puts "final: $renamed bus bits renamed"
+
 # Write the final views
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def

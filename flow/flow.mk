@@ -2,7 +2,7 @@
 
 FLOW_OUT ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-THREADS ?= 8
+THREADS ?= 6
 TOP ?= magway_ilc
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_DIR ?= constraints
@@ -11,7 +11,9 @@ ABC_PERIOD_PS ?= 8333
 
 # Outline, sized for three lanes at the utilization of the specification. The macro columns
 # stand at the core's east and west edges, so the spine takes whatever width the columns leave.
-DIE_WIDTH ?= 2820
+# The die is 120 um wider than the pads need, which leaves a 100 um corridor between the core and
+# each side's pads: the channels' cells have no other way north or south than the spine.
+DIE_WIDTH ?= 2940
 DIE_HEIGHT ?= 2640
 CORE_WIDTH ?= 2100
 CORE_HEIGHT ?= 1890

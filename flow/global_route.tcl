@@ -21,11 +21,11 @@ proc pin_area {pin} {
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Route signals and clocks on Metal2 to Metal5, with Metal1 for pin access
-# Metal2 and Metal3 give up most of their tracks to the cell pins and the rails, which keeps the detailed
-# router out of crowded lower layers.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+
+# Keep a third of the Metal2 and Metal3 tracks for cell pins and rails
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

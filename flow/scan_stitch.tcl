@@ -100,11 +100,33 @@ proc clock_depth {inst} {
     return $depth
 }
 
+# Number a point by its place along a Hilbert curve over a square grid of the given size
+proc hilbert_index {size x y} {
+    set index 0
+    for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set right [expr {($x & $step) > 0}]
+        set up [expr {($y & $step) > 0}]
+        set index [expr {$index + $step * $step * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
 # Order the registers: falling-edge ones first, then the groups from the latest-clocked to the earliest,
-# inside a group the registers with the most cells on their clock path first, each part in a serpentine
-# through bands 20 um tall, so that every hop runs backwards in time and keeps its hold margin
+# inside a group the registers with the most cells on their clock path first, so that every hop runs backwards
+# in time and keeps its hold margin. Each part follows a Hilbert curve over the die. A group holds a sixth of
+# the registers, spread over the whole die, and a serpentine through narrow bands strung them hundreds of
+# microns apart.
 set stagger [stagger_muxes $block]
-set band [expr {20 * [$block getDbUnitsPerMicron]}]
+set die [$block getDieArea]
+set grid_size 1024
+set grid_pitch [expr {max([$die dx], [$die dy]) / double($grid_size) + 1}]
 set heads {}
 set by_group {}
 set depth_of {}
@@ -114,17 +136,16 @@ foreach inst $scan_cells {
         lappend heads $inst
     } else {
         lassign [center $inst] x y
-        set row [expr {$y / $band}]
-        set key [expr {$row % 2 ? -$x : $x}]
+        set key [hilbert_index $grid_size [expr {int($x / $grid_pitch)}] [expr {int($y / $grid_pitch)}]]
         dict set depth_of $name [clock_depth $inst]
-        dict lappend by_group [dict get $group_of $name] [list [dict get $depth_of $name] $row $key $inst]
+        dict lappend by_group [dict get $group_of $name] [list [dict get $depth_of $name] $key $inst]
     }
 }
 set order $heads
 foreach group [lsort -integer -decreasing [dict keys $by_group]] {
-    set entries [lsort -integer -index 2 [dict get $by_group $group]]
-    foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $entries]] {
-        lappend order [lindex $entry 3]
+    set entries [lsort -integer -index 1 [dict get $by_group $group]]
+    foreach entry [lsort -integer -decreasing -index 0 $entries] {
+        lappend order [lindex $entry 2]
     }
 }
 

@@ -66,14 +66,32 @@ stage = "layout"
 reason = "scan flops and chains are added after floorplan and global placement"
 
 # Power and IR are judged over the update pass alone, where every trace macro and the lanes are busy; the
-# recording phase before it would dilute their switching about four times.
-[power]
+# recording phase before it would dilute their switching about four times. The shift workload is the bench's
+# shift run with random fill through all eight chains, judged with
+#   -D "workload=+test=shift +scan_through" -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+# and its own --out.
+[vars]
 workload = "test=workload"
-from_ns = "update_start_ns"
-to_ns = "update_end_ns"
+power_mode = "func"
+power_from = "update_start_ns"
+power_to = "update_end_ns"
 
-# the chains' only latch
+[power]
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
+# Each supply enters the core ring beside its six pads (written by flow/power_sources.tcl)
+sources.VDD = [["TopMetal1", 2548.0, 363.0], ["TopMetal2", 399.0, 2292.2], ["TopMetal2", 2541.0, 2292.2], ["TopMetal2", 392.0, 346.2], ["TopMetal2", 2548.0, 346.2], ["TopMetal1", 392.0, 460.0]]
+sources.VSS = [["TopMetal2", 2533.0, 2272.0], ["TopMetal2", 518.0, 2277.2], ["TopMetal2", 2422.0, 2277.2], ["TopMetal2", 470.0, 361.2], ["TopMetal2", 2465.0, 361.2], ["TopMetal1", 407.0, 2170.0]]
+
+# the chains' lockup latches
 [[allow]]
 what = "latch"
 names = ["scan_lockup0"]
 reason = "lockup latch after the falling-edge registers at the head of scan chain 0, open while clk is low"
+
+[[allow]]
+what = "latch"
+names = ["scan_head*"]
+reason = "lockup latch ahead of a chain head in a late shift group, on the earliest group's clock, so the head never takes scan_in a cycle early"
