@@ -9,8 +9,11 @@ CONFIG := signoff/magway_ilc.toml
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
+include flow/backend.mk
+include flow/scan_def.mk
 include model/model.mk
 include scripts/measure/measure.mk
+include scripts/sim/sims.mk
 
 .PHONY: all model unit bench mutants coverage early ci
 

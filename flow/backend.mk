@@ -88,15 +88,18 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 $(FLOW_OUT)/routed.png: flow/routed_image.py $(FLOW_OUT)/6_final.def
 	$(KLAYOUT) -zz -r flow/routed_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image_file=$@ -rd width=1600
 
-# Rebuild everything from the checkout to GDS, then run sign-off and the project's own measurements and
-# simulations. Every part runs, and the target fails if any of them failed.
+# Rebuild everything from the checkout to GDS, then run sign-off on both power workloads, the scan definition,
+# and the project's own measurements and simulations. Every part runs, and the target fails if any of them
+# failed.
+SHIFT_POWER := -D "workload=+test=shift +scan_through" -D power_mode=shift -D power_from=shift_start_ns \
+	-D power_to=shift_end_ns
+
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png
 	@failed=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed=1; \
-	$(MAKE) --no-print-directory measure MEASURE_DB=$(FLOW_OUT)/6_final.odb \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only power,ir $(SHIFT_POWER) --out $(SIGNOFF_OUT)_shift || failed=1; \
+	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory -f Makefile measure MEASURE_DB=$(FLOW_OUT)/6_final.odb \
 		MEASURE_GDS=$(FLOW_OUT)/6_final.gds MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed=1; \
-	for script in scripts/sim/*.sh; do \
-		[ "$$script" = scripts/sim/common.sh ] && continue; \
-		SIM_DB=$(FLOW_OUT)/6_final.odb $$script || failed=1; \
-	done; \
+	$(MAKE) --no-print-directory -f Makefile sims SIM_DB=$(FLOW_OUT)/6_final.odb || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: some part failed"; exit 1; fi

@@ -13,8 +13,12 @@ proc plain {name} {
     return [string map {\\ {}} $name]
 }
 
+# The final database names bus bits plainly (scan_in[0]), earlier ones escaped (scan_in\[0\])
 proc core_net {port pin} {
-    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $port]]
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $port]]
+    }
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         return NULL
     }

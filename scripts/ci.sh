@@ -37,6 +37,7 @@ check place make place THREADS=$threads
 check early make early SIGNOFF_THREADS=$threads
 check floorplan make check-floorplan
 check floorplan_bad_input make check-floorplan-fails
+check scan_bad_inputs make scan-def-fails chain-tails-fails
 check flow_bad_inputs make check-flow-fails
 
 echo "ci: $passed passed, $failed failed"

@@ -71,8 +71,12 @@ proc driver_of {net} {
 }
 
 # Find the pad of a chip port and the net on its core side
+# The final database names bus bits plainly (scan_in[0]), earlier ones escaped (scan_in\[0\])
 proc pad_of {port} {
-    set bterm [$::block findBTerm $port]
+    set bterm [$::block findBTerm [string map {\\ {}} $port]]
+    if {$bterm eq "NULL"} {
+        set bterm [$::block findBTerm $port]
+    }
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "no port $port"
     }

@@ -8,6 +8,15 @@ read_db $::env(SIM_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Find a bus bit's port, named plainly in the final database and escaped before it
+proc port_bit {bus bit} {
+    set bterm [$::block findBTerm "$bus\[$bit\]"]
+    if {$bterm eq "NULL"} {
+        set bterm [$::block findBTerm "$bus\\\[$bit\\\]"]
+    }
+    return $bterm
+}
+
 # Step from a net to the scan input it feeds, through buffers and lockup latches
 proc next_scan_input {net} {
     foreach iterm [$net getITerms] {
@@ -28,7 +37,7 @@ proc next_scan_input {net} {
 }
 
 proc scan_flop {chain position} {
-    foreach iterm [[[$::block findBTerm "scan_in\\\[$chain\\\]"] getNet] getITerms] {
+    foreach iterm [[[port_bit scan_in $chain] getNet] getITerms] {
         set p2c [[$iterm getInst] findITerm p2c]
         if {$p2c ne "NULL"} {
             set net [$p2c getNet]

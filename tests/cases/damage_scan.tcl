@@ -7,9 +7,18 @@ read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Find a bus bit's port, named plainly in the final database and escaped before it
+proc port_bit {bus bit} {
+    set bterm [$::block findBTerm "$bus\[$bit\]"]
+    if {$bterm eq "NULL"} {
+        set bterm [$::block findBTerm "$bus\\\[$bit\\\]"]
+    }
+    return $bterm
+}
+
 # Find the flip-flop that drives a scan output, through buffers
 proc tail_of {chain} {
-    foreach iterm [[[$::block findBTerm "scan_out\\\[$chain\\\]"] getNet] getITerms] {
+    foreach iterm [[[port_bit scan_out $chain] getNet] getITerms] {
         set c2p [[$iterm getInst] findITerm c2p]
         if {$c2p ne "NULL"} {
             set net [$c2p getNet]
