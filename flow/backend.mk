@@ -24,7 +24,7 @@ export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_L
 
 BACKEND_COMMON := flow/load.tcl flow/checks.tcl flow/clock_cells.tcl $(SDC_FILES)
 
-.PHONY: cts global_route route eco finish gds backend_image signoff
+.PHONY: cts global_route route eco finish gds backend_image handoff signoff
 
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
@@ -84,6 +84,21 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 		|| (tail -20 $(FLOW_OUT)/metal_fill.log; exit 1)
 	@grep "^stream" $(FLOW_OUT)/stream.log
 
+# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, the four modes' constraints and the scan
+# definition, each corner and mode in a session of its own
+HANDOFF := $(FLOW_OUT)/handoff
+handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	for view in slow:func slow:mbist slow:shift slow:capture fast:func; do \
+		CORNER=$${view%:*} MODE=$${view#*:} $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/handoff_$${view/:/_}.log 2>&1 || \
+			{ tail -20 $(HANDOFF)/handoff_$${view/:/_}.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb SCAN_DEF=$(HANDOFF)/magway_ilc_scan.txt
+	cp $(FLOW_OUT)/6_final.gds $(HANDOFF)/magway_ilc.gds
+	cp $(FLOW_OUT)/6_final.v $(HANDOFF)/magway_ilc.v
+	cp $(FLOW_OUT)/6_final.spef $(HANDOFF)/magway_ilc.spef
+	@ls $(HANDOFF)
+
 # Picture of the routed chip
 $(FLOW_OUT)/routed.png: flow/routed_image.py $(FLOW_OUT)/6_final.def
 	$(KLAYOUT) -zz -r flow/routed_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image_file=$@ -rd width=1600
@@ -96,6 +111,7 @@ SHIFT_POWER := -D "workload=+test=shift +scan_through" -D power_mode=shift -D po
 
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png
 	@failed=0; \
+	$(MAKE) --no-print-directory -f Makefile handoff || failed=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only power,ir $(SHIFT_POWER) --out $(SIGNOFF_OUT)_shift || failed=1; \
 	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb || failed=1; \
