@@ -58,21 +58,6 @@ if {$::env(ALLOW_OVERFLOW)} {
     puts "overflow: none"
 }
 
-# Report the slack on global routes
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    puts "corner $corner before hold repair: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\
-        TNS [format %.3f [sta::total_negative_slack -max -corner $corner]] ns,\
-        hold WNS [format %.3f [sta::worst_slack -min -corner $corner]] ns"
-}
-
-# Repair hold on the routed estimates. Setup reads pessimistic here and is left to the extracted timing.
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_hold.rpt {*}$overflow_flags
-
 # Protect the gates from antenna charge with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
@@ -85,6 +70,10 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# Report the slack on global routes. Hold was repaired after the tree, and what the routes add is left to the
+# ECO stage, which times each corner in a session of its own on extracted parasitics. In one session with both
+# corners the output link's divided clocks take slow latencies at the fast corner, and a hold repair here spent
+# half an hour on those false misses.
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     puts "corner $corner: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\
