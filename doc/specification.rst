@@ -289,13 +289,21 @@ which expands it onto the macro's BIST pins and compares ``A_DOUT`` after its ca
 Floorplan
 ---------
 
-The die is 2820 x 2640 um with a core of 2100 x 1890 um. The core is sized to 53% utilization of the area left
-free by macros and halos. The 14 macros with their 10 um halos take about 2.24 mm2. The placed cells of three
-lanes, after scan replacement and timing repair but before the clock tree, take about 0.92 mm2, so the free area
-must be near 1.74 mm2 and the core near 3.98 mm2. Two macro columns of 784.48 um and a spine of about 530 um give
-the 2100 um width, and three axis strips with 150 um channels and the coefficient macro give the 1890 um height.
-The first placement reads 54.0%. The pad ring then needs about 360 um on each side for the I/O cells, bond pads
-and seal ring. The outline is fixed at RTL freeze.
+The die is 2940 x 2640 um with a core of 2100 x 1890 um, and the outline is fixed from RTL freeze on.
+
+The core is sized to 53% utilization of the area left free by macros and halos. The 14 macros with their 10 um
+halos take 2.264 mm2 of the core. Two macro columns of 784.8 um and a spine of 530 um give the 2100 um width, and
+three axis strips of 192.78 um macros around 150 um channels, 20 um between strips and the coefficient macro give
+the 1890 um height, so 1.705 mm2 of the 3.969 mm2 core is free. At 53% that area holds 0.904 mm2 of cells. The
+first placement put 0.922 mm2 there (54.0%), and the cell area of this outline's routed chip is given in the run
+record First routed chip. A core sized exactly to 53% of that area would be a few microns wider, within the
+floorplan check's band of 3 points, so the outline stays.
+
+The pads need 2820 x 2640 um: 360 um on each side for the I/O cells, bond pads and seal ring, and 40 um between
+the core and the pads. The die is 120 um wider than that. The macro columns stand flush with the core's east and
+west sides, so a cell in a lane channel reaches another strip only through the spine or past the column's outer
+edge. With 40 um there, global routing overflowed into the pad ring (run record Routability of the three-lane
+placement), so a routing corridor of 100 um runs between the core and the east and west pads.
 
 .. code-block:: text
 
@@ -316,9 +324,9 @@ and seal ring. The outline is fixed at RTL freeze.
 
 The macros keep their pins on one edge, so each axis has a strip of three rows: its feedforward macro with pins
 down, a channel of about 150 um (130 um of rows between 10 um halos) with the lane, the pin registers and the MBIST
-collars, and its error macro mirrored with pins up. A vertical spine of about 300 um between the two columns holds
-the servo, the sequencer, MBIST, the registers and SPI. A channel is about 65% full and the spine about 45%, which
-averages to the 53% target. The input link pads are centred on the west edge at the height of the lane 1 channel,
+collars, and its error macro mirrored with pins up. A vertical spine of 530 um between the two columns holds
+the servo, the sequencer, MBIST, the registers and SPI. The plan put a channel near 65% and the spine near 45%; the
+first placement filled the channels to 48 to 65% and the spine to 53%. The input link pads are centred on the west edge at the height of the lane 1 channel,
 and the output serializer sits by the east pads, so the servo path crosses the die once from west to east.
 
 Signals route on Metal1 to Metal5. Metal5 runs horizontally, so buses cross the macros only from west to east.
@@ -328,6 +336,8 @@ the rows between the Metal1 rails and TopMetal1 (PDN-0179), so the rows are fed 
 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um.
 
 With three lanes each lane serves one axis of each column, so it needs the error ring and the traces of both
-columns. The first placement puts the lanes in the spine and in the channels of other axes, and the lane buses
-cross the spine on Metal2 and Metal4, which overflows the global route. A core 2400 um wide routes, at 38.9%
-utilization. The arrangement of lanes and macros is open.
+columns, and its cells spread along its two channels and the spine. Placing the lanes in fences at their
+channels' height made the global placer diverge, and they are placed freely. What made the first placement
+overflow was the scan stitching, which strung each shift group's registers across the die, and the routing
+layers held back for pins. Both were changed, and the chip routes with no global overflow (run record
+Routability of the three-lane placement).

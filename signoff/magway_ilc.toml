@@ -1,6 +1,9 @@
 include = "signoff/magway_ilc.limits.toml"
 design = "design.json"
 
+# a full chip of about 60,000 cells on a 7.8 mm2 die: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"

@@ -35,16 +35,16 @@ platform in `$FLOW_HOME`. `.ci/run` installs the Debian packages that are missin
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit benches, `signoff` lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, the floorplan check and its bad input |
+| `make ci` | the test command: model self-test, unit benches, `signoff` lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, the floorplan check, and the bad inputs of the floorplan, scan and flow checks |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, macros, scan flops, grid, global placement, scan chains, timing repair, detailed placement |
+| `make gds` | the clock tree, global and detailed routing, the ECO stage, fill, the final views and the GDS with seal ring and metal fill |
+| `make signoff` | everything above from the checkout, then `signoff` on both power workloads, the hand-off views, the scan definition, the measurements and the netlist simulations |
+| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, each mode's constraints and the scan definition, in `build/flow/handoff` |
 | `make measure` | the project's own measurements (utilization, skew, hold buffers, shift groups, TopMetal2 spacing, clock slew) |
+| `make sims` | the netlist simulations of scan shift and capture, MBIST and the four-state reset |
 | `make model` | the Murphi models of the trace sequencer (outside CI) |
 | `make unit` | the unit benches of the RTL |
-
-The back-end stages (clock tree, routing, ECO, GDS and the whole `signoff` run) and the netlist simulations are
-still being brought up and are not part of the default Makefile yet. Run them with
-`make -f Makefile -f flow/backend.mk -f scripts/sim/sims.mk signoff` or `... sims`.
 
 Results go to `build/`, and each flow stage reruns when the content of its inputs changes.
 
