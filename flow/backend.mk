@@ -58,11 +58,12 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 
-$(FLOW_OUT)/finish.stamp: flow/finish.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
+$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || (tail -20 $(FLOW_OUT)/finish.log; exit 1)
-	@grep "^corner\|^final" $(FLOW_OUT)/finish.log
+	$(OPENROAD) flow/final_views.tcl > $(FLOW_OUT)/final_views.log 2>&1 || (tail -20 $(FLOW_OUT)/final_views.log; exit 1)
+	@grep "^corner\|^final" $(FLOW_OUT)/finish.log $(FLOW_OUT)/final_views.log
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
 
 # Stream the layout, then add the seal ring and the metal fill

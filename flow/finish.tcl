@@ -1,4 +1,4 @@
-# Final database, netlist and parasitics
+# Filled database, parasitics and final timing
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 read_db $out_dir/5_3_eco.odb
@@ -12,35 +12,6 @@ check_placement -verbose
 global_connect
 check_supplies
 write_db $out_dir/6_1_fill.odb
-
-# Give the bus ports their bits' names again. Synthesis splits them into single-bit ports with escaped names
-# (scan_in\[0\]), which the flow's scripts use up to here, while the final views must keep the RTL's ports.
-set renamed 0
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {![string match {*\\\[*} $name]} continue
-    set plain [string map {"\\\[" "\[" "\\\]" "\]"} $name]
-    if {[[$port getNet] getName] eq $name} {
-        [$port getNet] rename $plain
-    }
-    $port rename $plain
-    incr renamed
-}
-puts "final: $renamed bus bits renamed"
-
-# Write the final views
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-# Leave the fill, the I/O fill and corners, and the bond pads out of the netlist
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER PAD_SPACER COVER}} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_only $out_dir/6_final.v
 
 # Extract parasitics with the flow's rules and time both corners on them
 define_process_corner -ext_model_index 0 nominal
@@ -57,4 +28,4 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $out_dir/final_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $out_dir/final_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/final_paths.txt
-puts "final: [llength [$block getInsts]] instances, views written"
+puts "final: [llength [$block getInsts]] instances, parasitics written"
