@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 
 # Nets whose pins an edit changes lose their wires, so that the router connects them afresh
 set ::touched_nets {}
+set ::locked_cells {}
 proc touch_net {net} {
     dict set ::touched_nets [$net getName] $net
 }
@@ -21,8 +22,8 @@ proc touch_net {net} {
 remove_fillers
 global_route -start_incremental
 
-# Apply the edits in eco/, in name order. Each is a Tcl script on this session that edits the database and
-# calls touch_net on every net whose pins it changed.
+# Apply the edits in eco/, in name order. Each is a Tcl script on this session that edits the database, calls
+# touch_net on every net whose pins it changed, and may lock cells in ::locked_cells for the legalization.
 set edits [lsort [glob -nocomplain [file join [file dirname [info script]] .. eco *.tcl]]]
 foreach edit $edits {
     puts "eco: applying [file tail $edit]"
@@ -30,9 +31,13 @@ foreach edit $edits {
 }
 puts "eco: [llength $edits] edits, [dict size $::touched_nets] nets touched"
 
-# Legalize the new and moved cells, and route the touched nets again
-set_placement_padding -global -left 1 -right 1
+# Legalize the new cells without padding, which would move routed cells off their wires, and route the touched
+# nets again
+set_placement_padding -global -left 0 -right 0
 detailed_placement
+foreach inst $::locked_cells {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 dict for {name net} $::touched_nets {
     if {[$net getWire] ne "NULL"} {
