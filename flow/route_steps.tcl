@@ -1,29 +1,19 @@
 # Routing steps shared by the routing and ECO stages
 
-# Route in detail. The router can stop on a pin that has lost its access point (DRT-1231), or on an old wire
-# with a bent segment at an off-grid macro pin (DRT-1010), on nets that no edit touched, so those nets lose
-# their wires and the router runs again. ROUTE_ITERATIONS cuts the router's search short, for trials only.
+# Route in detail. The router can stop on a pin that has lost its access point (DRT-1231), on a net that no
+# edit touched, so those nets lose their wires and the router runs again. ROUTE_ITERATIONS cuts the router's
+# search short, for trials only.
 proc route_detail {report} {
     set limit [expr {$::env(ROUTE_ITERATIONS) ne "" ? [list -droute_end_iter $::env(ROUTE_ITERATIONS)] : {}}]
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {tee -variable output [list detailed_route -output_drc $report -verbose 1 {*}$limit]}]} break
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-        set bent [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)} $output]
-        if {$attempt > 2 || [llength $pins] + [llength $bent] == 0} {
+        if {$attempt > 2 || [llength $pins] == 0} {
             error "router: detailed routing failed"
         }
-        set nets {}
         foreach {match name} $pins {
             set net [[[ord::get_db_block] findITerm $name] getNet]
             puts "router: rerouting [$net getName], whose pin $name lost its access point"
-            lappend nets $net
-        }
-        foreach {match name} $bent {
-            set net [[ord::get_db_block] findNet $name]
-            puts "router: rerouting $name, whose old wire the router cannot read"
-            lappend nets $net
-        }
-        foreach net $nets {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
