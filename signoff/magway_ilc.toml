@@ -98,3 +98,57 @@ reason = "lockup latch after the falling-edge registers at the head of scan chai
 what = "latch"
 names = ["scan_head*"]
 reason = "lockup latch ahead of a chain head in a late shift group, on the earliest group's clock, so the head never takes scan_in a cycle early"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+to = ["u_core.u_spi.u_pin_sync.sync_stage1"]
+reason = "SPI pins, sampled in the core domain through two-register synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ilink.u_fifo.write_bin[3]", "u_core.u_ilink.u_fifo.write_gray", "u_core.u_mbist.mbist_done",
+        "u_core.u_mbist.mbist_refused", "u_core.u_tap.mbist_start"]
+reason = "input link FIFO's Gray write pointer (its top bit merged with the binary count's by synthesis), and the levels between the TAP and the MBIST controller"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ilink.u_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.mbist_fail"]
+to = ["u_core.u_tap.dr_shift"]
+reason = "MBIST results, held stable while the synchronized mbist_done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset.reset_stage1", "u_core.u_core_reset.reset_stage2", "u_core.u_ilink_reset.reset_stage1",
+      "u_core.u_ilink_reset.reset_stage2"]
+modes = ["func", "mbist"]
+reason = "chip reset, asserted asynchronously and released through a two-register synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset synchronizers are bypassed and rst_n is the tester's, held through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.link_reset"]
+reason = "the input link's reset command, released through the link domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP's asynchronous reset, as IEEE 1149.1 asks; TCK is stopped while it is asserted and released"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["scan_head*"]
+reason = "scan input, taken only in shift, where it is timed as a port of the test clock"
