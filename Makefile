@@ -38,7 +38,7 @@ coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only coverage --out build/signoff/coverage
 
 # constraints and taps on the placed database, every mode and corner
-early: $(FLOW_OUT)/3_3_placed.odb
+early: $(FLOW_OUT)/3_3_placed.odb $(FLOW_OUT)/1_synth_ports.v
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/3_3_placed.odb --out build/signoff/early
 
 ci:

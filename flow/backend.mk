@@ -112,7 +112,7 @@ $(FLOW_OUT)/routed.png: flow/routed_image.py $(FLOW_OUT)/6_final.def
 SHIFT_POWER := -D "workload=+test=shift +scan_through" -D power_mode=shift -D power_from=shift_start_ns \
 	-D power_to=shift_end_ns
 
-signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png $(FLOW_OUT)/1_synth_ports.v
 	@failed=0; \
 	$(MAKE) --no-print-directory -f Makefile handoff || failed=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed=1; \

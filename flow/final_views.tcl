@@ -18,6 +18,16 @@ foreach port [$block getBTerms] {
 }
 puts "final: $renamed bus bits renamed"
 
+# Give a net that shares its name with a cell a name of its own, since a netlist cannot hold both
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from their cells"
+
 # Write the final views
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def

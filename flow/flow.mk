@@ -71,6 +71,10 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp
 	$(YOSYS) -c flow/synth.tcl > $(FLOW_OUT)/synth.log 2>&1 || (tail -20 $(FLOW_OUT)/synth.log; exit 1)
 	@grep "cells$$\|Chip area" $(FLOW_OUT)/synth_stat.txt | tail -2
 
+# The synthesized netlist with the RTL's bus ports, for sign-off
+$(FLOW_OUT)/1_synth_ports.v: $(FLOW_OUT)/1_synth.v flow/bus_ports.py
+	python3 flow/bus_ports.py $< $@
+
 $(FLOW_OUT)/floorplan.stamp: flow/floorplan.tcl flow/load.tcl $(FLOW_OUT)/1_synth.v $(SRAM_LIBS) FORCE
 	$(call stamp,$(THREADS) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_WIDTH) $(CORE_HEIGHT))
 $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/floorplan.stamp

@@ -5,7 +5,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/1_synth_ports.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
