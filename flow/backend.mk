@@ -98,7 +98,6 @@ handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
 	done
 	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb SCAN_DEF=$(HANDOFF)/magway_ilc_scan.txt
 	cp $(FLOW_OUT)/6_final.gds $(HANDOFF)/magway_ilc.gds
-	cp $(FLOW_OUT)/6_final.v $(HANDOFF)/magway_ilc.v
 	cp $(FLOW_OUT)/6_final.spef $(HANDOFF)/magway_ilc.spef
 	@ls $(HANDOFF)
 

@@ -32,8 +32,18 @@ if {$mode eq "func"} {
     write_timing_model $handoff/magway_ilc_$corner.lib
 }
 
-# Write the abstract once
+# Write the abstract and the netlist once. The netlist is written here, in a session that read the final
+# database, since only then does it take the bus ports as buses.
 if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/magway_ilc.lef
+    set physical_only {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER PAD_SPACER COVER}} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_only $handoff/magway_ilc.v
 }
 puts "handoff: $mode views at the $corner corner written"

@@ -37,10 +37,20 @@ write_verilog $sim_dir/netlist.v
 puts "netlist: [llength [$block getInsts]] instances written to $sim_dir/netlist.v, $removed without logic left out"
 
 # Connect every signal port of the chip to the testbench signal of the same name
+# A bus bit named plainly (scan_in[0], as in the final database) belongs to a bus port of the netlist, while an
+# escaped one (scan_in\[0\]) is a port of its own
 set connections {}
+set buses {}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [string map {\\ ""} [$bterm getName]]
+    if {$name eq [$bterm getName] && [regexp {^(\w+)\[\d+\]$} $name -> bus]} {
+        if {$bus ni $buses} {
+            lappend buses $bus
+            lappend connections "    .$bus ($bus)"
+        }
+        continue
+    }
     lappend connections "    .[verilog_name $name] ($name)"
 }
 set file [open $sim_dir/ports.svh w]
