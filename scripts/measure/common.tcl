@@ -156,7 +156,7 @@ proc behind_repeaters {net} {
 
 # A stagger mux is a clock mux whose two data inputs both come from the clk pad. Group 0 has no delay cell
 # ahead of its shifted input, and each later group one more step.
-proc stagger_mux_cells {target} {
+proc find_stagger_muxes {target} {
     set clock_net [pad_core_net clk]
     if {$clock_net eq "NULL"} {
         cannot_run $target "no clk pad"

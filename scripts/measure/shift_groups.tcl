@@ -4,7 +4,7 @@ set target shift_groups
 read_database $target
 
 set limit 30.0
-set muxes [stagger_mux_cells $target]
+set muxes [find_stagger_muxes $target]
 
 # Trace the clock pin of every scan flip-flop back to its stagger mux
 set counts [lrepeat 6 0]

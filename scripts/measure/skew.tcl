@@ -6,7 +6,7 @@ set limit 0.6
 
 load_timing $target func $corner
 require_clock_tree $target
-set muxes [stagger_mux_cells $target]
+set muxes [find_stagger_muxes $target]
 set clock [get_clocks -quiet clk]
 if {$clock eq ""} {
     cannot_run $target "no clock clk in func"

@@ -8,21 +8,14 @@ set wide 5.0
 set spacing 5.0
 set run 50.0
 
-# Collect the TopMetal2 shapes of special and routed wires
+# Collect the TopMetal2 shapes of the special wires. Signals reach TopMetal2 only at the bond pads, inside the
+# pad ring and a few microns wide, and topmetal2_gds checks every shape of the GDS as well.
 set dbu [$block getDbUnitsPerMicron]
 set shapes {}
 foreach net [$block getNets] {
     set name [plain [$net getName]]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
-                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
-            }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach box [$wire getShapes] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
                 lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
             }
