@@ -31,24 +31,26 @@ marked "open" has not been run yet.
      - Two macro columns and a 300 um spine do not fit the first 1.85 mm core
      - high
      - outline from the pads and 53% utilization, 10 um halos
-     - first placement: 54.0% utilization, channels 48.5 to 65.2%, spine 52.6% (run record Placement with timing repair); CI
-       floorplan check passes
+     - first placement: 54.0% utilization, channels 48.5 to 65.2%, spine 52.6% (run record Placement with timing
+       repair); routed chip: 52.1% placed (run record First routed chip); CI floorplan check passes
    * - R4
      - The scan flop's hold check on D sees the shift stagger on every functional path between groups
      - high
      - hold of those paths cut in ``shift`` with a written exception, because ``scan_en`` selects the scan input
-     - ``signoff`` exceptions in ``shift``; netlist shift simulation (open)
+     - ``signoff`` exceptions in ``shift`` (pass); netlist shift simulation, including the R4 check on the
+       placed and the final netlist (run record First routed chip)
    * - R5
      - A 140 um channel is too small for a lane, its pin registers and collars at the planned density
      - high
      - 150 um channels, 130 um of rows, balanced by a spine near 45%
-     - first placement's global route: overflow 60,724, missed, because three lanes serve both columns
-       (run record Placement with timing repair, Global route); open
+     - first placement's global route overflowed by 60,724 (run record Placement with timing repair); the cause
+       was the scan stitch and the layer adjustments, and the chip now routes with no overflow and no router
+       violation (run records Routability of the three-lane placement and First routed chip)
    * - R6
      - A late group clock still high when ``scan_en`` switches makes an extra edge at the slow corner
      - high
      - test clock high only in the first quarter, ``scan_en`` changes at 30 ns, largest stagger about 5 ns
-     - netlist shift and capture simulation at slow-corner delays (open)
+     - netlist shift and capture simulation at slow-corner delays (run record First routed chip)
    * - R7
      - Beat registers clocked every ``clk`` cycle pair a launch with the wrong ``olink_clk`` edge, -3.33 ns
      - medium
@@ -78,7 +80,7 @@ marked "open" has not been run yet.
      - A falling-edge register stitched after a rising-edge cell loses a chain bit
      - medium
      - falling-edge registers at the head of a chain, followed by a lockup latch
-     - netlist shift simulation; CI chain check (open)
+     - netlist shift simulation through all eight chains (run record First routed chip); CI chain check
    * - R13
      - SPI rewrites coefficients in place and a frame runs with a mixed, possibly unstable set
      - medium
@@ -88,7 +90,9 @@ marked "open" has not been run yet.
      - Macro input hold at the slow corner needs about 3,800 delay cells
      - medium
      - macro clock pins about 0.4 ns early, ``A_BM`` one net per half
-     - hold-buffer area and skew scripts; ``signoff`` hold (open)
+     - macros 0.17 to 0.36 ns ahead after the tree; hold buffers 3.75% of the cell area; ``signoff`` hold in
+       ``func`` misses at one endpoint, not a macro's; core skew 1.63 ns at the slow corner, missed (run record
+       First routed chip)
    * - R15
      - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
      - medium
@@ -165,3 +169,30 @@ design and a case of the bench run ``test=sequencer`` where the pins can reach i
    * - f read at the first tap of a group meets the write of v after a tap stall
      - f is read one group ahead
      - unit bench of ``trace_seq`` with servo reads aimed at the tap buffer
+
+Changes after the reviews
+-------------------------
+
+These changes to the floorplan and the flow came from runs, not from a reading of the plan. Each has its
+failing case and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Failing case
+     - Change
+     - Cover
+   * - The macro columns stand flush with the core's sides, so a cell in a lane channel reaches another strip
+       only through the spine or the 40 um outside the core, and global routing overflowed into the pad ring
+     - the die is 120 um wider, with a 100 um routing corridor on the east and west sides
+     - run record Routability of the three-lane placement
+   * - A serpentine stitch through narrow bands strung each shift group's registers across the die (2.9 m of
+       scan wire)
+     - each group follows a Hilbert curve (0.9 m)
+     - run record Routability of the three-lane placement
+   * - Routing lengthened nets beyond the slew and capacitance limits, and moved the macros' input hold by up to
+       0.7 ns
+     - the ECO stage repairs slew, capacitance, setup and hold on the routed design's extraction
+     - run record First routed chip
+

@@ -289,21 +289,22 @@ which expands it onto the macro's BIST pins and compares ``A_DOUT`` after its ca
 Floorplan
 ---------
 
-The die is 2940 x 2640 um with a core of 2100 x 1890 um, and the outline is fixed from RTL freeze on.
-
 The core is sized to 53% utilization of the area left free by macros and halos. The 14 macros with their 10 um
 halos take 2.264 mm2 of the core. Two macro columns of 784.8 um and a spine of 530 um give the 2100 um width, and
 three axis strips of 192.78 um macros around 150 um channels, 20 um between strips and the coefficient macro give
-the 1890 um height, so 1.705 mm2 of the 3.969 mm2 core is free. At 53% that area holds 0.904 mm2 of cells. The
-first placement put 0.922 mm2 there (54.0%), and the cell area of this outline's routed chip is given in the run
-record First routed chip. A core sized exactly to 53% of that area would be a few microns wider, within the
-floorplan check's band of 3 points, so the outline stays.
+the 1890 um height, so 1.705 mm2 of the 3.969 mm2 core is free. The first placement put 0.922 mm2 of cells there
+(54.0%). The routed chip holds 1.004 mm2 after the clock tree, hold repair and the ECO, which is 57.5% of that
+area (run record First routed chip). At 53% it needs 1.894 mm2 free and a core of 4.158 mm2. The column height
+fixes the core's 1890 um, so the core must be 2200 um wide, with a spine of 630 um. That outline, 2200 x 1890 um
+with a die of 3040 x 2640 um, is the one fixed at RTL freeze. The run recorded here was made on the 2100 um core,
+before the routed cell area was known, and the next pass takes the derived outline.
 
-The pads need 2820 x 2640 um: 360 um on each side for the I/O cells, bond pads and seal ring, and 40 um between
-the core and the pads. The die is 120 um wider than that. The macro columns stand flush with the core's east and
-west sides, so a cell in a lane channel reaches another strip only through the spine or past the column's outer
-edge. With 40 um there, global routing overflowed into the pad ring (run record Routability of the three-lane
-placement), so a routing corridor of 100 um runs between the core and the east and west pads.
+With the 2100 um core the pads need a die of 2820 x 2640 um: 360 um on each side for the I/O cells, bond pads and
+seal ring, and 40 um between the core and the pads. The die is 120 um wider than that, 2940 um. The macro columns
+stand flush with the core's east and west sides, so a cell in a lane channel reaches another strip only through the
+spine or past the column's outer edge. With 40 um there, global routing overflowed into the pad ring (run record
+Routability of the three-lane placement), so a routing corridor of 100 um runs between the core and the east and
+west pads.
 
 .. code-block:: text
 

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below was judged in ``func`` at slow_1p08V_125C for setup and at fast_1p32V_m40C for hold, with
-ideal clocks, 5% derates and 250 ps of setup uncertainty, on global-route parasitics. None was routed in detail,
-so no DRC count exists yet. The cell area counts standard cells only. Rows that name two commits ran the RTL of
-the first with the flow of the second, changed as the row says.
+The placement runs were judged in ``func`` at slow_1p08V_125C for setup and at fast_1p32V_m40C for hold, with
+ideal clocks, 5% derates and 250 ps of setup uncertainty, on global-route parasitics. The routed runs are judged
+by ``signoff`` on its own extraction, in ``func``, setup at the slow corner and hold at the worst corner, and their
+DRC column gives the detailed router's count. The cell area counts standard cells only. Rows that name two
+commits ran the RTL of the first with the flow of the second, changed as the row says.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,25 @@ the first with the flow of the second, changed as the row says.
      - 60,724
      - not routed
      - 921,523
+   * - Hilbert stitch, routing corridors, Metal2 and Metal3 adjustments 0.3, ECO without edits
+     - 8703646, 71b10e2
+     - detailed route, sign-off
+     - -5.896
+     - -256
+     - -0.542
+     - 0
+     - 0
+     - not measured
+   * - the same with the ECO's repairs
+     - 8703646, 86d62a0
+     - ECO, GDS, sign-off
+     - -4.640
+     - -116.9
+     - -0.257
+     - 0
+     - 0
+     - 1,003,688
 
-The last row is the placement record's run (Placement with timing repair). On placement parasitics its setup slack is
-0.000 ns, met before the global route.
+The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
+placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run record First routed chip, and the
+experiments between them in the run record Routability of the three-lane placement.
