@@ -6,13 +6,16 @@ PID and two notch biquads per axis and a 6x6 decoupling matrix, adds the learned
 force commands on a forwarded output link. Between scans its learning lanes rewrite the feedforward traces as
 Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from JTAG.
 
-![Placed chip](runs/placed.png)
+![Routed chip](runs/routed.png)
 
-The design is **not signed off**. It has been taken through detailed placement with timing repair on a 2.82 x 2.64 mm
-die. Setup is met on placement parasitics, but the placement does not route: global routing overflows by 60,724,
-because the three lanes each serve one axis of each macro column and their buses cross the spine on Metal2 and
-Metal4 only. The clock tree, routing, GDS and a whole `signoff` run are not done yet, and every check that needs
-them is listed in `signoff/pending`.
+The design is **not signed off**. It has been taken from the RTL through placement, clock tree, routing, an ECO,
+fill, seal ring and metal fill to a GDS on a 2.94 x 2.64 mm die, and `make signoff` has run sign-off in all four
+modes at the three corners with every one of the project's own scripts (run record First routed chip). The chip
+routes with no global overflow and no router violation. Setup at the slow corner, slew and capacitance on some
+long nets, and the test-mode port timing are still missed; `signoff/pending` lists every miss with its figure.
+
+The RTL is frozen from commit 8703646. A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Documents
 
@@ -50,33 +53,45 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 
 ## Targets
 
+Figures of the routed chip come from the run record First routed chip: sign-off and the project's own scripts on
+the layout built at commit 86d62a0 from the RTL of commit 8703646.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sample latency | at most 88 cycles | 53 cycles | bench `test=workload`, commit 1dab45a |
 | update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | bench `test=workload`, commit 1dab45a |
-| cells | about 31,000 | 48,893 after the flow's synthesis, three lanes | run record First synthesis and the lane count |
-| coverage | 90% of lines and branches | 99.4% and 98.1% | `make coverage`, commit 77ff691 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants`, commit 04ab22f |
-| placed setup slack, slow corner, placement parasitics | no worse than -0.42 ns | 0.000 ns (before repair -0.613) | run record Placement with timing repair, commit 0dafe12 |
-| placed setup slack, slow corner, after global route | no worse than -0.42 ns | -19.48 ns, from detours around an overflow of 60,724 (missed) | run record Placement with timing repair, commit 0dafe12 |
-| setup and hold, every mode, slow and fast | closed | not measured (no clock tree) | |
-| core-domain skew | at most 0.6 ns | not measured (no clock tree) | |
-| hold buffers | at most 10% of cell area | not measured (no hold repair) | |
-| largest shift group | at most 30% of scan flops | 20.4% | run record Placement with timing repair, commit 0dafe12 |
-| static IR drop, both workloads | at most 2% at 1.25 times the power | not measured | |
-| utilization | 53% of the free core area | 54.0% before the clock tree | run record Placement with timing repair, commit 0dafe12 |
+| cells | about 31,000 | 48,889 after the flow's synthesis, three lanes | run record First synthesis and the lane count |
+| coverage | 90% of lines and branches | 99.5% and 98.2% | `make coverage`, commit 86d62a0 |
+| mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `signoff`, run record First routed chip |
+| setup, `func` and `mbist`, slow corner | closed | -4.640 ns, 175 endpoints (missed) | run record First routed chip |
+| hold, `func` and `mbist`, every corner | closed | -0.257 ns, one endpoint (missed) | run record First routed chip |
+| setup and hold, `shift` and `capture` | closed | output link -12.1 ns setup, input link -3.9 ns hold (missed) | run record First routed chip |
+| core-domain skew | at most 0.6 ns | 1.630 ns slow, 0.839 ns fast (missed) | run record First routed chip |
+| hold buffers | at most 10% of cell area | 3.75% | run record First routed chip |
+| largest shift group | at most 30% of scan flops | 20.4% | run record First routed chip |
+| static IR drop, update pass | 1.6% at the workload power | VDD 0.48%, VSS 0.42% at 82.5 mW | run record First routed chip |
+| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.29%, VSS 0.24% at 73.7 mW | run record First routed chip |
+| utilization | 53% of the free core area | 57.5% on the 2100 um core (missed) | run record First routed chip |
+| global-route overflow, router violations | none | 0, 0 | run record First routed chip |
+| LVS | clean | pass | run record First routed chip |
+| DRC | clean | density rules only (missed) | run record First routed chip |
+| scan shift simulation, all chains | pass | 7 of 8 chains at the slow corner; capture 317 bits differ (missed) | run record First routed chip |
+| MBIST simulation, all 14 macros | pass | pass | run record First routed chip |
+| four-state reset simulation | no control output unknown | pass | run record First routed chip |
 
 ## Status
 
 Closed: the specification, the reference model, the Murphi models, the full RTL at three lanes, the testbench
-with its twelve runs, coverage and mutants, the four mode constraints, and the flow through detailed placement on
-the designed floorplan.
+with its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode
+constraints, and the flow from synthesis to GDS with its ECO stage, hand-off views, measurements and netlist
+simulations, run by one `make signoff`.
 
-Open: the routability of the floorplan at three lanes (the lane placement against the macro columns, see
-run record Placement with timing repair); the clock tree, routing, GDS and the whole sign-off run (`signoff/pending`), whose stages
-exist as scripts (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/eco.tcl`) but have not produced a
-routed chip; the shift-mode IR workload; the netlist simulations of scan, MBIST and the four-state reset, which
-exist as scripts (`scripts/sim/`) but have not run on a final netlist.
+Open, each in `signoff/pending` with its figure: setup at the slow corner and the slew and capacitance of long
+routed nets (the ECO's electrical repair ran without wire estimates), the core skew on sign-off's parasitics,
+the test-mode port timing of the link and scan pins, the fill density, 15 lane registers whose next states
+differ from the RTL in the formal comparison, the stagger that the tree buffered so that chain 1 fails at
+slow-corner delays, the 69 port nets on TopMetal2 at the bond pads, and the utilization, for which the
+specification derives a 2200 um core for the next pass.
 
 Known weaknesses found by probes:
 
