@@ -9,10 +9,11 @@ Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from
 ![Routed chip](runs/routed.png)
 
 The design is **not signed off**. It has been taken from the RTL through placement, clock tree, routing, an ECO,
-fill, seal ring and metal fill to a GDS on a 2.94 x 2.64 mm die, and `make signoff` has run sign-off in all four
-modes at the three corners with every one of the project's own scripts (run record First routed chip). The chip
-routes with no global overflow and no router violation. Setup at the slow corner, slew and capacitance on some
-long nets, and the test-mode port timing are still missed; `signoff/pending` lists every miss with its figure.
+fill, seal ring and metal fill to a GDS on a 2.94 x 2.64 mm die, and the parts of `make signoff` have run: sign-off
+in all four modes at the three corners, and every one of the project's own scripts (run record First routed chip).
+The chip routes with no global overflow and no router violation. Setup at the slow corner, slew and capacitance on
+some long nets, and the test-mode port timing are still missed, and `signoff/pending` lists every miss with its
+figure.
 
 The RTL is frozen from commit 8703646. A later RTL change needs a reason from a report, a review finding or a
 failing test.
@@ -29,10 +30,10 @@ failing test.
 
 ## Tools
 
-The project needs the `signoff` command installed on the machine. It is the project's sign-off, and only
-`SIGNOFF PASS` is signed off. The project also uses Yosys with `read_slang`, OpenROAD, Verilator, KLayout,
-Python 3 and Debian's `rumur` for the Murphi models, with the IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD
-platform in `$FLOW_HOME`. `.ci/run` installs the Debian packages that are missing.
+The project needs the `signoff` command installed on the machine. It is the project's sign-off, and only `SIGNOFF
+PASS` is signed off. The project also uses Yosys with `read_slang`, OpenROAD, Verilator, KLayout, Python 3, Icarus
+Verilog for the netlist simulations and Debian's `rumur` for the Murphi models, with the IHP SG13G2 kit in
+`$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`. `.ci/run` installs the Debian packages that are missing.
 
 ## Use
 
