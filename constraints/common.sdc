@@ -127,9 +127,15 @@ if {$test_mode_on} {
 }
 
 # Output link
-set link_share [expr {$test_mode_on ? 0.25 * 2 * $core_period : 7.5}]
-set_output_delay -clock olink_clk -max $link_share $link_outputs
-set_output_delay -clock olink_clk -min 0.0 $link_outputs
+# In the test modes the beat registers run on clk, not on the divided clock, and the tester strobes the beats
+# against clk under the port rule of those modes
+if {$test_mode_on} {
+    set_output_delay -clock clk -max [expr {0.25 * $core_period}] $link_outputs
+    set_output_delay -clock clk -min 0.0 $link_outputs
+} else {
+    set_output_delay -clock olink_clk -max 7.5 $link_outputs
+    set_output_delay -clock olink_clk -min 0.0 $link_outputs
+}
 
 # JTAG
 # TDO changes after the rising edge of TCK, so the 45 ns output delay leaves 55 ns.

@@ -52,11 +52,14 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	@grep "^router\|^antennas" $(FLOW_OUT)/route.log
 
-$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/extract.tcl flow/route_steps.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) \
+$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/extract.tcl flow/test_hold.tcl flow/link_hold.tcl flow/route_steps.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) \
 		$(FLOW_OUT)/5_2_route.odb FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract.log 2>&1 || (tail -20 $(FLOW_OUT)/extract.log; exit 1)
+	$(OPENROAD) flow/test_hold.tcl > $(FLOW_OUT)/test_hold.log 2>&1 || (tail -20 $(FLOW_OUT)/test_hold.log; exit 1)
+	for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/link_hold.tcl > $(FLOW_OUT)/link_hold_$$corner.log 2>&1 \
+		|| { tail -20 $(FLOW_OUT)/link_hold_$$corner.log; exit 1; }; done
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 

@@ -92,6 +92,113 @@ proc check_stagger {block expected} {
     return $kept
 }
 
+# Gather the stagger's cells at the mean position of its muxes. The placer pulls the delay line toward the clk pad
+# and each mux toward its group, and the tree then buffers each long tap net, which stretched a step at the slow
+# corner from the 1.4 ns of the delay cells to 2.2 to 3 ns (run record First routed chip).
+proc gather_stagger {cells muxes} {
+    set x 0
+    set y 0
+    foreach mux $muxes {
+        lassign [$mux getLocation] mux_x mux_y
+        incr x $mux_x
+        incr y $mux_y
+    }
+    set x [expr {$x / [llength $muxes]}]
+    set y [expr {$y / [llength $muxes]}]
+    foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+
+    # Fix them there, since the tree builder moves the muxes toward their groups
+    foreach inst $cells {
+        $inst setPlacementStatus FIRM
+    }
+    puts [format "stagger: %d cells gathered at (%.1f, %.1f) um" [llength $cells] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Take the tree's buffers and dummy loads off the stagger's tap nets, so that each step is its delay cells alone
+proc strip_stagger_taps {muxes} {
+    set removed 0
+    foreach mux [lrange $muxes 1 end] {
+        set tap [[$mux findITerm A1] getNet]
+        while {[string match sg13g2_buf* [[[[$tap getFirstOutput] getInst] getMaster] getName]]} {
+            set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+        }
+        set changed 1
+        while {$changed} {
+            set changed 0
+            foreach iterm [$tap getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match clkload* [$inst getName]]} {
+                    $iterm disconnect
+                    odb::dbInst_destroy $inst
+                } elseif {[string match clkbuf* [$inst getName]]} {
+                    set output [[$inst findITerm X] getNet]
+                    foreach load [$output getITerms] {
+                        if {[$load getInst] eq $inst} continue
+                        $load disconnect
+                        $load connect $tap
+                    }
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output
+                } else {
+                    continue
+                }
+                incr removed
+                set changed 1
+                break
+            }
+        }
+        set loads [lmap iterm [$tap getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+        puts "stagger: tap [$tap getName] drives [join $loads {, }]"
+    }
+    puts "stagger: $removed tree cells taken off the tap nets"
+}
+
+# Buffer the clock pins whose edge comes in slow at the slow corner, at the far end of a long tree wire, with a
+# buffer beside them. Pins of one net within 40 um of each other share a buffer. Sign-off holds clock pins to
+# 150 ps at the typical corner, and on the first routed chip 91 pins missed it, up to 984 ps at a head lockup
+# latch (run record First routed chip).
+proc buffer_slow_clock_pins {limit} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        dict lappend slow [[$iterm getNet] getName] [list $x $y [get_full_name $pin]]
+    }
+    set buffers 0
+    dict for {net pins} $slow {
+        set pins [lsort -integer -index 0 $pins]
+        while {[llength $pins]} {
+            lassign [lindex $pins 0] first_x first_y
+            set cluster {}
+            set rest {}
+            foreach entry $pins {
+                lassign $entry x y
+                if {abs($x - $first_x) + abs($y - $first_y) <= 40000} {
+                    lappend cluster $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set pins $rest
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / double([llength $cluster])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / double([llength $cluster])}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] \
+                -load_pins [get_pins [lmap entry $cluster {lindex $entry 2}]] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkslew -net_name clkslew_net
+            incr buffers
+        }
+    }
+    puts "clock slew: [dict size $slow] nets with clock pins over $limit ns, $buffers buffers beside them"
+}
+
 # Mean clock arrival at the registers that drive a macro's inputs
 proc driver_arrival {macro} {
     set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input && name !~ *CLK"]

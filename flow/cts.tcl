@@ -13,8 +13,13 @@ set block [ord::get_db_block]
 # Find the clock cells of the RTL
 source [file dirname [info script]]/shift_groups.tcl
 set stagger [stagger_muxes $block]
-set rtl_cells [concat [rtl_clock_cells $block] [check_stagger $block $::env(STAGGER_CELLS)]]
+set stagger_cells [check_stagger $block $::env(STAGGER_CELLS)]
+set rtl_cells [concat [rtl_clock_cells $block] $stagger_cells]
 puts "clock cells of the RTL: [llength [lsort -unique $rtl_cells]]"
+
+# Keep the delay line beside its muxes, legalized with the padding of the later steps
+set_placement_padding -global -left 1 -right 1
+gather_stagger $stagger_cells $stagger
 
 # Free the cells that placement kept, since the tree builder inserts buffers ahead of their pins
 set kept {}
@@ -47,6 +52,7 @@ puts "macro clock pins taken off: [llength $macro_pins]"
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none -no_insertion_delay -repair_clock_nets
+strip_stagger_taps $stagger
 
 # Time the built tree
 set ::clock_tree_built 1
@@ -57,7 +63,9 @@ read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
 # branches are padded up to them.
 set_placement_padding -global -left 1 -right 1
 split_clock_fanout $block
+buffer_slow_clock_pins 0.25
 balance_tree $block $stagger 8
+buffer_slow_clock_pins 0.25
 
 # Keep the clock cells of the RTL through the repairs. The tree builder and the balancing insert buffers
 # ahead of their pins, which a dont_touch cell refuses, so they are marked only now.
@@ -80,6 +88,13 @@ report_checks -path_delay min -group_path_count 3 -format end > $out_dir/cts_unr
 report_checks -path_delay max -group_path_count 3 -format end >> $out_dir/cts_unrepaired_paths.txt
 report_checks -path_delay max -format full_clock_expanded -digits 3 >> $out_dir/cts_unrepaired_paths.txt
 report_checks -path_delay min -format full_clock_expanded -digits 3 >> $out_dir/cts_unrepaired_paths.txt
+
+# Keep the output link's divided clocks out of the repair. With both corners in one session their latency up to
+# the divider takes the slow corner's value at the fast one, and the hold repair put 1,900 buffers on misses that
+# a session with one corner does not show, until the cells around the output link no longer legalized (DPL-0036).
+# The ECO stage repairs the link's own hold misses from a session with the fast corner alone.
+set_false_path -to [get_clocks olink_*]
+set_false_path -from [get_clocks olink_*]
 
 # Repair setup at the slow corner and hold at the fast one
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)

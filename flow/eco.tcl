@@ -22,13 +22,60 @@ proc touch_net {net} {
 remove_fillers
 global_route -start_incremental
 
-# Apply the edits in eco/, in name order. Each is a Tcl script on this session that edits the database, calls
-# touch_net on every net whose pins it changed, and may lock cells in ::locked_cells for the legalization.
+# Time both corners on the routed design's extraction, made in a session of its own: the extractor drops the
+# router's patches, and after an extraction in this session the router refused 36 wires (DRT-1010)
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/5_2_route.spef
+}
+
+# Note every cell's master and every net's pins before the edits, so that only new and changed cells move and
+# only changed nets lose their wires
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Apply the edits in eco/, in name order. Each is a Tcl script on this session that edits the database.
 set edits [lsort [glob -nocomplain [file join [file dirname [info script]] .. eco *.tcl]]]
 foreach edit $edits {
     puts "eco: applying [file tail $edit]"
     source $edit
 }
+
+# Hold the unchanged cells in place, and reroute every net whose pins or cells changed
+set new_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked_cells $inst
+        }
+        continue
+    }
+    incr new_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            touch_net $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        touch_net $net
+    }
+}
+puts "eco: edits added or changed $new_cells cells"
 puts "eco: [llength $edits] edits, [dict size $::touched_nets] nets touched"
 
 # Legalize the new cells without padding, which would move routed cells off their wires, and route the touched

@@ -9,13 +9,13 @@ SDC_DIR ?= constraints
 SRAM_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 ABC_PERIOD_PS ?= 8333
 
-# Outline, sized for three lanes at the utilization of the specification. The macro columns
-# stand at the core's east and west edges, so the spine takes whatever width the columns leave.
-# The die is 120 um wider than the pads need, which leaves a 100 um corridor between the core and
-# each side's pads: the channels' cells have no other way north or south than the spine.
-DIE_WIDTH ?= 2940
+# Outline, sized from the first routed pass's cell area to the utilization of the specification. The macro
+# columns stand at the core's east and west edges, so the spine takes whatever width the columns leave.
+# The die leaves a 100 um corridor between the core and each side's pads: the channels' cells have no other
+# way north or south than the spine.
+DIE_WIDTH ?= 3040
 DIE_HEIGHT ?= 2640
-CORE_WIDTH ?= 2100
+CORE_WIDTH ?= 2200
 CORE_HEIGHT ?= 1890
 
 # Placement density target, the sites kept free on either side of every cell, and the setup margin of the

@@ -85,8 +85,8 @@ mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
 # Each supply enters the core ring beside its six pads (written by flow/power_sources.tcl)
-sources.VDD = [["TopMetal1", 2548.0, 363.0], ["TopMetal2", 399.0, 2292.2], ["TopMetal2", 2541.0, 2292.2], ["TopMetal2", 392.0, 346.2], ["TopMetal2", 2548.0, 346.2], ["TopMetal1", 392.0, 460.0]]
-sources.VSS = [["TopMetal2", 2533.0, 2272.0], ["TopMetal2", 518.0, 2277.2], ["TopMetal2", 2422.0, 2277.2], ["TopMetal2", 470.0, 361.2], ["TopMetal2", 2465.0, 361.2], ["TopMetal1", 407.0, 2170.0]]
+sources.VDD = [["TopMetal1", 2647.8, 363.0], ["TopMetal2", 404.0, 2292.2], ["TopMetal2", 2636.0, 2292.2], ["TopMetal2", 392.0, 346.2], ["TopMetal2", 2647.8, 346.2], ["TopMetal1", 392.0, 460.0]]
+sources.VSS = [["TopMetal2", 2632.8, 2272.0], ["TopMetal2", 528.0, 2277.2], ["TopMetal2", 2512.0, 2277.2], ["TopMetal2", 478.0, 361.2], ["TopMetal2", 2557.0, 361.2], ["TopMetal1", 407.0, 2170.0]]
 
 # the chains' lockup latches
 [[allow]]
