@@ -281,6 +281,24 @@ The stagger multiplexers switch with ``scan_en``, so none may switch while one o
 clock is high only in the first quarter of its cycle and ``scan_en`` changes only at 30 ns, when every group clock
 has been low since 15 ns at most.
 
+The delay line and the six multiplexers are placed together beside the ``clk`` pad and fixed there before the clock
+tree is built, so the tree neither moves the multiplexers toward their groups nor buffers the taps between the
+delay cells. Each step is then the delay of its three delay cells alone. On the first routed chip the tree had
+done both, and the steps came out at 2.2 to 3 ns at the slow corner (run record First routed chip).
+
+In shift a tester must apply each scan and input link port at the phase of the group whose register takes it,
+and strobe each scan, output link and status output at the phase of the group whose register drives it. The shift
+constraints therefore give these ports their delays against the group clocks. In capture every group takes the
+plain ``clk``, and the output link's beat registers run on ``clk`` too, so their outputs are timed against
+``clk``. The falling-edge divider sees a change of ``scan_en`` at 30 ns only at its next falling edge (50 ns), and
+the capture constraints give that path two cycles.
+
+At 0 ns of input delay the input link pads and ``scan_en`` reach their registers on ``clk`` in the test modes with
+no hold margin of their own, since the tree takes about 4 ns at the slow corner. The ECO stage measures their hold
+slack in capture on the routed design and puts a chain of delay cells right behind each such pad, ahead of any
+fanout. In operation ``scan_en`` is low and the input link is timed against ``ilink_clk``, where the chain only
+adds to the hold margin and leaves about 6 ns of setup.
+
 MBIST runs March C- with solid and checkerboard backgrounds and a bit-mask test on all 14 macros in parallel. The
 controller sends a narrow broadcast, registered equally on every path, to a collar beside each macro's pin edge,
 which expands it onto the macro's BIST pins and compares ``A_DOUT`` after its capture register. The collar of a

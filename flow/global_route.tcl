@@ -58,17 +58,6 @@ if {$::env(ALLOW_OVERFLOW)} {
     puts "overflow: none"
 }
 
-# Repair slew and capacitance on the global routes. Placement's estimates miss the routes' detours, and on the
-# first routed chip 557 pins were over their slew limit at sign-off (run record First routed chip). The clock
-# tree's cells are fixed and keep out of it.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/grt_repair_congestion.rpt
-puts "repair: slew and capacitance repaired on global routes"
-
 # Protect the gates from antenna charge with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose

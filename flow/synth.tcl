@@ -22,11 +22,15 @@ setattr -set keep 1 t:sg13g2_IOPad*
 
 # Elaborate, keeping the module boundaries until mapping is done, so that every cell carries its unit's name
 synth -top $::env(TOP) -run :fine
-opt -fast -full
+
+# Keep the registers that hold a constant only after their first clock edge. The lanes' carry-save rows and the
+# servo's multipliers have such bits (no reset, constant input), and replacing them by their constant is only
+# sequentially equivalent: the register-by-register proof against the RTL then fails on the sums behind them.
+opt -fast -full -keepdc
 memory_map
-opt -full
+opt -full -keepdc
 techmap
-opt -fast -purge
+opt -fast -purge -keepdc
 
 # Name every register after the signal it drives, so that equivalence and scan reports read like the RTL
 splitnets
