@@ -121,6 +121,7 @@ signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png 
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only power,ir $(SHIFT_POWER) --out $(SIGNOFF_OUT)_shift || failed=1; \
 	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory -f Makefile measure MEASURE_DB=$(FLOW_OUT)/6_final.odb \
-		MEASURE_GDS=$(FLOW_OUT)/6_final.gds MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed=1; \
+		MEASURE_GDS=$(FLOW_OUT)/6_final.gds MEASURE_DEF=$(FLOW_OUT)/6_final.def MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+		|| failed=1; \
 	$(MAKE) --no-print-directory -f Makefile sims SIM_DB=$(FLOW_OUT)/6_final.odb || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: some part failed"; exit 1; fi

@@ -8,10 +8,11 @@ PYTHON_EXE ?= python3
 MEASURE_DB ?= $(FLOW_OUT)/3_3_placed.odb
 MEASURE_GDS ?=
 MEASURE_SPEF_DIR ?=
+MEASURE_DEF ?=
 MEASURE_OUT ?= build/measure
 MEASURE_JOBS ?= 2
 
-export PLATFORM_DIR SDC_DIR SRAM_MACROS PYTHON_EXE MEASURE_JOBS MEASURE_SPEF_DIR
+export PLATFORM_DIR SDC_DIR SRAM_MACROS PYTHON_EXE MEASURE_JOBS MEASURE_SPEF_DIR MEASURE_DEF
 
 .PHONY: measure measure-fails
 
@@ -34,6 +35,9 @@ measure-fails: $(FLOW_OUT)/3_3_placed.odb
 	@if MEASURE_OUT=$(MEASURE_BAD)/run scripts/measure/run_all.sh $(MEASURE_BAD)/damaged.odb $(MEASURE_BAD)/damaged.gds \
 		> $(MEASURE_BAD)/run.log 2>&1; then echo "the measurements passed a damaged database"; exit 1; fi
 	@grep "^[0-9]* passed" $(MEASURE_BAD)/run.log
+	@if $(PYTHON_EXE) scripts/measure/signal_layers.py tests/cases/signal_layers_bad.def > $(MEASURE_BAD)/signal_layers.log 2>&1; \
+		then echo "signal layers passed a net on TopMetal1"; exit 1; fi
+	@grep "^FAIL signal_layers:" $(MEASURE_BAD)/signal_layers.log
 	@for line in $(MEASURE_EXPECTED); do \
 		grep -h "$$line" $(MEASURE_BAD)/run/*.log || { echo "missing: $$line"; exit 1; }; done
 

@@ -22,6 +22,7 @@ export MEASURE_DB=$database MEASURE_THREADS=1
 
 sessions=(utilization hold_buffers shift_groups topmetal2)
 [ -n "$layout" ] && sessions+=(topmetal2_gds)
+[ -n "${MEASURE_DEF:-}" ] && sessions+=(signal_layers)
 sessions+=(skew:slow skew:fast)
 for mode in func mbist shift capture; do
     for corner in slow typ fast; do
@@ -42,6 +43,8 @@ run_session() {
     local start=$SECONDS
     if [ "$script" = topmetal2_gds ]; then
         "$python" scripts/measure/topmetal2_gds.py "$layout" > "$log" 2>&1
+    elif [ "$script" = signal_layers ]; then
+        "$python" scripts/measure/signal_layers.py "$MEASURE_DEF" > "$log" 2>&1
     else
         MEASURE_MODE=$mode MEASURE_CORNER=$corner "$openroad" -no_init -exit "scripts/measure/$script.tcl" > "$log" 2>&1
     fi
@@ -84,7 +87,7 @@ for session in "${sessions[@]}"; do
     fi
 done
 echo "measure: results by target"
-for target in utilization hold_buffers shift_groups topmetal2 topmetal2_gds skew clock_slew; do
+for target in utilization hold_buffers shift_groups topmetal2 topmetal2_gds signal_layers skew clock_slew; do
     [ -n "${target_status[$target]:-}" ] || continue
     printf "  %-14s %-6s %4d s\n" "$target" "${target_status[$target]}" "${target_time[$target]}"
     if [ "${target_status[$target]}" = passed ]; then
