@@ -108,20 +108,11 @@ handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
 $(FLOW_OUT)/routed.png: flow/routed_image.py $(FLOW_OUT)/6_final.def
 	$(KLAYOUT) -zz -r flow/routed_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image_file=$@ -rd width=1600
 
-# Rebuild everything from the checkout to GDS, then run sign-off on both power workloads, the scan definition,
-# and the project's own measurements and simulations. Every part runs, and the target fails if any of them
-# failed.
-SHIFT_POWER := -D "workload=+test=shift +scan_through" -D power_mode=shift -D power_from=shift_start_ns \
-	-D power_to=shift_end_ns
+# Rebuild everything from the checkout to GDS, then run sign-off on both power workloads, the hand-off views, the
+# scan definition, and the project's own measurements and simulations, side by side. Every part runs, and the
+# target fails if any of them failed. Logs go to build/signoff_logs.
+SHIFT_THREADS ?= 4
 
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png $(FLOW_OUT)/1_synth_ports.v
-	@failed=0; \
-	$(MAKE) --no-print-directory -f Makefile handoff || failed=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only power,ir $(SHIFT_POWER) --out $(SIGNOFF_OUT)_shift || failed=1; \
-	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb || failed=1; \
-	$(MAKE) --no-print-directory -f Makefile measure MEASURE_DB=$(FLOW_OUT)/6_final.odb \
-		MEASURE_GDS=$(FLOW_OUT)/6_final.gds MEASURE_DEF=$(FLOW_OUT)/6_final.def MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-		|| failed=1; \
-	$(MAKE) --no-print-directory -f Makefile sims SIM_DB=$(FLOW_OUT)/6_final.odb || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff: some part failed"; exit 1; fi
+	CONFIG=$(CONFIG) FLOW_OUT=$(FLOW_OUT) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+		SHIFT_THREADS=$(SHIFT_THREADS) flow/signoff_all.sh
