@@ -590,3 +590,8 @@ change 5 ns after the rising edge, ``scan_en`` changes only at 30 ns, and output
 group clocks are staggered by 0.56 to 0.60 ns a step at the fast corner and 1.31 to 1.42 ns at the slow one, 7.1 ns
 for the last group. Every group clock is therefore low again by about 17 ns, and no stagger multiplexer switches
 while a clock is high.
+
+In shift each scan and input link port is sampled by a register of one group, and each scan, output link and
+status output is driven by a register of one group. Apply and strobe such a port at that group's offset from the
+rising edge of ``clk``, as the scan definition and the shift constraints give it. In capture the groups are not
+staggered, and every port is timed against ``clk``.
