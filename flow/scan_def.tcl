@@ -155,7 +155,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $elements
 }
 
-# Check that every scan flip-flop is on a chain and takes scan_en
+# Check that every scan flip-flop is on a chain and takes scan_en through buffers or the test-mode delay cells
 set scan_enable [core_net scan_en p2c]
 set scan_flops 0
 set off_chain 0
@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm SCE] getNet]
     while {$net ne "NULL" && $net ne $scan_enable} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [master_of [$driver getInst]]]} {
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [master_of [$driver getInst]]]} {
             set net NULL
         } else {
             set net [[[$driver getInst] findITerm A] getNet]
