@@ -71,8 +71,8 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
 	@grep "^corner\|^final" $(FLOW_OUT)/finish.log $(FLOW_OUT)/final_views.log
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
 
-# Stream the layout, then add the seal ring and the metal fill
-$(FLOW_OUT)/gds.stamp: flow/stream.py $(FLOW_OUT)/6_final.def FORCE
+# Stream the layout, then add the seal ring and the fill
+$(FLOW_OUT)/gds.stamp: flow/stream.py flow/tile_fill.py $(FLOW_OUT)/6_final.def FORCE
 	$(call stamp,$(SRAM_MACROS))
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(FLOW_OUT)/6_final.def -rd top=$(TOP) \
@@ -85,8 +85,8 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 		-rd width=$$height -rd height=$$width -rd input=$(FLOW_OUT)/6_streamed.gds \
 		-rd output=$(FLOW_OUT)/6_sealed.gds > $(FLOW_OUT)/sealring.log 2>&1 || (tail -20 $(FLOW_OUT)/sealring.log; exit 1)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz \
-		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd no_activ \
-		-rd output_file=$(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_sealed.gds > $(FLOW_OUT)/metal_fill.log 2>&1 \
+		-r flow/tile_fill.py -rd input=$(FLOW_OUT)/6_sealed.gds \
+		-rd output=$(FLOW_OUT)/6_final.gds > $(FLOW_OUT)/metal_fill.log 2>&1 \
 		|| (tail -20 $(FLOW_OUT)/metal_fill.log; exit 1)
 	@grep "^stream" $(FLOW_OUT)/stream.log
 

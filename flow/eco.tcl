@@ -97,6 +97,15 @@ global_connect
 
 # Route the touched nets, and protect the gates that the rerouted wires reach
 route_and_protect eco
+
+# Repair the antennas that the rerouted long nets still break, in up to three more rounds. Two rounds left two
+# nets over the limit on the routed chip at commit 74da2f8.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[repair_routed_antennas $out_dir/eco_antennas.rpt] == 0} break
+    route_detail $out_dir/eco_drc.rpt
+    puts "antennas: [check_antennas -report_file $out_dir/eco_antennas.rpt] nets over the limit after extra round $round"
+}
+puts "router: [detailed_route_num_drvs] violations after the extra antenna rounds"
 check_supplies
 
 write_db $out_dir/5_3_eco.odb

@@ -28,7 +28,7 @@ main_run() {
 views() {
     part handoff make --no-print-directory -f Makefile handoff
     part scan_def make --no-print-directory -f Makefile scan-def SCAN_DB="$FLOW_OUT/6_final.odb"
-    part sims make --no-print-directory -f Makefile sims SIM_DB="$FLOW_OUT/6_final.odb"
+    part sims make -k --no-print-directory -f Makefile sims SIM_DB="$FLOW_OUT/6_final.odb"
 }
 main_run &
 part signoff_shift signoff run "$CONFIG" -j "$SHIFT_THREADS" --only power,ir -D "workload=+test=shift +scan_through" \

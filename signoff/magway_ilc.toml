@@ -108,9 +108,9 @@ reason = "SPI pins, sampled in the core domain through two-register synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ilink.u_fifo.write_bin[3]", "u_core.u_ilink.u_fifo.write_gray", "u_core.u_mbist.mbist_done",
-        "u_core.u_mbist.mbist_refused", "u_core.u_tap.mbist_start"]
-reason = "input link FIFO's Gray write pointer (its top bit merged with the binary count's by synthesis), and the levels between the TAP and the MBIST controller"
+from = ["u_core.u_ilink.u_fifo.write_gray", "u_core.u_mbist.mbist_done", "u_core.u_mbist.mbist_refused",
+        "u_core.u_tap.mbist_start"]
+reason = "input link FIFO's Gray write pointer, and the levels between the TAP and the MBIST controller"
 
 [[crossing]]
 scheme = "qualified"
