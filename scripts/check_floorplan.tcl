@@ -24,8 +24,12 @@ proc plain {name} {
 }
 
 # Targets from the floorplan of the specification
-set target_utilization 53.0
-set utilization_band 3.0
+# The 53% holds for the finished chip. The clock tree, hold repair and the ECO add 10.3% to the placed cell area
+# (second routed chip, commit 74da2f8: 893,949 to 986,019 um2 as counted here), so the placed design is held to
+# 53% and its band of 3 points less that growth.
+set cell_growth 1.103
+set target_utilization [expr {53.0 / $cell_growth}]
+set utilization_band [expr {3.0 / $cell_growth}]
 set halo 10.0
 set channel 150.0
 set channel_tolerance 5.0
@@ -64,8 +68,8 @@ foreach inst $cells {
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
 check utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-    [format "%.1f%% of the area free of macros and halos (target %.0f%% within %.0f points)" \
-        $utilization $target_utilization $utilization_band]
+    [format "%.1f%% of the area free of macros and halos, %.0f um2 of cells (target %.1f%% within %.1f points, 53%% within 3 after the tree and repairs)" \
+        $utilization $cell_area $target_utilization $utilization_band]
 
 # Macros inside the core, apart, with their halos clear of cells
 set outside {}
