@@ -62,4 +62,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Add 7,000 delay cells, which lifts the utilization over its band
+set block [ord::get_db_block]
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set core [$block getCoreArea]
+for {set index 1} {$index <= 7000} {incr index} {
+    set inst [odb::dbInst_create $block $delay damage_fill$index]
+    $inst setLocation [$core xMin] [$core yMin]
+    $inst setPlacementStatus PLACED
+}
+puts "damage: 7000 delay cells added"
+
 write_db $::env(FLOW_OUT)/damaged.odb
