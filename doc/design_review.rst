@@ -195,4 +195,21 @@ failing case and the run that covers it.
        0.7 ns
      - the ECO stage repairs slew, capacitance, setup and hold on the routed design's extraction
      - run record First routed chip
+   * - The clock tree moved the stagger multiplexers to the core's middle and buffered the taps, so a step took
+       2.2 to 3 ns at the slow corner and chain 1's head was clocked after its lockup latch reopened
+     - the stagger's cells are gathered and fixed beside the ``clk`` pad before the tree, and the tree's buffers
+       are taken off the taps
+     - run record Second routed chip, netlist shift simulation
+   * - In shift the ports of late groups were timed against ``clk``, and in the test modes the output link
+       against its divided clock, which its beat registers do not use there
+     - shift ports are timed against their group's clock, the output link against ``clk`` in the test modes
+     - ``signoff`` sdc and slack in ``shift`` and ``capture``
+   * - At 0 ns of input delay the input link and ``scan_en`` missed hold by up to 4.3 ns in capture against the
+       tree's latency
+     - the ECO puts measured chains of delay cells behind those pads
+     - ``signoff`` slack in ``capture``
+   * - Synthesis replaced registers that are constant only after their first edge, so the register-by-register
+       proof against the RTL failed on ``sum[51]`` to ``sum[55]`` of each lane
+     - synthesis keeps them (``opt -keepdc``)
+     - ``signoff`` rtl
 

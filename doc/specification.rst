@@ -314,11 +314,12 @@ the 1890 um height, so 1.705 mm2 of the 3.969 mm2 core is free. The first placem
 (54.0%). The routed chip holds 1.004 mm2 after the clock tree, hold repair and the ECO, which is 57.5% of that
 area (run record First routed chip). At 53% it needs 1.894 mm2 free and a core of 4.158 mm2. The column height
 fixes the core's 1890 um, so the core must be 2200 um wide, with a spine of 630 um. That outline, 2200 x 1890 um
-with a die of 3040 x 2640 um, is the one fixed at RTL freeze. The run recorded here was made on the 2100 um core,
-before the routed cell area was known, and the next pass takes the derived outline.
+with a die of 3040 x 2640 um, is the one fixed at RTL freeze. The first routed chip was made on the 2100 um core,
+before the routed cell area was known. On the 2200 um core the placed cells fill 47.2% of the free area and the
+finished chip 52.1%, as the floorplan check counts them (run record Second routed chip).
 
-With the 2100 um core the pads need a die of 2820 x 2640 um: 360 um on each side for the I/O cells, bond pads and
-seal ring, and 40 um between the core and the pads. The die is 120 um wider than that, 2940 um. The macro columns
+With the 2200 um core the pads need a die of 2920 x 2640 um: 360 um on each side for the I/O cells, bond pads and
+seal ring, and 40 um between the core and the pads. The die is 120 um wider than that, 3040 um. The macro columns
 stand flush with the core's east and west sides, so a cell in a lane channel reaches another strip only through the
 spine or past the column's outer edge. With 40 um there, global routing overflowed into the pad ring (run record
 Routability of the three-lane placement), so a routing corridor of 100 um runs between the core and the east and
@@ -343,7 +344,7 @@ west pads.
 
 The macros keep their pins on one edge, so each axis has a strip of three rows: its feedforward macro with pins
 down, a channel of about 150 um (130 um of rows between 10 um halos) with the lane, the pin registers and the MBIST
-collars, and its error macro mirrored with pins up. A vertical spine of 530 um between the two columns holds
+collars, and its error macro mirrored with pins up. A vertical spine of 630 um between the two columns holds
 the servo, the sequencer, MBIST, the registers and SPI. The plan put a channel near 65% and the spine near 45%; the
 first placement filled the channels to 48 to 65% and the spine to 53%. The input link pads are centred on the west edge at the height of the lane 1 channel,
 and the output serializer sits by the east pads, so the servo path crosses the die once from west to east.
