@@ -6,14 +6,15 @@ PID and two notch biquads per axis and a 6x6 decoupling matrix, adds the learned
 force commands on a forwarded output link. Between scans its learning lanes rewrite the feedforward traces as
 Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from JTAG.
 
-![Routed chip](runs/routed.png)
+![Routed chip](runs/second_routed.png)
 
-The design is **not signed off**. It has been taken from the RTL through placement, clock tree, routing, an ECO,
-fill, seal ring and metal fill to a GDS on a 2.94 x 2.64 mm die, and the parts of `make signoff` have run: sign-off
-in all four modes at the three corners, and every one of the project's own scripts (run record First routed chip).
-The chip routes with no global overflow and no router violation. Setup at the slow corner, slew and capacitance on
-some long nets, and the test-mode port timing are still missed, and `signoff/pending` lists every miss with its
-figure.
+The design is **not signed off**. `make signoff` has run on the second routed chip, built on the derived
+3.04 x 2.64 mm die: sign-off in all four modes at the three corners, both power workloads, the hand-off views, the
+scan definition, the netlist simulations and every one of the project's own measurements (run record Second
+routed chip). LVS, DRC, antennas, equivalence, the register-by-register proof against the RTL, crossings, IR drop
+and the shift-mode port rule pass, and all eight chains shift at slow-corner delays. Setup at the slow corner
+(-0.794 ns), slew and capacitance on some nets, clock-pin slew at the typical corner and the core skew at the slow
+corner are still missed, and `signoff/pending` lists every miss with its figure.
 
 The RTL is frozen from commit 8703646. A later RTL change needs a reason from a report, a review finding or a
 failing test.
@@ -54,45 +55,52 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 
 ## Targets
 
-Figures of the routed chip come from the run record First routed chip: sign-off and the project's own scripts on
-the layout built at commit 86d62a0 from the RTL of commit 8703646.
+Figures of the routed chip come from the run record Second routed chip: `make signoff` at commit db5e34b on the
+layout built at commit c613bed from the RTL of commit 8703646.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sample latency | at most 88 cycles | 53 cycles | bench `test=workload`, commit 1dab45a |
 | update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | bench `test=workload`, commit 1dab45a |
-| cells | about 31,000 | 48,889 after the flow's synthesis, three lanes | run record First synthesis and the lane count |
-| coverage | 90% of lines and branches | 99.5% and 98.2% | `make coverage`, commit 86d62a0 |
-| mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `signoff`, run record First routed chip |
-| setup, `func` and `mbist`, slow corner | closed | -4.640 ns, 175 endpoints (missed) | run record First routed chip |
-| hold, `func` and `mbist`, every corner | closed | -0.257 ns, one endpoint (missed) | run record First routed chip |
-| setup and hold, `shift` and `capture` | closed | output link -12.1 ns setup, input link -3.9 ns hold (missed) | run record First routed chip |
-| core-domain skew | at most 0.6 ns | 1.630 ns slow, 0.839 ns fast (missed) | run record First routed chip |
-| hold buffers | at most 10% of cell area | 3.75% | run record First routed chip |
-| largest shift group | at most 30% of scan flops | 20.4% | run record First routed chip |
-| static IR drop, update pass | 1.6% at the workload power | VDD 0.48%, VSS 0.42% at 82.5 mW | run record First routed chip |
-| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.29%, VSS 0.24% at 73.7 mW | run record First routed chip |
-| utilization | 53% of the free core area | 57.5% on the 2100 um core (missed) | run record First routed chip |
-| global-route overflow, router violations | none | 0, 0 | run record First routed chip |
-| LVS | clean | pass | run record First routed chip |
-| DRC | clean | density rules only (missed) | run record First routed chip |
-| scan shift simulation, all chains | pass | 7 of 8 chains at the slow corner; capture 317 bits differ (missed) | run record First routed chip |
-| MBIST simulation, all 14 macros | pass | pass | run record First routed chip |
-| four-state reset simulation | no control output unknown | pass | run record First routed chip |
+| cells | about 31,000 | 48,921 after the flow's synthesis, three lanes | run record Second routed chip and the lane count |
+| coverage | 90% of lines and branches | 99.5% and 98.2% | `make signoff`, run record Second routed chip |
+| mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `make signoff`, run record Second routed chip |
+| setup, `func` and `mbist`, slow corner | closed | -0.794 ns, 78 endpoints (missed) | run record Second routed chip |
+| hold, every mode and corner | closed | -0.013 ns, one macro input (missed) | run record Second routed chip |
+| setup, `shift` | closed | -0.109 ns at the fast corner, `scan_in[0]` to chain 0's falling-edge head (missed) | run record Second routed chip |
+| slew and capacitance | the kit's limits | 123 and 31 pins over at the slow corner (missed) | run record Second routed chip |
+| clock-pin slew, typical corner | at most 150 ps | 322 ps, 71 of 6,721 pins over (missed) | run record Second routed chip |
+| core-domain skew | at most 0.6 ns | 0.795 ns slow (missed), 0.339 ns fast | run record Second routed chip |
+| hold buffers | at most 10% of cell area | 2.50% | run record Second routed chip |
+| largest shift group | at most 30% of scan flops | 20.2% | run record Second routed chip |
+| static IR drop, update pass | 1.6% at the workload power | VDD 0.41%, VSS 0.33% at 74.0 mW | run record Second routed chip |
+| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.27%, VSS 0.22% at 71.8 mW | run record Second routed chip |
+| utilization | 53% of the free core area, within 3 points | 51.2% on the 2200 um core | run record Second routed chip |
+| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | run record Second routed chip |
+| global-route overflow, router violations, antennas | none | 0, 0, 0 | run record Second routed chip |
+| LVS | clean | pass | run record Second routed chip |
+| DRC | clean | pass, no marker | run record Second routed chip |
+| scan shift simulation, all chains | pass | 8 of 8 chains at the slow corner; capture 9 bits differ (missed) | run record Second routed chip |
+| MBIST simulation, all 14 macros | pass | pass | run record Second routed chip |
+| four-state reset simulation | no control output unknown | pass | run record Second routed chip |
+
+Sign-off's `top_layer` item counts the chip's ports, and the 69 signal ports are the kit's bond pads, drawn up to
+TopMetal2, so it cannot judge the routing rule on this pad ring. Its row in `signoff/pending` starts with `tool:`,
+and the project's `signal_layers` measurement stands in: it reads the final DEF and fails on any routed signal or
+clock wire or via above Metal5.
 
 ## Status
 
 Closed: the specification, the reference model, the Murphi models, the full RTL at three lanes, the testbench
 with its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode
-constraints, and the flow from synthesis to GDS with its ECO stage, hand-off views, measurements and netlist
-simulations, run by one `make signoff`.
+constraints, and the flow from synthesis to GDS on the derived outline, with its ECO stage, own fill, hand-off
+views, measurements and netlist simulations, run by one `make signoff`.
 
-Open, each in `signoff/pending` with its figure: setup at the slow corner and the slew and capacitance of long
-routed nets (the ECO's electrical repair ran without wire estimates), the core skew on sign-off's parasitics,
-the test-mode port timing of the link and scan pins, the fill density, 15 lane registers whose next states
-differ from the RTL in the formal comparison, the stagger that the tree buffered so that chain 1 fails at
-slow-corner delays, the 69 port nets on TopMetal2 at the bond pads, and the utilization, for which the
-specification derives a 2200 um core for the next pass.
+Open, each in `signoff/pending` with its figure: setup at the slow corner and the slew and capacitance of some
+nets, which the ECO repaired on nominal parasitics that lie 12% under sign-off's slow corner; one hold miss of
+13 ps at a macro input; the shift-mode setup of `scan_in[0]` into chain 0's falling-edge head; clock-pin slew at
+the typical corner; the core skew at the slow corner; 9 capture bits of the netlist simulation at the output
+link's beat registers; and sign-off's `top_layer` item, which cannot judge a pad ring with bond pads.
 
 Known weaknesses found by probes:
 
