@@ -595,3 +595,8 @@ In shift each scan and input link port is sampled by a register of one group, an
 status output is driven by a register of one group. Apply and strobe such a port at that group's offset from the
 rising edge of ``clk``, as the scan definition and the shift constraints give it. In capture the groups are not
 staggered, and every port is timed against ``clk``.
+
+Chain 0 starts on a retiming register ahead of the output link's falling-edge divider, its head. The register takes
+``scan_in[0]`` on the rising edge, three quarters of a period after the latest time the input may change, and holds
+its bit in capture, so chain 0 is one shift cycle longer than its count of functional registers. The scan definition
+lists it as the chain's first position.

@@ -226,6 +226,37 @@ if {[llength $heads]} {
     dict set after $last_head [lockup_latch scan_lockup0 $rising_clock $last_head]
 }
 
+# Retime scan_in ahead of the falling-edge heads of chain 0. The port rule of the test modes lets scan_in change
+# up to a quarter of the period after the rising edge, which is where the test clock falls, so a falling-edge
+# head would take its scan input on the edge at which the pin may change: in the second routed chip it missed
+# setup by 0.109 ns at the fast corner. A scan register on the heads' rising clock takes scan_in three quarters
+# of a period later, and the heads take it from there half a period after that. In capture it takes its own
+# output, so it holds the bit last shifted in and the falling-edge heads still capture, and pass on, their own.
+# It adds one shift cycle to chain 0, the shortest chain.
+proc retiming_register {name clock beside} {
+    set flop [odb::dbInst_create $::block [$::db findMaster sg13g2_sdfrbpq_1] $name]
+    set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] ${name}_tie]
+    set tie_net [odb::dbNet_create $::block ${name}_reset_n]
+    [$tie findITerm L_HI] connect $tie_net
+    [$flop findITerm RESET_B] connect $tie_net
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm SCE] connect $::scan_enable
+    [$flop findITerm D] connect [output_net $flop Q]
+    lassign [center $beside] x y
+    foreach cell [list $flop $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    return $flop
+}
+set retime {}
+if {[llength $heads]} {
+    set first_head [lindex $heads 0]
+    set inverter [[[$first_head findITerm CLK] getNet] getFirstOutput]
+    set rising_clock [[[$inverter getInst] findITerm A] getNet]
+    dict set retime $first_head [retiming_register scan_retime0 $rising_clock $first_head]
+}
+
 # Put a lockup latch on the earliest group's clock ahead of every chain head in a later group. The tester
 # changes scan_in 5 ns into the cycle, before the last groups are clocked, so those heads would take the new
 # bit. The latch closes on the earliest edge and opens again when that clock falls, after the last group has
@@ -246,6 +277,10 @@ set chain 0
 foreach members $chains {
     set previous [output_net [pad_of "scan_in\\\[$chain\\\]"] p2c]
     foreach inst $members {
+        if {[dict exists $retime $inst]} {
+            [[dict get $retime $inst] findITerm SCD] connect $previous
+            set previous [output_net [dict get $retime $inst] Q]
+        }
         if {[dict exists $before $inst]} {
             [[dict get $before $inst] findITerm D] connect $previous
             set previous [output_net [dict get $before $inst] Q]
@@ -270,7 +305,8 @@ foreach members $chains {
     set head_group [dict get $group_of [$head getName]]
     puts [format "chain %d: %4d registers, groups %s, head in group %d%s, tail %s in group %d" $chain \
         [llength $members] [lsort -unique [lmap inst $members {dict get $group_of [$inst getName]}]] $head_group \
-        [expr {[dict exists $before $head] ? " behind a lockup latch" : [dict get $inverted [$head getName]] ? " on the falling edge" : ""}] \
+        [expr {[dict exists $before $head] ? " behind a lockup latch" : [dict exists $retime $head] ?
+            " on the falling edge behind a retiming register" : [dict get $inverted [$head getName]] ? " on the falling edge" : ""}] \
         [string map {\\ {}} [$tail getName]] [dict get $group_of [$tail getName]]]
     incr chain
 }

@@ -532,7 +532,12 @@ foreach inst $scan_cells {
 check scan_enable [expr {$enable_faults == 0}] "scan registers whose enable is not scan_en: $enable_faults"
 
 # Order along each chain: falling-edge registers at the head with a lockup latch after them, then groups from
-# later-clocked to earlier-clocked only
+# later-clocked to earlier-clocked only. Ahead of the falling-edge heads may stand a retiming register, one that
+# takes its own output in capture: it holds no captured bit that the falling edge could overwrite.
+proc holds_in_capture {inst} {
+    set driver [real_driver [[$inst findITerm D] getNet]]
+    return [expr {$driver ne "NULL" && [$driver getInst] eq $inst && [[$driver getMTerm] getName] eq "Q"}]
+}
 set order_faults {}
 set chain 0
 foreach members $chains {
@@ -554,6 +559,8 @@ foreach members $chains {
             set previous_kind falling
         } elseif {$is_latch} {
             set previous_kind latch
+        } elseif {$previous_kind eq "head" && [holds_in_capture $inst]} {
+            set previous_kind head
         } else {
             if {$previous_kind eq "falling"} {
                 lappend order_faults "chain $chain: no lockup latch after the falling-edge registers"

@@ -48,6 +48,16 @@ foreach {pad place} [list $north $west_place $west $north_place] {
 }
 puts "damage: pads of tdo and ilink_data\[0\] swapped"
 
+# Feed chain 0's retiming register from its scan input in capture too, which makes it an ordinary register
+# ahead of the falling-edge head
+set retime [$block findInst scan_retime0]
+if {$retime eq "NULL"} {
+    error "damage: no retiming register scan_retime0"
+}
+[$retime findITerm D] disconnect
+[$retime findITerm D] connect [[$retime findITerm SCD] getNet]
+puts "damage: scan_retime0 takes its scan input in capture"
+
 # Cut chain 3 from its scan output pad
 set c2p [[pad_of "scan_out\\\[3\\\]"] findITerm c2p]
 $c2p disconnect
