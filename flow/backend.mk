@@ -52,7 +52,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	@grep "^router\|^antennas" $(FLOW_OUT)/route.log
 
-$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/extract.tcl flow/test_hold.tcl flow/link_hold.tcl flow/route_steps.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) \
+$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/test_hold.tcl flow/link_hold.tcl flow/route_steps.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) \
 		$(FLOW_OUT)/5_2_route.odb FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
@@ -63,7 +63,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 
-$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
+$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || (tail -20 $(FLOW_OUT)/finish.log; exit 1)
@@ -101,7 +101,7 @@ handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
 	done
 	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb SCAN_DEF=$(HANDOFF)/magway_ilc_scan.txt
 	cp $(FLOW_OUT)/6_final.gds $(HANDOFF)/magway_ilc.gds
-	cp $(FLOW_OUT)/6_final.spef $(HANDOFF)/magway_ilc.spef
+	for corner in slow typ fast; do cp $(FLOW_OUT)/6_final_$$corner.spef $(HANDOFF)/magway_ilc_$$corner.spef; done
 	@ls $(HANDOFF)
 
 # Picture of the routed chip

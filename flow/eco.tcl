@@ -22,10 +22,10 @@ proc touch_net {net} {
 remove_fillers
 global_route -start_incremental
 
-# Time both corners on the routed design's extraction, made in a session of its own: the extractor drops the
-# router's patches, and after an extraction in this session the router refused 36 wires (DRT-1010)
+# Time each corner on its own parasitics of the routed design, extracted in a session of its own: the extractor
+# drops the router's patches, and after an extraction in this session the router refused 36 wires (DRT-1010)
 foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/5_2_route.spef
+    read_spef -corner $corner $out_dir/5_2_route_$corner.spef
 }
 
 # Note every cell's master and every net's pins before the edits, so that only new and changed cells move and

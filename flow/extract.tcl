@@ -1,7 +1,5 @@
-# Parasitics of the routed design for the ECO stage
+# Parasitics of the routed design for the ECO stage, at each corner as sign-off extracts them
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/parasitics.tcl
 read_db $out_dir/5_2_route.odb
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/5_2_route.spef
+write_corner_spefs $out_dir/5_2_route

@@ -13,12 +13,11 @@ global_connect
 check_supplies
 write_db $out_dir/6_1_fill.odb
 
-# Extract parasitics with the flow's rules and time both corners on them
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
+# Extract parasitics at each corner as sign-off does, and time each corner on its own
+source [file dirname [info script]]/parasitics.tcl
+write_corner_spefs $out_dir/6_final
 foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/6_final.spef
+    read_spef -corner $corner $out_dir/6_final_$corner.spef
 }
 foreach corner {slow fast} {
     puts "corner $corner: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\

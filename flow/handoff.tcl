@@ -16,7 +16,7 @@ foreach macro $::env(SRAM_MACROS) {
     read_liberty $out_dir/lib/${macro}_$memories.lib
 }
 read_db $out_dir/6_final.odb
-read_spef $out_dir/6_final.spef
+read_spef $out_dir/6_final_$corner.spef
 
 # Write the mode's constraints as the timer reads them on the final netlist
 set mode $::env(MODE)

@@ -14,7 +14,7 @@ foreach macro $::env(SRAM_MACROS) {
     read_liberty $out_dir/lib/${macro}_$macro_view.lib
 }
 read_db $out_dir/5_2_route.odb
-read_spef $out_dir/5_2_route.spef
+read_spef $out_dir/5_2_route_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/$::env(MODE).sdc
 

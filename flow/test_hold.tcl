@@ -2,7 +2,7 @@
 source [file dirname [info script]]/load.tcl
 read_db $out_dir/5_2_route.odb
 foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/5_2_route.spef
+    read_spef -corner $corner $out_dir/5_2_route_$corner.spef
 }
 
 # Time the capture mode, where the input link and scan_en reach registers on clk with no hold margin of their own.

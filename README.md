@@ -45,7 +45,7 @@ Verilog for the netlist simulations and Debian's `rumur` for the Murphi models, 
 | `make place` | synthesis, floorplan, macros, scan flops, grid, global placement, scan chains, timing repair, detailed placement |
 | `make gds` | the clock tree, global and detailed routing, the ECO stage, fill, the final views and the GDS with seal ring and metal fill |
 | `make signoff` | everything above from the checkout, then `signoff` on both power workloads, the hand-off views, the scan definition, the measurements and the netlist simulations |
-| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF, each mode's constraints and the scan definition, in `build/flow/handoff` |
+| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF at the slow, typical and fast corners, each mode's constraints and the scan definition, in `build/flow/handoff` |
 | `make measure` | the project's own measurements (utilization, skew, hold buffers, shift groups, TopMetal2 spacing, clock slew) |
 | `make sims` | the netlist simulations of scan shift and capture, MBIST and the four-state reset |
 | `make model` | the Murphi models of the trace sequencer (outside CI) |
