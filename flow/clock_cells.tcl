@@ -162,14 +162,29 @@ proc strip_stagger_taps {muxes} {
 # buffer beside them. Pins of one net within 40 um of each other share a buffer. Sign-off holds clock pins to
 # 150 ps at the typical corner, and on the first routed chip 91 pins missed it, up to 984 ps at a head lockup
 # latch (run record First routed chip).
-proc buffer_slow_clock_pins {limit} {
+# Put a buffer beside every cluster of register clock pins whose slew at the slow corner, on placement
+# parasitics, is over the limit, or which lie more than `reach` um from the cell that drives them. The tree
+# builder left leaf buffers up to 490 um from their registers, and once routed those pins reached 313 ps at the
+# typical corner where the placement estimate had kept them under the limit (the clean-checkout run's routed
+# database, before the ECO).
+proc buffer_slow_clock_pins {limit {reach 150}} {
     estimate_parasitics -placement
     set slow {}
+    set far 0
     foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew] || $slew <= $limit} continue
         set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
         lassign [$iterm getAvgXY] found x y
+        set slew [get_property $pin slew_max]
+        set driver [[$iterm getNet] getFirstOutput]
+        set distance 0
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+        }
+        set over_slew [expr {[string is double -strict $slew] && $slew > $limit}]
+        if {!$over_slew && $distance <= $reach} continue
+        incr far [expr {!$over_slew}]
         dict lappend slow [[$iterm getNet] getName] [list $x $y [get_full_name $pin]]
     }
     set buffers 0
@@ -196,7 +211,8 @@ proc buffer_slow_clock_pins {limit} {
             incr buffers
         }
     }
-    puts "clock slew: [dict size $slow] nets with clock pins over $limit ns, $buffers buffers beside them"
+    puts "clock slew: [dict size $slow] nets with clock pins over $limit ns or over $reach um from their driver\
+        ($far pins by distance alone), $buffers buffers beside them"
 }
 
 # Mean clock arrival at the registers that drive a macro's inputs
@@ -232,7 +248,7 @@ proc tree_nets {net} {
         foreach sink [$net getITerms] {
             set inst [$sink getInst]
             if {![$sink isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
-            if {[string match *_clock_tap [$inst getName]]} continue
+            if {[string match *_clock_tap [$inst getName]] || [string match *_clock_pin [$inst getName]]} continue
             if {[[$inst findITerm X] getNet] ne "NULL"} {
                 lappend waiting [[$inst findITerm X] getNet]
             }
@@ -279,12 +295,15 @@ proc choose_tap {nets point target correction} {
     return $best
 }
 
-# Clock each macro from its own buffer beside its clock pins, fed from the tree net of its group that reaches
-# it about `lead` ns ahead of the mean arrival at the registers that drive it. Each later round corrects the
-# choice by the error that the one before measured.
+# Clock each macro from a tap buffer beside a tree net of its group that reaches it about `lead` ns ahead of
+# the mean arrival at the registers that drive it, and a second buffer beside its clock pins. Each later round
+# corrects the choice by the error that the one before measured. The tap buffer drives the long wire to the
+# macro; with no buffer at the far end the macros' clock pins reached 463 ps at the typical corner once routed
+# (the clean-checkout run's routed database, before the ECO).
 proc hang_macros {block macro_pins lead} {
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
     set taps {}
+    set pin_buffers {}
     foreach entry $macro_pins {
         lassign $entry iterm net
         set macro [$iterm getInst]
@@ -294,8 +313,14 @@ proc hang_macros {block macro_pins lead} {
             set tap_net [odb::dbNet_create $block ${name}_clock]
             $tap_net setSigType CLOCK
             [$buffer findITerm X] connect $tap_net
+            set pin_buffer [odb::dbInst_create $block $buffer_master ${name}_clock_pin]
+            set pin_net [odb::dbNet_create $block ${name}_clock_pins]
+            $pin_net setSigType CLOCK
+            [$pin_buffer findITerm A] connect $tap_net
+            [$pin_buffer findITerm X] connect $pin_net
+            dict set pin_buffers $name $pin_buffer
 
-            # Put the buffer just outside the macro's pin edge
+            # Put both buffers just outside the macro's pin edge; the rounds below move the tap buffer
             set pin [$iterm getBBox]
             set box [$macro getBBox]
             set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -304,11 +329,13 @@ proc hang_macros {block macro_pins lead} {
             } else {
                 set y [expr {[$box yMax] + 12000}]
             }
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
+            foreach cell [list $buffer $pin_buffer] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
             dict set taps $name [list $macro $buffer $net [list $x $y] 0.0]
         }
-        $iterm connect [[[lindex [dict get $taps $name] 1] findITerm X] getNet]
+        $iterm connect [[[dict get $pin_buffers $name] findITerm X] getNet]
     }
     global_connect
     detailed_placement
@@ -357,6 +384,9 @@ proc hang_macros {block macro_pins lead} {
     detailed_placement
     foreach tap [dict values $taps] {
         [lindex $tap 1] setDoNotTouch 1
+    }
+    foreach buffer [dict values $pin_buffers] {
+        $buffer setDoNotTouch 1
     }
 }
 
