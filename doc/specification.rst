@@ -272,6 +272,12 @@ than 20% of the scan flip-flops, against the 30% limit. A chain passes only from
 one, or through a lockup latch, so the group boundaries on the scan path have hold margin by construction. The
 falling-edge divider register stands at the head of its chain, followed by a lockup latch.
 
+A tester may change ``scan_in`` up to a quarter of the test period after the rising edge, which is where the test
+clock falls. The divider would take its scan input on that edge, so a retiming scan register on the divider's rising
+clock takes ``scan_in[0]`` first, and the divider takes the bit from it half a period later. In capture the retiming
+register takes its own output, so it holds no captured bit that the divider could overwrite, and chain 0 is one
+shift cycle longer than its count of functional registers.
+
 The kit's scan flip-flop checks hold on its functional input in every state, so in shift the timer sees the group
 offsets on every functional path between groups. Those paths are false in shift, because ``scan_en`` selects the
 scan input, and the shift constraints cut their hold check with a written exception. No hold buffer is added to a
