@@ -118,7 +118,16 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 0
      - 991,550
+   * - the same from a fresh clone, one ``make signoff``
+     - 8703646, 78be5e0
+     - ECO, GDS, sign-off
+     - -0.794
+     - -14.5
+     - -0.013
+     - 0
+     - 0
+     - 991,550
 
 The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
-placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip and Second routed chip, and the
+placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip, Second routed chip and Clean-checkout sign-off, and the
 experiments between them in the run record Routability of the three-lane placement.

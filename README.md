@@ -11,7 +11,9 @@ Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from
 The design is **not signed off**. `make signoff` has run on the second routed chip, built on the derived
 3.04 x 2.64 mm die: sign-off in all four modes at the three corners, both power workloads, the hand-off views, the
 scan definition, the netlist simulations and every one of the project's own measurements (run record Second
-routed chip). LVS, DRC, antennas, equivalence, the register-by-register proof against the RTL, crossings, IR drop
+routed chip). From a fresh clone of commit 78be5e0 with an empty build folder, one `make signoff` rebuilt the same
+chip and reached a verdict at every mode and corner, with every own script run, in 2 h 27 min (run record
+Clean-checkout sign-off). LVS, DRC, antennas, equivalence, the register-by-register proof against the RTL, crossings, IR drop
 and the shift-mode port rule pass, and all eight chains shift at slow-corner delays. Setup at the slow corner
 (-0.794 ns), slew and capacitance on some nets, clock-pin slew at the typical corner and the core skew at the slow
 corner are still missed, and `signoff/pending` lists every miss with its figure.
@@ -56,7 +58,8 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 ## Targets
 
 Figures of the routed chip come from the run record Second routed chip: `make signoff` at commit db5e34b on the
-layout built at commit c613bed from the RTL of commit 8703646.
+layout built at commit c613bed from the RTL of commit 8703646. The clean-checkout run at commit 78be5e0 gave the
+same figures (run record Clean-checkout sign-off).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -100,7 +103,8 @@ Open, each in `signoff/pending` with its figure: setup at the slow corner and th
 nets, which the ECO repaired on nominal parasitics that lie 12% under sign-off's slow corner; one hold miss of
 13 ps at a macro input; the shift-mode setup of `scan_in[0]` into chain 0's falling-edge head; clock-pin slew at
 the typical corner; the core skew at the slow corner; 9 capture bits of the netlist simulation at the output
-link's beat registers; and sign-off's `top_layer` item, which cannot judge a pad ring with bond pads.
+link's beat registers, where the timed simulation runs the data paths at zero delay; and sign-off's
+`top_layer` item, which cannot judge a pad ring with bond pads.
 
 Known weaknesses found by probes:
 
