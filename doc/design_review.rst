@@ -79,8 +79,11 @@ marked "open" has not been run yet.
    * - R12
      - A falling-edge register stitched after a rising-edge cell loses a chain bit
      - medium
-     - falling-edge registers at the head of a chain, followed by a lockup latch
-     - netlist shift simulation through all eight chains (run record First routed chip); CI chain check
+     - falling-edge registers at the head of a chain, followed by a lockup latch, behind a retiming register that
+       holds its bit in capture
+     - netlist shift simulation through all eight chains (run records First routed chip and Third routed chip);
+       CI chain check, which fails a capturing register ahead of the head; ``signoff`` shift setup met at every
+       corner (run record Third routed chip)
    * - R13
      - SPI rewrites coefficients in place and a frame runs with a mixed, possibly unstable set
      - medium
@@ -92,7 +95,8 @@ marked "open" has not been run yet.
      - macro clock pins about 0.4 ns early, ``A_BM`` one net per half
      - macros 0.17 to 0.36 ns ahead after the tree; hold buffers 3.75% of the cell area; ``signoff`` hold in
        ``func`` misses at one endpoint, not a macro's; core skew 1.63 ns at the slow corner, missed (run record
-       First routed chip)
+       First routed chip); on the third routed chip macros 0.24 to 0.36 ns ahead, hold met in every mode, hold
+       buffers 2.21%, core skew 0.696 ns at the slow corner, missed (run record Third routed chip)
    * - R15
      - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
      - medium

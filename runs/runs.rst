@@ -127,7 +127,17 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 0
      - 991,550
+   * - chain 0 retimed, ECO on sign-off's corner parasitics, far clock pins and macro clock pins buffered
+     - 8703646, 69f0c1c
+     - ECO, GDS, sign-off
+     - -1.486
+     - -11.3
+     - 0.047
+     - 0
+     - 0
+     - 990,443
 
 The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
-placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip, Second routed chip and Clean-checkout sign-off, and the
+placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip, Second routed chip, Clean-checkout sign-off and Third
+routed chip, and the
 experiments between them in the run record Routability of the three-lane placement.

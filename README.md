@@ -6,17 +6,17 @@ PID and two notch biquads per axis and a 6x6 decoupling matrix, adds the learned
 force commands on a forwarded output link. Between scans its learning lanes rewrite the feedforward traces as
 Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from JTAG.
 
-![Routed chip](runs/second_routed.png)
+![Routed chip](runs/third_routed.png)
 
-The design is **not signed off**. `make signoff` has run on the second routed chip, built on the derived
-3.04 x 2.64 mm die: sign-off in all four modes at the three corners, both power workloads, the hand-off views, the
-scan definition, the netlist simulations and every one of the project's own measurements (run record Second
-routed chip). From a fresh clone of commit 78be5e0 with an empty build folder, one `make signoff` rebuilt the same
-chip and reached a verdict at every mode and corner, with every own script run, in 2 h 27 min (run record
-Clean-checkout sign-off). LVS, DRC, antennas, equivalence, the register-by-register proof against the RTL, crossings, IR drop
-and the shift-mode port rule pass, and all eight chains shift at slow-corner delays. Setup at the slow corner
-(-0.794 ns), slew and capacitance on some nets, clock-pin slew at the typical corner and the core skew at the slow
-corner are still missed, and `signoff/pending` lists every miss with its figure.
+The design is **not signed off**. From a fresh clone with an empty build folder, one `make signoff` builds the
+chip on the derived 3.04 x 2.64 mm die and runs sign-off in all four modes at the three corners, both power
+workloads, the hand-off views, the scan definition, the netlist simulations and every one of the project's own
+measurements. It reached a verdict at every mode and corner at commit 78be5e0 (run record Clean-checkout
+sign-off) and again at commit 69f0c1c, the third routed chip (run record Third routed chip). LVS, DRC, antennas,
+equivalence, the register-by-register proof against the RTL, crossings, IR drop, hold in every mode, shift-mode
+setup, clock-pin slew and the port rule pass, and all eight chains shift at slow-corner delays. Setup at the slow
+corner (-1.486 ns), slew and capacitance on some nets and the core skew at the slow corner are still missed, and
+`signoff/pending` lists every miss with its figure.
 
 The RTL is frozen from commit 8703646. A later RTL change needs a reason from a report, a review finding or a
 failing test.
@@ -57,35 +57,34 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 
 ## Targets
 
-Figures of the routed chip come from the run record Second routed chip: `make signoff` at commit db5e34b on the
-layout built at commit c613bed from the RTL of commit 8703646. The clean-checkout run at commit 78be5e0 gave the
-same figures (run record Clean-checkout sign-off).
+Figures of the routed chip come from the run record Third routed chip: `make signoff` from a fresh clone of
+commit 69f0c1c, with the RTL of commit 8703646.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sample latency | at most 88 cycles | 53 cycles | bench `test=workload`, commit 1dab45a |
 | update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | bench `test=workload`, commit 1dab45a |
 | cells | about 31,000 | 48,921 after the flow's synthesis, three lanes | run record Second routed chip and the lane count |
-| coverage | 90% of lines and branches | 99.5% and 98.2% | `make signoff`, run record Second routed chip |
-| mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `make signoff`, run record Second routed chip |
-| setup, `func` and `mbist`, slow corner | closed | -0.794 ns, 78 endpoints (missed) | run record Second routed chip |
-| hold, every mode and corner | closed | -0.013 ns, one macro input (missed) | run record Second routed chip |
-| setup, `shift` | closed | -0.109 ns at the fast corner, `scan_in[0]` to chain 0's falling-edge head (missed) | run record Second routed chip |
-| slew and capacitance | the kit's limits | 123 and 31 pins over at the slow corner (missed) | run record Second routed chip |
-| clock-pin slew, typical corner | at most 150 ps | 322 ps, 71 of 6,721 pins over (missed) | run record Second routed chip |
-| core-domain skew | at most 0.6 ns | 0.795 ns slow (missed), 0.339 ns fast | run record Second routed chip |
-| hold buffers | at most 10% of cell area | 2.50% | run record Second routed chip |
-| largest shift group | at most 30% of scan flops | 20.2% | run record Second routed chip |
-| static IR drop, update pass | 1.6% at the workload power | VDD 0.41%, VSS 0.33% at 74.0 mW | run record Second routed chip |
-| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.27%, VSS 0.22% at 71.8 mW | run record Second routed chip |
-| utilization | 53% of the free core area, within 3 points | 51.2% on the 2200 um core | run record Second routed chip |
-| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | run record Second routed chip |
-| global-route overflow, router violations, antennas | none | 0, 0, 0 | run record Second routed chip |
-| LVS | clean | pass | run record Second routed chip |
-| DRC | clean | pass, no marker | run record Second routed chip |
-| scan shift simulation, all chains | pass | 8 of 8 chains at the slow corner; capture 9 bits differ (missed) | run record Second routed chip |
-| MBIST simulation, all 14 macros | pass | pass | run record Second routed chip |
-| four-state reset simulation | no control output unknown | pass | run record Second routed chip |
+| coverage | 90% of lines and branches | 99.5% and 98.2% | `make signoff`, run record Third routed chip |
+| mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `make signoff`, run record Third routed chip |
+| setup, `func` and `mbist`, slow corner | closed | -1.486 ns, 22 endpoints (missed) | run record Third routed chip |
+| hold, every mode and corner | closed | 0.047 ns at the fast corner | run record Third routed chip |
+| setup, `shift` | closed | met at every corner | run record Third routed chip |
+| slew and capacitance | the kit's limits | 165 and 31 pins over at the slow corner (missed) | run record Third routed chip |
+| clock-pin slew, typical corner | at most 150 ps | 74 ps, none of 6,722 pins over | run record Third routed chip |
+| core-domain skew | at most 0.6 ns | 0.696 ns slow (missed), 0.290 ns fast | run record Third routed chip |
+| hold buffers | at most 10% of cell area | 2.21% | run record Third routed chip |
+| largest shift group | at most 30% of scan flops | 20.2% | run record Third routed chip |
+| static IR drop, update pass | 1.6% at the workload power | VDD 0.41%, VSS 0.33% at 74.3 mW | run record Third routed chip |
+| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.27%, VSS 0.22% at 71.8 mW | run record Third routed chip |
+| utilization | 53% of the free core area, within 3 points | 51.2% on the 2200 um core | run record Third routed chip |
+| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | run record Third routed chip |
+| global-route overflow, router violations, antennas | none | 0, 0, 0 | run record Third routed chip |
+| LVS | clean | pass | run record Third routed chip |
+| DRC | clean | pass, no marker | run record Third routed chip |
+| scan shift simulation, all chains | pass | 8 of 8 chains at the slow corner; capture 9 bits differ (missed) | run record Third routed chip |
+| MBIST simulation, all 14 macros | pass | pass | run record Third routed chip |
+| four-state reset simulation | no control output unknown | pass | run record Third routed chip |
 
 Sign-off's `top_layer` item counts the chip's ports, and the 69 signal ports are the kit's bond pads, drawn up to
 TopMetal2, so it cannot judge the routing rule on this pad ring. Its row in `signoff/pending` starts with `tool:`,
@@ -100,11 +99,10 @@ constraints, and the flow from synthesis to GDS on the derived outline, with its
 views, measurements and netlist simulations, run by one `make signoff`.
 
 Open, each in `signoff/pending` with its figure: setup at the slow corner and the slew and capacitance of some
-nets, which the ECO repaired on nominal parasitics that lie 12% under sign-off's slow corner; one hold miss of
-13 ps at a macro input; the shift-mode setup of `scan_in[0]` into chain 0's falling-edge head; clock-pin slew at
-the typical corner; the core skew at the slow corner; 9 capture bits of the netlist simulation at the output
-link's beat registers, where the timed simulation runs the data paths at zero delay; and sign-off's
-`top_layer` item, which cannot judge a pad ring with bond pads.
+nets, behind fanout buffers that the ECO sizes with no wire load on the nets it creates; the core skew at the
+slow corner; 9 capture bits of the netlist simulation at the output link's beat registers, where the timed
+simulation runs the data paths at zero delay; and sign-off's `top_layer` item, which cannot judge a pad ring
+with bond pads.
 
 Known weaknesses found by probes:
 
