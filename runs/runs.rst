@@ -128,7 +128,7 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 991,550
    * - chain 0 retimed, ECO on sign-off's corner parasitics, far clock pins and macro clock pins buffered
-     - 8703646, 69f0c1c
+     - 8703646, b290b02
      - ECO, GDS, sign-off
      - -1.486
      - -11.3

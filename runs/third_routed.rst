@@ -2,7 +2,7 @@ Third routed chip
 =================
 
 This pass makes three changes that the clean-checkout sign-off called for, rebuilds the chip from a fresh clone
-of commit 69f0c1c with one ``make signoff SIGNOFF_THREADS=10`` (pinned layout threads, 6 and 10), and signs it
+of commit b290b02 with one ``make signoff SIGNOFF_THREADS=10`` (pinned layout threads, 6 and 10), and signs it
 off. The RTL is that of commit 8703646.
 
 Changes

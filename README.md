@@ -12,7 +12,7 @@ The design is **not signed off**. From a fresh clone with an empty build folder,
 chip on the derived 3.04 x 2.64 mm die and runs sign-off in all four modes at the three corners, both power
 workloads, the hand-off views, the scan definition, the netlist simulations and every one of the project's own
 measurements. It reached a verdict at every mode and corner at commit 78be5e0 (run record Clean-checkout
-sign-off) and again at commit 69f0c1c, the third routed chip (run record Third routed chip). LVS, DRC, antennas,
+sign-off) and again at commit b290b02, the third routed chip (run record Third routed chip). LVS, DRC, antennas,
 equivalence, the register-by-register proof against the RTL, crossings, IR drop, hold in every mode, shift-mode
 setup, clock-pin slew and the port rule pass, and all eight chains shift at slow-corner delays. Setup at the slow
 corner (-1.486 ns), slew and capacitance on some nets and the core skew at the slow corner are still missed, and
@@ -58,7 +58,7 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 ## Targets
 
 Figures of the routed chip come from the run record Third routed chip: `make signoff` from a fresh clone of
-commit 69f0c1c, with the RTL of commit 8703646.
+commit b290b02, with the RTL of commit 8703646.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
