@@ -114,18 +114,20 @@ Capture bits
 
 The nine capture bits are at the output link's beat registers ``olink_data[*]`` (chain 2, positions 472 to 483).
 In capture those registers are clocked about 1.1 ns after their source registers ``u_olink.word[*]``, through the
-output link's test clock multiplexer and its subtree. Static timing meets hold there with the logic of the path and
-the ECO's three to six delay cells. On the final database with the kit's extraction at the slow corner::
+output link's test clock multiplexer and its subtree, and static timing meets hold there with the logic of the path
+and the ECO's three to six delay cells. On the final database with the kit's extraction at the slow corner::
 
     u_core.u_olink.word[15]$_DFFE_PP_/CLK                 3.616
     ... o21ai, a21oi, buffer, three eco_link_hold delay cells   5.602 data arrival time
     u_core.u_olink.olink_data[15]$_DFF_PN0_/CLK            4.736
                                                            1.300 slack (MET)
 
-The timed netlist simulation gives delays only to the clock and scan-enable networks, the scan-path buffers, the
-delay cells and hold buffers, and each register's clock-to-output. The logic of these paths runs at zero delay in
-it, so their data arrives about 0.6 ns earlier than the timer counts, and the beat registers take the new word.
-The miss is the simulation's, not the chip's, but it stays listed until the simulation times those paths.
+The first reading of this run put the miss on the logic that the timed simulation runs at zero delay. The cause
+is in the simulation's delay model instead. Each timed cell scheduled its output change after its rise or fall
+delay, and a glitch of the zero-delay logic ahead of a delay cell, shorter than the difference of the two
+delays, landed in reverse order and left the cell's output at the wrong level. With each change held back until
+the one before it is out, the same netlist gives 0 of 6,651 differing bits and the simulation passes all 24
+checks, with no other change to the script (run record Third routed chip).
 
 What failed or went unchecked
 -----------------------------

@@ -81,7 +81,7 @@ failed is on the pending list, so the whole run stands at SIGNOFF OPEN.
      - 0.41%, 0.27%
    * - capture bits that differ in the shift simulation
      - 9
-     - 9
+     - 9 as built, 0 with the simulation's delay model corrected
 
 LVS, DRC (863 rules and density, no marker), antennas, equivalence, the proof against the RTL, crossings, power
 and IR, and the port budgets pass as before. All eight chains shift at slow-corner delays, chain 0 with its
@@ -106,6 +106,18 @@ What failed or went unchecked
 Setup at the slow corner, the slew and capacitance misses and the core skew at the slow corner (0.696 ns, from
 3.723 ns at ``u_ff[3]``'s clock pin to 4.419 ns at ``u_seq.err_din[149]``) are still missed, and
 ``signoff/pending`` lists them with their figures. The setup WNS and the slew count are worse than on the
-second routed chip, for the reason above. The nine capture bits of the shift simulation are at the output link's
-beat registers as before (run record Clean-checkout sign-off). ``top_layer`` still counts the bond-pad ports.
+second routed chip, for the reason above. The nine capture bits of the shift simulation, at the output link's beat
+registers as before, came from the simulation's delay model: a glitch of the zero-delay logic ahead of a delay
+cell, shorter than the difference of its rise and fall delays, landed in reverse order (run record Clean-checkout
+sign-off). With each change held back until the one before it is out, the shift simulation on this chip's final
+netlist passed all 24 checks with 0 of 6,652 capture bits differing, in 1,088 s; the bad inputs of
+``make sim-shift-fails`` still failed as expected. This rerun of the simulation part is the only part of the
+record not made by the ``make signoff`` run itself. Position 472 is ``olink_data[15]``, not an MBIST collar register
+as the run record Second routed chip has it.
+
+Sampled at the clock edge with no hold time, the comparison is stricter than static timing where data changes at
+the capture edge. It catches a hold miss only where the one capture pattern changes the data there: on a damaged
+copy with five registers clocked late it failed exactly those five bits, but the same damage on all sixteen beat
+registers, whose inputs do not change at the capture edge in this pattern, went unseen. That copy is not a test
+of the repository. ``top_layer`` still counts the bond-pad ports.
 Nothing was waived, and ``runs/signoff.csv`` is not written.

@@ -13,10 +13,19 @@ module sim_delay (
 
     real rise = 0.0;
     real fall = 0.0;
+    real delay;
+    realtime due = 0.0;
     reg  late;
 
+    // Hold each change back until the one before it is out, in whole picoseconds. A pulse shorter than the
+    // difference of rise and fall, such as a glitch of the zero-delay logic ahead, would otherwise land in
+    // reverse order and leave the output at the wrong level, and a time half a picosecond off the grid can
+    // round either way.
     always @(in or timing_refresh) begin
-        late <= #(in ? rise : fall) in;
+        delay = $rtoi((in ? rise : fall) * 1000.0 + 0.5) / 1000.0;
+        if ($realtime + delay < due) delay = due - $realtime;
+        due = $realtime + delay;
+        late <= #(delay) in;
     end
 
     assign out = timing_enabled ? late : in;

@@ -82,7 +82,7 @@ commit b290b02, with the RTL of commit 8703646.
 | global-route overflow, router violations, antennas | none | 0, 0, 0 | run record Third routed chip |
 | LVS | clean | pass | run record Third routed chip |
 | DRC | clean | pass, no marker | run record Third routed chip |
-| scan shift simulation, all chains | pass | 8 of 8 chains at the slow corner; capture 9 bits differ (missed) | run record Third routed chip |
+| scan shift simulation, all chains | pass | 8 of 8 chains at the slow corner, capture matches (0 of 6,652 bits differ) after the delay-model fix | run record Third routed chip |
 | MBIST simulation, all 14 macros | pass | pass | run record Third routed chip |
 | four-state reset simulation | no control output unknown | pass | run record Third routed chip |
 
@@ -100,12 +100,13 @@ views, measurements and netlist simulations, run by one `make signoff`.
 
 Open, each in `signoff/pending` with its figure: setup at the slow corner and the slew and capacitance of some
 nets, behind fanout buffers that the ECO sizes with no wire load on the nets it creates; the core skew at the
-slow corner; 9 capture bits of the netlist simulation at the output link's beat registers, where the timed
-simulation runs the data paths at zero delay; and sign-off's `top_layer` item, which cannot judge a pad ring
-with bond pads.
+slow corner; and sign-off's `top_layer` item, which cannot judge a pad ring with bond pads.
 
 Known weaknesses found by probes:
 
+- The shift simulation compares one capture pattern with its zero-delay run, so it finds a hold miss only where
+  that pattern changes the data at the capture edge. A late clock on the sixteen output link beat registers, whose
+  inputs stay still at that edge, went unseen on a damaged copy (run record Third routed chip).
 - In RTL simulation from a random start, an asynchronous reset that is already low at time zero makes no edge, so
   the output link's beat registers, whose divided clock stops during reset, can keep their start value until the
   third `clk` edge after reset. Netlist simulation and the silicon act on the reset's level, and `signoff`'s bench
