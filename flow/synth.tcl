@@ -20,6 +20,13 @@ hierarchy -check -top $::env(TOP)
 # Keep every pad, including those of scan inputs that only the scan stage connects
 setattr -set keep 1 t:sg13g2_IOPad*
 
+# Keep the registers whose signals the RTL marks (* keep *): the sequencer's per-strip copies of its source
+# selects and byte masks, which synthesis would otherwise merge back into one register each
+yosys proc
+select -set kept_registers w:* a:keep %i %ci1 t:\$*dff* %i
+setattr -set keep 1 @kept_registers
+tee -o $out_dir/synth_kept.txt select -count @kept_registers
+
 # Elaborate, keeping the module boundaries until mapping is done, so that every cell carries its unit's name
 synth -top $::env(TOP) -run :fine
 

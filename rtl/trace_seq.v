@@ -462,12 +462,10 @@ module trace_seq #(
     reg  [5:0] ff_wen_q;
     reg  [5:0] ff_ren_q;
     reg  [8:0] ff_addr_q;
-    reg  [1:0] ff_bm_q;
     reg  [5:0] err_men_q;
     reg  [5:0] err_wen_q;
     reg  [5:0] err_ren_q;
     reg  [8:0] err_addr_q;
-    reg  [1:0] err_bm_q;
 
     wire [5:0] ff_read_axes = (feed_read ? 6'b111111 : 6'd0) |
                               ((spi_ff_go && !mem_write) ? spi_axes : 6'd0) |
@@ -500,32 +498,19 @@ module trace_seq #(
 
     always @(posedge clk) begin
         ff_addr_q <= feed_read ? scan_word : (spi_ff_address ? mem_addr : update_ff_addr);
-        ff_bm_q <= spi_ff_address ? 2'b11 : update_ff_bm;
         err_addr_q <= record_write ? scan_word : (spi_err_address ? mem_addr : update_err_addr);
-        err_bm_q <= record_write ? scan_bm : (spi_err_address ? 2'b11 : update_err_bm);
     end
+
+    wire [1:0] ff_bm_next = spi_ff_address ? 2'b11 : update_ff_bm;
+    wire [1:0] err_bm_next = record_write ? scan_bm : (spi_err_address ? 2'b11 : update_err_bm);
 
     // Write data, one register per axis shared by its two macros, which
     // never take a write in the same cycle. Scans, updates and SPI trace
-    // accesses never overlap, so the source follows the state alone, and
-    // each source has its own select register to keep the selects of the
-    // 384 data registers apart.
-    reg         source_scan;
-    reg         source_update;
-    reg         source_spi;
+    // accesses never overlap, so the source follows the state alone.
+    wire        source_scan_next = armed_next || running_next;
+    wire        source_update_next = busy_next && !(armed_next || running_next);
+    wire        source_spi_next = !(armed_next || running_next || busy_next);
     reg  [63:0] trace_din [0:5];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            source_scan <= 1'b0;
-            source_update <= 1'b0;
-            source_spi <= 1'b1;
-        end else begin
-            source_scan <= armed_next || running_next;
-            source_update <= busy_next && !(armed_next || running_next);
-            source_spi <= !(armed_next || running_next || busy_next);
-        end
-    end
 
     generate
         for (axis = 0; axis < 6; axis = axis + 1) begin : g_din
@@ -540,6 +525,36 @@ module trace_seq #(
             end
 
             assign update_word = update_copying ? err_dout[64 * axis +: 64] : result_word;
+
+            // Each strip has its own copy of the source selects and of the
+            // two macros' byte masks, placed beside its data registers and
+            // macro pins. Shared, one select register drove the 384 data
+            // registers of all six strips across the die, and one byte-mask
+            // register the 192 A_BM pins of six macros, which set the worst
+            // setup path and the worst pin slew of the routed chip. The
+            // copies are kept apart through synthesis.
+            (* keep *) reg       source_scan;
+            (* keep *) reg       source_update;
+            (* keep *) reg       source_spi;
+            (* keep *) reg [1:0] ff_bm_q;
+            (* keep *) reg [1:0] err_bm_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    source_scan <= 1'b0;
+                    source_update <= 1'b0;
+                    source_spi <= 1'b1;
+                end else begin
+                    source_scan <= source_scan_next;
+                    source_update <= source_update_next;
+                    source_spi <= source_spi_next;
+                end
+            end
+
+            always @(posedge clk) begin
+                ff_bm_q <= ff_bm_next;
+                err_bm_q <= err_bm_next;
+            end
 
             always @(posedge clk) begin
                 trace_din[axis] <= ({64{source_scan}} & {error_sample, error_sample}) |
