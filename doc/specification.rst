@@ -356,6 +356,9 @@ first placement filled the channels to 48 to 65% and the spine to 53%. The input
 and the output serializer sits by the east pads, so the servo path crosses the die once from west to east.
 
 Signals route on Metal1 to Metal5. Metal5 runs horizontally, so buses cross the macros only from west to east.
+The project's ``signal_layers`` measurement checks this rule on the final DEF, over every routed signal and clock
+wire and via, and fails ``make signoff`` when any lies above Metal5. Sign-off cannot judge it, because its layer
+count includes the ports, which end on the kit's bond pads up to TopMetal2.
 The grid has Metal1 rails, Metal5 straps over every macro to reach the macros' Metal4 supply pins, TopMetal1 and
 TopMetal2 straps, and a core ring fed from all 12 core supply pads. The grid generator refuses Metal5 straps over
 the rows between the Metal1 rails and TopMetal1 (PDN-0179), so the rows are fed from TopMetal1 directly. TopMetal2

@@ -27,9 +27,11 @@ ir_drop_pct = 1.6
 [power]
 corner = "slow_1p08V_125C"
 
-# signals on Metal1 to Metal5, grid up to TopMetal2
+# Grid up to TopMetal2. The chip's ports are the kit's bond pads, drawn up
+# to TopMetal2, and top_layer counts ports, so the rule that signals route
+# on Metal1 to Metal5 is measured on the routed wires by the project's own
+# script instead.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # filled chip
@@ -167,3 +169,9 @@ max = 88
 figure = "update_cycles_at_six_lanes"
 value = "bench_update_cycles * bench_lanes / 6"
 max = 80000
+
+# outline fixed at RTL freeze: a 3040 x 2640 um die around the 2200 x 1890 um
+# core that 53% utilization of the area free of macros and halos gives
+[[goal]]
+figure = "die_area_um2"
+max = 8025600

@@ -86,10 +86,10 @@ commit b290b02, with the RTL of commit 8703646.
 | MBIST simulation, all 14 macros | pass | pass | run record Third routed chip |
 | four-state reset simulation | no control output unknown | pass | run record Third routed chip |
 
-Sign-off's `top_layer` item counts the chip's ports, and the 69 signal ports are the kit's bond pads, drawn up to
-TopMetal2, so it cannot judge the routing rule on this pad ring. Its row in `signoff/pending` starts with `tool:`,
-and the project's `signal_layers` measurement stands in: it reads the final DEF and fails on any routed signal or
-clock wire or via above Metal5.
+The specification's rule that signals route on Metal1 to Metal5 is measured by the project's `signal_layers`
+script alone. It reads the final DEF and fails on any routed signal or clock wire or via above Metal5. Sign-off
+does not judge the rule, since its layer count takes in the ports, and this chip's ports are the kit's bond pads,
+drawn up to TopMetal2. The script runs in every `make signoff` and fails the run when it fails.
 
 ## Status
 
@@ -99,8 +99,8 @@ constraints, and the flow from synthesis to GDS on the derived outline, with its
 views, measurements and netlist simulations, run by one `make signoff`.
 
 Open, each in `signoff/pending` with its figure: setup at the slow corner and the slew and capacitance of some
-nets, behind fanout buffers that the ECO sizes with no wire load on the nets it creates; the core skew at the
-slow corner; and sign-off's `top_layer` item, which cannot judge a pad ring with bond pads.
+nets, behind fanout buffers that the ECO sizes with no wire load on the nets it creates; and the core skew at the
+slow corner.
 
 Known weaknesses found by probes:
 
