@@ -168,13 +168,21 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 connect_by_abutment
-set pad_cells {}
+
+# Put a bond pad on every pad cell. The cells go in as objects: by name, the escaped brackets of the bus pads
+# matched nothing, and the 48 bus-bit pads were left without bond pads.
+set pad_cells [get_cells * -filter "ref_name =~ sg13g2_IOPad*"]
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] $pad_cells
+set bond_pads 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-        lappend pad_cells [$inst getName]
+    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+        incr bond_pads
     }
 }
-place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] $pad_cells
+if {$bond_pads != [llength $pad_cells]} {
+    error "bond pads: $bond_pads placed for [llength $pad_cells] pad cells"
+}
+puts "bond pads: $bond_pads, one on each pad cell"
 remove_io_rows
 
 # Put each chip port on its bond pad

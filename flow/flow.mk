@@ -163,7 +163,7 @@ check-floorplan-fails: $(FLOW_OUT)/3_3_placed.odb
 	@if CHECK_DB=$(FLOW_OUT)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_OUT)/damaged_check.log 2>&1; then \
 		echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 	@grep "^FAIL" $(FLOW_OUT)/damaged_check.log
-	@for name in utilization macro_orientation halos pad_sides chain_ends chain_order supply_pins; do \
+	@for name in utilization macro_orientation halos pad_sides bond_pads chain_ends chain_order supply_pins; do \
 		grep -q "^FAIL $$name:" $(FLOW_OUT)/damaged_check.log || { echo "check_floorplan missed $$name"; exit 1; }; done
 	@echo "check_floorplan failed the damaged floorplan as expected"
 

@@ -226,6 +226,31 @@ dict for {master sides} $supply_counts {
 check pad_sides [expr {[llength $pads] == 89 && [llength $wrong_side] == 0}] \
     "[llength $pads] pads, off their side: [lrange $wrong_side 0 5]"
 
+# A bond pad against every pad cell
+set bond_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+        lappend bond_boxes [$inst getBBox]
+    }
+}
+set bare {}
+foreach inst $pads {
+    set box [$inst getBBox]
+    set bonded 0
+    foreach bond $bond_boxes {
+        if {[$bond xMin] <= [$box xMax] && [$bond xMax] >= [$box xMin] && [$bond yMin] <= [$box yMax] \
+                && [$bond yMax] >= [$box yMin]} {
+            set bonded 1
+            break
+        }
+    }
+    if {!$bonded} {
+        lappend bare [plain [$inst getName]]
+    }
+}
+check bond_pads [expr {[llength $bond_boxes] == [llength $pads] && [llength $bare] == 0}] \
+    "[llength $bond_boxes] bond pads for [llength $pads] pads, pads without one: [llength $bare] [lrange $bare 0 4]"
+
 # Routing layers in the flow's settings and in the database
 set layer_settings {}
 foreach script [glob -nocomplain [file join [file dirname [info script]] .. flow *.tcl]] {

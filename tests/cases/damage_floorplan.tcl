@@ -48,6 +48,10 @@ foreach {pad place} [list $north $west_place $west $north_place] {
 }
 puts "damage: pads of tdo and ilink_data\[0\] swapped"
 
+# Remove the bond pad of ilink_data[3]
+odb::dbInst_destroy [$block findInst {IO_BOND_g_ilink_pads\[3\].u_pad_ilink_data}]
+puts "damage: bond pad of ilink_data\[3\] removed"
+
 # Feed chain 0's retiming register from its scan input in capture too, which makes it an ordinary register
 # ahead of the falling-edge head
 set retime [$block findInst scan_retime0]
