@@ -461,11 +461,9 @@ module trace_seq #(
     reg  [5:0] ff_men_q;
     reg  [5:0] ff_wen_q;
     reg  [5:0] ff_ren_q;
-    reg  [8:0] ff_addr_q;
     reg  [5:0] err_men_q;
     reg  [5:0] err_wen_q;
     reg  [5:0] err_ren_q;
-    reg  [8:0] err_addr_q;
 
     wire [5:0] ff_read_axes = (feed_read ? 6'b111111 : 6'd0) |
                               ((spi_ff_go && !mem_write) ? spi_axes : 6'd0) |
@@ -496,11 +494,8 @@ module trace_seq #(
         end
     end
 
-    always @(posedge clk) begin
-        ff_addr_q <= feed_read ? scan_word : (spi_ff_address ? mem_addr : update_ff_addr);
-        err_addr_q <= record_write ? scan_word : (spi_err_address ? mem_addr : update_err_addr);
-    end
-
+    wire [8:0] ff_addr_next = feed_read ? scan_word : (spi_ff_address ? mem_addr : update_ff_addr);
+    wire [8:0] err_addr_next = record_write ? scan_word : (spi_err_address ? mem_addr : update_err_addr);
     wire [1:0] ff_bm_next = spi_ff_address ? 2'b11 : update_ff_bm;
     wire [1:0] err_bm_next = record_write ? scan_bm : (spi_err_address ? 2'b11 : update_err_bm);
 
@@ -527,15 +522,17 @@ module trace_seq #(
             assign update_word = update_copying ? err_dout[64 * axis +: 64] : result_word;
 
             // Each strip has its own copy of the source selects and of the
-            // two macros' byte masks, placed beside its data registers and
-            // macro pins. Shared, one select register drove the 384 data
-            // registers of all six strips across the die, and one byte-mask
-            // register the 192 A_BM pins of six macros, which set the worst
-            // setup path and the worst pin slew of the routed chip. The
-            // copies are kept apart through synthesis.
+            // two macros' addresses and byte masks, placed beside its data
+            // registers and macro pins. Shared, one select register drove the
+            // 384 data registers of all six strips across the die, and one
+            // register each address bit and byte mask of six macros, which
+            // set the worst setup path and the worst pin slews of the routed
+            // chip. The copies are kept apart through synthesis.
             (* keep *) reg       source_scan;
             (* keep *) reg       source_update;
             (* keep *) reg       source_spi;
+            (* keep *) reg [8:0] ff_addr_q;
+            (* keep *) reg [8:0] err_addr_q;
             (* keep *) reg [1:0] ff_bm_q;
             (* keep *) reg [1:0] err_bm_q;
 
@@ -552,6 +549,8 @@ module trace_seq #(
             end
 
             always @(posedge clk) begin
+                ff_addr_q <= ff_addr_next;
+                err_addr_q <= err_addr_next;
                 ff_bm_q <= ff_bm_next;
                 err_bm_q <= err_bm_next;
             end
