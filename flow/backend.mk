@@ -4,12 +4,17 @@ PLACED_DB ?= $(FLOW_OUT)/3_3_placed.odb
 MODE ?= func
 
 # Clock tree. The root buffers stand at most CTS_BUF_DISTANCE um apart, the stagger keeps its five steps of
-# three delay cells, and the macros are clocked MACRO_CLOCK_LEAD ns ahead of their registers.
+# three delay cells, and the macros are clocked MACRO_CLOCK_LEAD ns ahead of their registers. A lead of 0.25 ns
+# came out at 0.27 to 0.37 ns and set the early end of the core skew (0.696 ns on the third routed chip); the
+# macro inputs' hold is met by the hold repair.
 CTS_BUF_DISTANCE ?= 300
 STAGGER_CELLS ?= 15
-MACRO_CLOCK_LEAD ?= 0.25
+MACRO_CLOCK_LEAD ?= 0.15
 HOLD_MARGIN ?= 0.1
 SETUP_REPAIR_TNS ?= 100
+
+# Setup margin of the repair on global-route parasitics, ahead of detailed routing
+GRT_SETUP_MARGIN ?= 0.1
 
 # Routing. ALLOW_OVERFLOW=1 routes through global overflow and ROUTE_ITERATIONS stops the detailed router
 # early. Both serve trials on a placement that congests, never a run to sign off.
@@ -19,17 +24,18 @@ ROUTE_ITERATIONS ?=
 
 SIGNOFF_OUT ?= build/signoff/magway_ilc
 
-export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_LEAD HOLD_MARGIN SETUP_REPAIR_TNS ALLOW_OVERFLOW \
+export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_LEAD HOLD_MARGIN SETUP_REPAIR_TNS GRT_SETUP_MARGIN ALLOW_OVERFLOW \
 	ROUTE_ITERATIONS
 
 BACKEND_COMMON := flow/load.tcl flow/checks.tcl flow/clock_cells.tcl $(SDC_FILES)
 
-.PHONY: cts global_route route eco finish gds backend_image handoff signoff
+.PHONY: cts global_route route eco eco2 finish gds backend_image handoff signoff
 
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
+eco2: $(FLOW_OUT)/5_4_eco.odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 backend_image: $(FLOW_OUT)/routed.png
@@ -41,7 +47,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
 	@grep "^stagger\|^macro clock\|^corner" $(FLOW_OUT)/cts.log
 
 $(FLOW_OUT)/global_route.stamp: flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_OUT)/4_cts.odb FORCE
-	$(call stamp,$(THREADS) $(MODE) $(HOLD_MARGIN) $(ALLOW_OVERFLOW))
+	$(call stamp,$(THREADS) $(MODE) $(HOLD_MARGIN) $(GRT_SETUP_MARGIN) $(CELL_PADDING) $(ALLOW_OVERFLOW))
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.stamp
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || (tail -20 $(FLOW_OUT)/global_route.log; exit 1)
 	@grep "^overflow\|^antennas\|^corner" $(FLOW_OUT)/global_route.log
@@ -63,7 +69,16 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 
-$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
+# Second ECO round on the extracted result of the first
+$(FLOW_OUT)/eco2.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl eco/repair.tcl $(BACKEND_COMMON) \
+		$(FLOW_OUT)/5_3_eco.odb FORCE
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+$(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco2.stamp
+	EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract2.log 2>&1 || (tail -20 $(FLOW_OUT)/extract2.log; exit 1)
+	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco2.log 2>&1 || (tail -20 $(FLOW_OUT)/eco2.log; exit 1)
+	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco2.log
+
+$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_4_eco.odb FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || (tail -20 $(FLOW_OUT)/finish.log; exit 1)
@@ -112,7 +127,11 @@ $(FLOW_OUT)/routed.png: flow/routed_image.py $(FLOW_OUT)/6_final.def
 # scan definition, and the project's own measurements and simulations, side by side. Every part runs, and the
 # target fails if any of them failed. Logs go to build/signoff_logs.
 SHIFT_THREADS ?= 4
+RECORD ?= 0
+RELEASE ?= 0
+RELEASE_THREADS ?= 6
 
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png $(FLOW_OUT)/1_synth_ports.v
 	CONFIG=$(CONFIG) FLOW_OUT=$(FLOW_OUT) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
-		SHIFT_THREADS=$(SHIFT_THREADS) flow/signoff_all.sh
+		SHIFT_THREADS=$(SHIFT_THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) \
+		RELEASE_THREADS=$(RELEASE_THREADS) flow/signoff_all.sh

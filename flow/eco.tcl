@@ -2,7 +2,21 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/route_steps.tcl
-read_db $out_dir/5_2_route.odb
+
+# The first round applies every edit in eco/ to the routed design. The second round repairs again what the
+# first one's new nets break once they are routed and extracted, and changes nothing where nothing is broken.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_dir [file join [file dirname [info script]] .. eco]
+if {$eco_round == 1} {
+    set stage_in 5_2_route
+    set stage_out 5_3_eco
+    set edits [lsort [glob -nocomplain [file join $eco_dir *.tcl]]]
+} else {
+    set stage_in 5_3_eco
+    set stage_out 5_4_eco
+    set edits [list [file join $eco_dir repair.tcl]]
+}
+read_db $out_dir/$stage_in.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
 source $platform/setRC.tcl
@@ -25,7 +39,29 @@ global_route -start_incremental
 # Time each corner on its own parasitics of the routed design, extracted in a session of its own: the extractor
 # drops the router's patches, and after an extraction in this session the router refused 36 wires (DRT-1010)
 foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/5_2_route_$corner.spef
+    read_spef -corner $corner $out_dir/${stage_in}_$corner.spef
+}
+
+# Leave a clean design as it is in the second round. Pad pins with their board loads and the macros' A_DOUT
+# limit are left out, as sign-off's [[timing.macro_pin]] entries leave them out.
+if {$eco_round == 2} {
+    set_false_path -to [get_clocks olink_*]
+    set_false_path -from [get_clocks olink_*]
+    set electrical 0
+    tee -variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    foreach line [split $report \n] {
+        if {[string match *VIOLATED* $line] && ![string match */pad\ * $line] && ![string match */A_DOUT* $line]} {
+            incr electrical
+        }
+    }
+    set setup [sta::worst_slack -max -corner slow]
+    set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    puts [format "eco: round 2 finds %d pins over a limit, setup WNS %.3f ns, hold WNS %.3f ns" $electrical $setup $hold]
+    if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
+        puts "eco: round 2 leaves the design as it is"
+        file copy -force $out_dir/$stage_in.odb $out_dir/$stage_out.odb
+        exit
+    }
 }
 
 # Note every cell's master and every net's pins before the edits, so that only new and changed cells move and
@@ -42,8 +78,7 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Apply the edits in eco/, in name order. Each is a Tcl script on this session that edits the database.
-set edits [lsort [glob -nocomplain [file join [file dirname [info script]] .. eco *.tcl]]]
+# Apply the edits in name order. Each is a Tcl script on this session that edits the database.
 foreach edit $edits {
     puts "eco: applying [file tail $edit]"
     source $edit
@@ -91,21 +126,21 @@ dict for {name net} $::touched_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out_dir/eco${eco_round}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # Route the touched nets, and protect the gates that the rerouted wires reach
-route_and_protect eco
+route_and_protect eco$eco_round
 
 # Repair the antennas that the rerouted long nets still break, in up to three more rounds. Two rounds left two
 # nets over the limit on the routed chip at commit 74da2f8.
 for {set round 1} {$round <= 3} {incr round} {
-    if {[repair_routed_antennas $out_dir/eco_antennas.rpt] == 0} break
-    route_detail $out_dir/eco_drc.rpt
-    puts "antennas: [check_antennas -report_file $out_dir/eco_antennas.rpt] nets over the limit after extra round $round"
+    if {[repair_routed_antennas $out_dir/eco${eco_round}_antennas.rpt] == 0} break
+    route_detail $out_dir/eco${eco_round}_drc.rpt
+    puts "antennas: [check_antennas -report_file $out_dir/eco${eco_round}_antennas.rpt] nets over the limit after extra round $round"
 }
 puts "router: [detailed_route_num_drvs] violations after the extra antenna rounds"
 check_supplies
 
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/$stage_out.odb

@@ -1,5 +1,6 @@
-# Parasitics of the routed design for the ECO stage, at each corner as sign-off extracts them
+# Parasitics of a routed database for an ECO round, at each corner as sign-off extracts them
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/parasitics.tcl
-read_db $out_dir/5_2_route.odb
-write_corner_spefs $out_dir/5_2_route
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "5_2_route"}]
+read_db $out_dir/$stage.odb
+write_corner_spefs $out_dir/$stage

@@ -58,6 +58,45 @@ if {$::env(ALLOW_OVERFLOW)} {
     puts "overflow: none"
 }
 
+# Repair slew, load, fanout and setup on the global routes' parasitics, so that detailed routing starts with no
+# electrical miss and positive setup slack and the ECO on the routed design only trims. On the third routed chip
+# these were left to the ECO, which read -3.2 ns at this stage, built fanout buffers with no wire load on their
+# new nets and ended at -1.486 ns and 165 slew misses (run record Third routed chip). The output link's divided
+# clocks stay out of the repair: with both corners in this session their latency up to the divider takes the
+# slow corner's value at the fast one, and the ECO stage times the link one corner at a time.
+set_false_path -to [get_clocks olink_*]
+set_false_path -from [get_clocks olink_*]
+set_dont_use sg13g2_buf_1
+set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
+estimate_parasitics -global_routing
+puts "global route before repair: setup WNS [format %.3f [sta::worst_slack -max -corner slow]] ns,\
+    TNS [format %.3f [sta::total_negative_slack -max -corner slow]] ns at the slow corner"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/grt_electrical_before.rpt
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/grt_electrical.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $out_dir/grt_paths.txt
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+    >> $out_dir/grt_paths.txt
+set electrical 0
+foreach line [split [exec cat $out_dir/grt_electrical.rpt] \n] {
+    if {[string match *VIOLATED* $line] && ![string match */pad* $line]} {
+        incr electrical
+    }
+}
+puts "global route after repair: setup WNS [format %.3f [sta::worst_slack -max -corner slow]] ns,\
+    TNS [format %.3f [sta::total_negative_slack -max -corner slow]] ns at the slow corner,\
+    $electrical core pins over a slew, capacitance or fanout limit"
+
 # Protect the gates from antenna charge with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
@@ -70,10 +109,10 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# Report the slack on global routes. Hold was repaired after the tree, and what the routes add is left to the
-# ECO stage, which times each corner in a session of its own on extracted parasitics. In one session with both
-# corners the output link's divided clocks take slow latencies at the fast corner, and a hold repair here spent
-# half an hour on those false misses.
+# Report the slack on global routes, the output link's divided clocks left out. Hold was repaired after the
+# tree, and what the routes add is left to the ECO stage, which times each corner in a session of its own on
+# extracted parasitics. In one session with both corners the output link's divided clocks take slow latencies
+# at the fast corner, and a hold repair here spent half an hour on those false misses.
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     puts "corner $corner: setup WNS [format %.3f [sta::worst_slack -max -corner $corner]] ns,\

@@ -19,9 +19,14 @@ part() {
     echo "signoff: $name ended with status $status after $((SECONDS - start)) s"
 }
 
-# The measurements read sign-off's own parasitics, so they follow the main run
+# The measurements read sign-off's own parasitics, so they follow the main run. With RECORD=1 the main run
+# writes its figures to runs/signoff.csv. With RELEASE=1 a run at the release bars goes beside it, recording its
+# own figures too, since its record item would otherwise read a file that the main run is still to write.
+parts=(signoff measure signoff_shift handoff scan_def sims)
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
 main_run() {
-    part signoff signoff run "$CONFIG" -j "$SIGNOFF_THREADS" --out "$SIGNOFF_OUT"
+    part signoff signoff run "$CONFIG" -j "$SIGNOFF_THREADS" "${record[@]}" --out "$SIGNOFF_OUT"
     part measure make --no-print-directory -f Makefile measure MEASURE_DB="$FLOW_OUT/6_final.odb" \
         MEASURE_GDS="$FLOW_OUT/6_final.gds" MEASURE_DEF="$FLOW_OUT/6_final.def" MEASURE_SPEF_DIR="$SIGNOFF_OUT/parasitics"
 }
@@ -30,6 +35,10 @@ views() {
     part scan_def make --no-print-directory -f Makefile scan-def SCAN_DB="$FLOW_OUT/6_final.odb"
     part sims make -k --no-print-directory -f Makefile sims SIM_DB="$FLOW_OUT/6_final.odb"
 }
+if [ "${RELEASE:-0}" = 1 ]; then
+    parts+=(release)
+    part release signoff run "$CONFIG" -j "${RELEASE_THREADS:-6}" --release --record --out "${SIGNOFF_OUT}_release" &
+fi
 main_run &
 part signoff_shift signoff run "$CONFIG" -j "$SHIFT_THREADS" --only power,ir -D "workload=+test=shift +scan_through" \
     -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns --out "${SIGNOFF_OUT}_shift" &
@@ -38,7 +47,7 @@ wait
 
 # Every part must have run and passed
 failed=0
-for name in signoff measure signoff_shift handoff scan_def sims; do
+for name in "${parts[@]}"; do
     status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
     verdict=$(grep -h "^SIGNOFF \|^[0-9]* passed" "$logs/$name.log" 2>/dev/null | tail -1)
     printf "signoff: %-14s %-8s %s\n" "$name" "$([ "$status" = 0 ] && echo passed || echo "failed ($status)")" "$verdict"

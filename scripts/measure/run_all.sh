@@ -23,7 +23,7 @@ export MEASURE_DB=$database MEASURE_THREADS=1
 sessions=(utilization hold_buffers shift_groups topmetal2)
 [ -n "$layout" ] && sessions+=(topmetal2_gds)
 [ -n "${MEASURE_DEF:-}" ] && sessions+=(signal_layers)
-sessions+=(skew:slow skew:fast)
+sessions+=(skew:slow skew:typ skew:fast)
 for mode in func mbist shift capture; do
     for corner in slow typ fast; do
         sessions+=("clock_slew:$mode:$corner")
