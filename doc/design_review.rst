@@ -20,7 +20,8 @@ marked "open" has not been run yet.
        at the slow corner
      - high
      - TDO changes after the rising TCK edge, a stated departure from IEEE 1149.1
-     - bench run ``test=jtag``; ``signoff`` slack on ``tdo`` (open)
+     - bench run ``test=jtag``; ``signoff`` slack on ``tdo`` in ``func`` and ``mbist``, 48.19 ns of setup at the
+       slow corner and 1.72 ns of hold at the fast corner (Third routed chip, commit b290b02)
    * - R2
      - A JTAG MBIST start under the running servo returns BIST data to the servo and overwrites coefficients
      - high
@@ -55,12 +56,15 @@ marked "open" has not been run yet.
      - Beat registers clocked every ``clk`` cycle pair a launch with the wrong ``olink_clk`` edge, -3.33 ns
      - medium
      - beat registers on a rising-edge divided clock ``olink_launch`` in the right phase, no exception
-     - bench output link checker in every run (passes); ``signoff`` port budgets on ``olink_*`` (open)
+     - bench output link checker in every run (passes); ``signoff`` port budgets on ``olink_*`` met, 2.51 ns of
+       setup and 3.44 ns of hold at the slow corner, port skew 0.046 ns (Third routed chip, commit b290b02)
    * - R8
      - A 512-word March stream aliases on the 256-word macros and fails every good die
      - medium
      - the 256-word collar disables macro and compare while address bit 8 is set
-     - bench run ``test=mbist``; netlist MBIST (open)
+     - bench run ``test=mbist``; netlist MBIST simulation on the final netlist, all 14 memories pass, and
+       ``signoff`` gate-level ``test=mbist`` with two injected faults on the final netlist (Third routed chip,
+       commit b290b02)
    * - R9
      - At 12 lanes two windows on one port miss the scaled update time
      - medium
@@ -101,7 +105,8 @@ marked "open" has not been run yet.
      - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
      - medium
      - quarter-period phase stated, about 5 ns setup and 3.6 ns hold margin
-     - ``signoff`` port budgets on ``olink_*`` at both corners (open)
+     - ``signoff`` port budgets on ``olink_*`` met at every corner, 2.51 ns of setup margin at the slow corner and
+       3.44 ns of hold margin (Third routed chip, commit b290b02)
 
 Second reading
 --------------
@@ -130,12 +135,14 @@ Second reading
      - ``scan_en`` changes 30 ns into the cycle but is timed as arriving by 10 ns
      - medium
      - ``scan_en`` timed as a switching input arriving at 30 ns to every scan enable and stagger select
-     - ``signoff`` slack in ``shift`` and ``capture`` (open)
+     - ``signoff`` setup and hold met in ``shift`` and ``capture`` at every corner, ``scan_en`` at 30 ns with
+       4.04 ns of setup margin at the slow corner in ``capture`` (Third routed chip, commit b290b02)
    * - S4
      - The workload dilutes the update's switching with the long recording phase
      - medium
      - power activity taken only over the update window that the workload run prints
-     - ``signoff`` power and ir on that window (open)
+     - ``signoff`` power and ir over the update window (2,717,070 to 3,904,973 ns of the run), 74.3 mW, static
+       drop 0.41% on ``VDD`` and 0.33% on ``VSS`` against 1.6% (Third routed chip, commit b290b02)
    * - S5
      - An odd scan length lets a stale error reach the feedforward past the scan's end
      - medium

@@ -105,15 +105,23 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 		|| (tail -20 $(FLOW_OUT)/metal_fill.log; exit 1)
 	@grep "^stream" $(FLOW_OUT)/stream.log
 
-# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, the four modes' constraints and the scan
-# definition, each corner and mode in a session of its own
+# Hand-off views: GDS with seal ring and fill, LEF, Liberty at the three corners, the final and the simulation
+# netlist, SPEF, the four modes' constraints and the scan definition, each corner and mode in a session of its own.
+# The simulation netlist is the one the project's netlist simulations read, written by their own script.
 HANDOFF := $(FLOW_OUT)/handoff
-handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
+handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb \
+		$(foreach macro,$(SRAM_MACROS),$(FLOW_OUT)/lib/$(macro)_typ_1p20V_25C.lib)
 	@mkdir -p $(HANDOFF)
-	for view in slow:func slow:mbist slow:shift slow:capture fast:func; do \
+	for view in slow:func slow:mbist slow:shift slow:capture typ:func fast:func; do \
 		CORNER=$${view%:*} MODE=$${view#*:} $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/handoff_$${view/:/_}.log 2>&1 || \
 			{ tail -20 $(HANDOFF)/handoff_$${view/:/_}.log; exit 1; }; \
 	done
+	rm -rf $(HANDOFF)/simulation
+	SIM_DB=$(FLOW_OUT)/6_final.odb SIM_DIR=$(HANDOFF)/simulation $(OPENROAD) scripts/sim/netlist.tcl \
+		> $(HANDOFF)/handoff_simulation.log 2>&1 || { tail -20 $(HANDOFF)/handoff_simulation.log; exit 1; }
+	mv $(HANDOFF)/simulation/netlist.v $(HANDOFF)/magway_ilc_sim.v
+	rm -r $(HANDOFF)/simulation
+	@grep "^netlist" $(HANDOFF)/handoff_simulation.log
 	$(MAKE) --no-print-directory -f Makefile scan-def SCAN_DB=$(FLOW_OUT)/6_final.odb SCAN_DEF=$(HANDOFF)/magway_ilc_scan.txt
 	cp $(FLOW_OUT)/6_final.gds $(HANDOFF)/magway_ilc.gds
 	for corner in slow typ fast; do cp $(FLOW_OUT)/6_final_$$corner.spef $(HANDOFF)/magway_ilc_$$corner.spef; done

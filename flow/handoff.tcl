@@ -8,6 +8,7 @@ set_thread_count 1
 
 # Read one corner only, since with several loaded a view takes the slow delays at the fast corner
 dict set views slow {stdcell_slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+dict set views typ {stdcell_typ_1p20V_25C io_typ_1p2V_3p3V_25C typ_1p20V_25C}
 dict set views fast {stdcell_fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 lassign [dict get $views $corner] cells pads memories
 read_liberty $platform/lib/sg13g2_$cells.lib
@@ -29,7 +30,7 @@ if {$corner eq "slow"} {
 # Write the functional timing model without the clock's source latency, which the model would count twice
 if {$mode eq "func"} {
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model $handoff/magway_ilc_$corner.lib
+    write_timing_model -library_name magway_ilc_$corner $handoff/magway_ilc_$corner.lib
 }
 
 # Write the abstract and the netlist once. The netlist is written here, in a session that read the final

@@ -22,11 +22,12 @@ part() {
 # The measurements read sign-off's own parasitics, so they follow the main run. With RECORD=1 the main run
 # writes its figures to runs/signoff.csv. With RELEASE=1 a run at the release bars goes beside it, recording its
 # own figures too, since its record item would otherwise read a file that the main run is still to write.
-parts=(signoff measure signoff_shift handoff scan_def sims)
+parts=(signoff ir_update measure signoff_shift ir_shift handoff scan_def sims)
 record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
 main_run() {
     part signoff signoff run "$CONFIG" -j "$SIGNOFF_THREADS" "${record[@]}" --out "$SIGNOFF_OUT"
+    part ir_update python3 scripts/measure/ir_summary.py "$SIGNOFF_OUT"
     part measure make --no-print-directory -f Makefile measure MEASURE_DB="$FLOW_OUT/6_final.odb" \
         MEASURE_GDS="$FLOW_OUT/6_final.gds" MEASURE_DEF="$FLOW_OUT/6_final.def" MEASURE_SPEF_DIR="$SIGNOFF_OUT/parasitics"
 }
@@ -40,8 +41,12 @@ if [ "${RELEASE:-0}" = 1 ]; then
     part release signoff run "$CONFIG" -j "${RELEASE_THREADS:-6}" --release --record --out "${SIGNOFF_OUT}_release" &
 fi
 main_run &
-part signoff_shift signoff run "$CONFIG" -j "$SHIFT_THREADS" --only power,ir -D "workload=+test=shift +scan_through" \
-    -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns --out "${SIGNOFF_OUT}_shift" &
+shift_run() {
+    part signoff_shift signoff run "$CONFIG" -j "$SHIFT_THREADS" --only power,ir -D "workload=+test=shift +scan_through" \
+        -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns --out "${SIGNOFF_OUT}_shift"
+    part ir_shift python3 scripts/measure/ir_summary.py "${SIGNOFF_OUT}_shift"
+}
+shift_run &
 views &
 wait
 
