@@ -38,7 +38,7 @@ eco: $(FLOW_OUT)/5_3_eco.odb
 eco2: $(FLOW_OUT)/5_4_eco.odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
-backend_image: $(FLOW_OUT)/routed.png
+backend_image: $(FLOW_OUT)/routed.png $(FLOW_OUT)/chip.png
 
 $(FLOW_OUT)/cts.stamp: flow/cts.tcl flow/shift_groups.tcl $(BACKEND_COMMON) $(PLACED_DB) FORCE
 	$(call stamp,$(THREADS) $(MODE) $(CTS_BUF_DISTANCE) $(STAGGER_CELLS) $(MACRO_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS))
@@ -127,9 +127,12 @@ handoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb \
 	for corner in slow typ fast; do cp $(FLOW_OUT)/6_final_$$corner.spef $(HANDOFF)/magway_ilc_$$corner.spef; done
 	@ls $(HANDOFF)
 
-# Picture of the routed chip
+# Pictures of the routed chip: its wires, and its pad ring, macros and placed cells
 $(FLOW_OUT)/routed.png: flow/routed_image.py $(FLOW_OUT)/6_final.def
 	$(KLAYOUT) -zz -r flow/routed_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image_file=$@ -rd width=1600
+$(FLOW_OUT)/chip.png: flow/chip_image.tcl $(FLOW_OUT)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_OUT)/6_final.odb IMAGE_FILE=$@ $(OPENROAD) flow/chip_image.tcl \
+		> $(FLOW_OUT)/chip_image.log 2>&1 || (tail -20 $(FLOW_OUT)/chip_image.log; exit 1)
 
 # Rebuild everything from the checkout to GDS, then run sign-off on both power workloads, the hand-off views, the
 # scan definition, and the project's own measurements and simulations, side by side. Every part runs, and the
@@ -139,7 +142,7 @@ RECORD ?= 0
 RELEASE ?= 0
 RELEASE_THREADS ?= 6
 
-signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png $(FLOW_OUT)/1_synth_ports.v
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/routed.png $(FLOW_OUT)/chip.png $(FLOW_OUT)/1_synth_ports.v
 	CONFIG=$(CONFIG) FLOW_OUT=$(FLOW_OUT) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
 		SHIFT_THREADS=$(SHIFT_THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) \
 		RELEASE_THREADS=$(RELEASE_THREADS) flow/signoff_all.sh
