@@ -60,10 +60,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Run-time copies of the macros' Liberty with a usable A_DOUT load limit
+# Run-time copies of the macros' Liberty with a usable A_DOUT load limit. The slow view also takes the fast
+# view's input slew limit of 0.38 ns in place of 0.595 ns: the resizer judges slew at the slow corner, and on
+# the third routed chip 41 macro inputs met the slow limit and missed the fast one.
 $(FLOW_OUT)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' \
+		-e 's/max_transition\( *\): "0.5952"/max_transition\1: "0.38"/' $< > $@
 
 $(FLOW_OUT)/synth.stamp: flow/synth.tcl $(RTL_FILES) FORCE
 	$(call stamp,$(TOP) $(ABC_PERIOD_PS) $(SRAM_MACROS) $(RTL_FILES))
