@@ -47,7 +47,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=jtag",
+      "+test=test_access +stagger_delays",
       "+test=mbist +sram_fault=u_core.u_ff[1].u_sram:40:stuck0,u_core.u_err[2].u_sram:17:coupling:300:100",
       "+test=drop_scan",
       "+test=coef_switch",

@@ -20,8 +20,8 @@ marked "open" has not been run yet.
        at the slow corner
      - high
      - TDO changes after the rising TCK edge, a stated departure from IEEE 1149.1
-     - bench run ``test=jtag``; ``signoff`` slack on ``tdo`` in ``func`` and ``mbist``, 48.19 ns of setup at the
-       slow corner and 1.72 ns of hold at the fast corner (Third routed chip, commit b290b02)
+     - bench run ``test=test_access``; ``signoff`` slack on ``tdo`` in ``func`` and ``mbist``, 48.19 ns of setup
+       at the slow corner and 1.72 ns of hold at the fast corner (Third routed chip, commit b290b02)
    * - R2
      - A JTAG MBIST start under the running servo returns BIST data to the servo and overwrites coefficients
      - high

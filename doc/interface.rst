@@ -592,9 +592,32 @@ for the last group. Every group clock is therefore low again by about 17 ns, and
 while a clock is high.
 
 In shift each scan and input link port is sampled by a register of one group, and each scan, output link and
-status output is driven by a register of one group. Apply and strobe such a port at that group's offset from the
-rising edge of ``clk``, as the scan definition and the shift constraints give it. In capture the groups are not
+status output is driven by a register of one group. Group k clocks k stagger steps after ``clk``, so such a port
+changes, or must be applied and strobed, that much after the ``clk`` edge of its register, as the scan definition
+and the shift constraints give it. An output changes at no other time in shift. In capture the groups are not
 staggered, and every port is timed against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Shift group
+     - Register edge
+   * - ``ilink_valid``, ``ilink_data[15:0]``
+     - 0
+     - rising
+   * - ``stat_irq``, ``stat_fault``, ``stat_learn_busy``, ``stat_scan_active``
+     - 2
+     - rising
+   * - ``olink_valid``, ``olink_data[15:0]``
+     - 3
+     - rising
+   * - ``olink_clk``
+     - 3
+     - falling
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - that of the chain's first or last element
+     - as the scan definition gives it
 
 Chain 0 starts on a retiming register ahead of the output link's falling-edge divider, its head. The register takes
 ``scan_in[0]`` on the rising edge, three quarters of a period after the latest time the input may change, and holds

@@ -48,6 +48,10 @@ model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
+# the stagger line's step delay, so that group clocks lag clk in shift on the RTL and both netlists
+[sim]
+models = ["tb/stagger_cells.v"]
+
 # pad Liberty beside the kit's cells at each corner
 [[corner]]
 name = "slow_1p08V_125C"

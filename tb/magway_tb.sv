@@ -2153,9 +2153,153 @@ module magway_tb;
         $display("FIGURE shift_end_ns %0d", longint'(shift_end_ns));
     endtask
 
+    // Test modes from operation: capture, shift, capture again. Only what the RTL and both netlists share is
+    // checked, because shift turns every scan flop of a netlist into a chain stage: the time at which an output
+    // changes, and that the output link's divider, at the head of chain 0, changes at all.
+    localparam real STAGGER_STEP_NS = 0.56;
+    localparam int STATUS_GROUP = 2;
+    localparam int OUTPUT_LINK_GROUP = 3;
+    localparam int TEST_SHIFT_CYCLES = 64;
+    localparam int TEST_CAPTURE_CYCLES = 8;
+
+    bit phase_checked = 1'b0;
+    bit staggered = 1'b0;
+    int olink_clk_changes = 0;
+
+    function automatic real group_offset(input int group);
+        return staggered ? STAGGER_STEP_NS * real'(group) : 0.0;
+    endfunction
+
+    function automatic string configuration();
+        return staggered ? "shift" : "capture";
+    endfunction
+
+    always @(olink_clk) begin
+        if (phase_checked) begin
+            olink_clk_changes++;
+            if (!near($realtime - last_clk_fall, group_offset(OUTPUT_LINK_GROUP)))
+                fail($sformatf("olink_clk changed %0.3f ns after the clk falling edge in %s, expected %0.3f ns",
+                               $realtime - last_clk_fall, configuration(),
+                               group_offset(OUTPUT_LINK_GROUP)));
+        end
+    end
+
+    always @(olink_valid or olink_data) begin
+        if (phase_checked && !near($realtime - last_clk_rise, group_offset(OUTPUT_LINK_GROUP)))
+            fail($sformatf("olink_valid or olink_data changed %0.3f ns after the clk rising edge in %s, expected %0.3f ns",
+                           $realtime - last_clk_rise, configuration(),
+                           group_offset(OUTPUT_LINK_GROUP)));
+    end
+
+    always @(stat_irq or stat_fault or stat_learn_busy or stat_scan_active) begin
+        if (phase_checked && !near($realtime - last_clk_rise, group_offset(STATUS_GROUP)))
+            fail($sformatf("a status pin changed %0.3f ns after the clk rising edge in %s, expected %0.3f ns",
+                           $realtime - last_clk_rise, configuration(), group_offset(STATUS_GROUP)));
+    end
+
+    task automatic run_test_modes();
+        logic unused;
+        if (!$test$plusargs("stagger_delays"))
+            fail("the test modes need +stagger_delays, which gives the stagger line its delay");
+
+        // Enter test mode in reset, on the test clock and with ilink_clk stopped
+        rst_n = 1'b0;
+        wait_cycles(2);
+        @(posedge clk);
+        #1.0;
+        clk_high_ns = TEST_HIGH_NS;
+        clk_low_ns = TEST_PERIOD_NS - TEST_HIGH_NS;
+        ilink_running = 1'b0;
+        @(posedge clk);
+        #(TEST_INPUT_NS);
+        test_clock_checked = 1'b1;
+        test_mode = 1'b1;
+        wait_cycles(4);
+        #(TEST_INPUT_NS);
+        rst_n = 1'b1;
+        $display("[%0.3f ns] capture configuration after reset", $realtime);
+
+        // Capture under the pin checks of operation
+        wait_cycles(12);
+        check_tdo_released("capture configuration");
+
+        // Shift with random fill while the TAP, held in reset, is walked to Shift-DR
+        #(TEST_INPUT_NS);
+        powered = 1'b0;
+        @(posedge clk);
+        #(SCAN_EN_NS);
+        scan_en = 1'b1;
+        staggered = 1'b1;
+        phase_checked = 1'b1;
+        olink_clk_changes = 0;
+        $display("[%0.3f ns] shift configuration, %0d cycles", $realtime, TEST_SHIFT_CYCLES);
+        fork
+            for (int cycle = 0; cycle < TEST_SHIFT_CYCLES; cycle++) begin
+                @(posedge clk);
+                #(TEST_INPUT_NS);
+                scan_in = 8'($urandom);
+            end
+            begin
+                jtag_move(1'b1);
+                jtag_move(1'b0);
+                jtag_move(1'b0);
+                for (int step = 0; step < 8; step++) begin
+                    jtag_cycle(1'b0, 1'b1, unused);
+                    check_tdo_released("Shift-DR in shift configuration");
+                end
+                jtag_move(1'b1);
+                jtag_move(1'b1);
+                jtag_move(1'b0);
+            end
+        join
+        #(SCAN_EN_NS - TEST_INPUT_NS);
+        scan_en = 1'b0;
+        staggered = 1'b0;
+        if (olink_clk_changes == 0)
+            fail($sformatf("olink_clk never changed in %0d shift cycles", TEST_SHIFT_CYCLES));
+        else
+            $display("[%0.3f ns] olink_clk changed %0d times in shift, each %0.2f ns after a clk falling edge",
+                     $realtime, olink_clk_changes, STAGGER_STEP_NS * real'(OUTPUT_LINK_GROUP));
+
+        // Capture again: the divider toggles at every clk falling edge
+        olink_clk_changes = 0;
+        repeat (TEST_CAPTURE_CYCLES) @(negedge clk);
+        #1.0;
+        if (olink_clk_changes != TEST_CAPTURE_CYCLES)
+            fail($sformatf("olink_clk changed %0d times in %0d capture cycles after shift", olink_clk_changes,
+                           TEST_CAPTURE_CYCLES));
+
+        // Leave test mode in reset and restore the operating clock
+        @(posedge clk);
+        #(TEST_INPUT_NS);
+        phase_checked = 1'b0;
+        test_mode = 1'b0;
+        rst_n = 1'b0;
+        scan_in = 8'h00;
+        wait_cycles(4);
+        test_clock_checked = 1'b0;
+        @(posedge clk);
+        #1.0;
+        clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+        clk_low_ns = period_ns - clk_high_ns;
+        ilink_running = 1'b1;
+        wait_cycles(16);
+        rst_n = 1'b1;
+        powered = 1'b1;
+        wait_cycles(4);
+
+        // SPI and the TAP work again, from their reset state
+        expect_register("after the test modes", REG_ID, 32'hFFFFFFFF, CHIP_ID);
+        expect_status("reset after the test modes", RESET_MASK, RESET_VALUE);
+        current_ir = IR_IDCODE;
+        jtag_move(1'b0);
+        expect_idcode("after the test modes");
+        check_tdo_released("Run-Test/Idle after the test modes");
+    endtask
+
     // Test sequence
     function automatic bit known_run(input string name);
-        return name == "workload" || name == "jtag" || name == "mbist" || name == "drop_scan" || name == "coef_switch" ||
+        return name == "workload" || name == "test_access" || name == "mbist" || name == "drop_scan" || name == "coef_switch" ||
                name == "link_errors" || name == "saturation" || name == "resets" || name == "halt_restart" ||
                name == "commit_pending" || name == "short_scans" || name == "sequencer" || name == "shift";
     endfunction
@@ -2169,7 +2313,7 @@ module magway_tb;
         run_known = known_run(test_name);
         if (!run_known)
             fail($sformatf("no run named %s", test_name));
-        if (test_name != "jtag" && test_name != "shift")
+        if (test_name != "test_access" && test_name != "shift")
             load_case();
         power_on();
         run_started = 1'b1;
@@ -2183,7 +2327,7 @@ module magway_tb;
 
     // Each run has a process of its own, which keeps the generated code of any one process small.
     initial begin wait (run_started); if (test_name == "workload") begin run_workload(); run_done = 1'b1; end end
-    initial begin wait (run_started); if (test_name == "jtag") begin run_jtag(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "test_access") begin run_jtag(); run_test_modes(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "mbist") begin run_mbist_refusal(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "drop_scan") begin run_drop_scan(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "coef_switch") begin run_coef_switch(); run_done = 1'b1; end end

@@ -113,5 +113,11 @@ Known weaknesses found by probes:
   starts from zeros, so only the bench's own random-start runs show it.
 - Below about 3 MHz on `ilink_clk` the sample latency exceeds 88 cycles, since the frame end is seen only at the next
   link clock edge; the interface states the limit at the 50 MHz link.
-- Four mutants survive: three that only shift configuration shows (a capture clock gate's test enable, the
-  `scan_en` pad, the group 1 stagger path) and one in the servo's matrix schedule that no input was found to expose.
+- Two mutants survive, and neither changes an output of the RTL under any input. One holds the test enable of the
+  `u_ff[2]` capture clock gate low. The macro's output changes only after a read, which the gate's own enable
+  registers, so the extra pulses of test mode reload the same word, and only a netlist with chains, where that
+  register shifts, tells the two apart. The other starts matrix column 0 in block 0 of a sample as well. Those
+  products reach the accumulator ring and the coefficient hold register, but block 1 restarts every row from its
+  feedforward and reloads the hold register before each use, and the previous sample's forces have left the ring
+  by then. The `scan_en` pad and stagger path mutants are caught by the bench run `test_access`, which times the
+  output pins against the stagger in shift.
