@@ -268,6 +268,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set kind rising
         }
         puts $members_file "$chain $kind $group [expr {$inverted}] [string map {\\ {}} [$inst getName]]"
+        if {$kind ne "latch"} {
+            lappend scan_flop_list [list $inst $chain $kind]
+        }
         if {$last eq ""} {
             set entry $inst
             set entry_kind $kind
@@ -309,6 +312,74 @@ close $members_file
 if {$chain_failures} {
     error "$chain_failures chains not found"
 }
+
+# Sort the sources of a net's logic cone into registers that a capture edge can change and sources that hold
+# still through capture: macro read words, tie cells, chip inputs and the registers outside the chains (the TAP)
+set cone_sources {}
+proc cone_sources_of {net} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    if {[dict exists $::cone_sources $net]} {
+        return [dict get $::cone_sources $net]
+    }
+    dict set ::cone_sources $net {}
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        set result {}
+    } elseif {[is_latch $driver]} {
+        set result latch
+    } elseif {[regexp {^sg13g2_sdf} [master_of $driver]]} {
+        set result [expr {[lindex [clock_source_of [net_of $driver CLK]] 1] ? "falling" : "rising"}]
+    } elseif {[is_flop $driver]} {
+        set result unscanned
+    } elseif {[string match sg13g2_tie* [master_of $driver]]} {
+        set result tie
+    } elseif {[[$driver getMaster] getType] eq "BLOCK"} {
+        set result macro
+    } elseif {[is_boundary $driver]} {
+        set result input
+    } else {
+        set result {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend result {*}[cone_sources_of [$iterm getNet]]
+            }
+        }
+        set result [lsort -unique $result]
+    }
+    dict set ::cone_sources $net $result
+    return $result
+}
+
+# A register's D can change at its own capture edge only through registers of the same edge or a latch
+set still_reasons {
+    macro "a macro read word, which the black box holds constant (a tester masks these registers)"
+    tie "tie cells"
+    input "chip inputs, which stay still through capture"
+    unscanned "TAP registers, held in reset in test mode"
+    rising "rising-edge registers, which change half a cycle before its falling edge"
+    falling "falling-edge registers, which change half a cycle after its rising edge"
+}
+set still_flops 0
+foreach entry $scan_flop_list {
+    lassign $entry inst chain kind
+    set data_net [lindex [behind_buffers [net_of $inst D]] 0]
+    set sources [cone_sources_of $data_net]
+    if {[driver_of $data_net] eq $inst} {
+        lappend still_texts "D is the register's own output, so it holds through capture"
+        incr still_flops
+    } elseif {$kind in $sources || "latch" in $sources} {
+        lappend still_texts ""
+    } elseif {$sources eq ""} {
+        lappend still_texts "D has no driver"
+        incr still_flops
+    } else {
+        lappend still_texts "D is driven only by [join [lmap source $sources {dict get $still_reasons $source}] { and }]"
+        incr still_flops
+    }
+}
+puts "capture: $still_flops scan flip-flops take no register of their own clock edge in their data cone, so no capture edge can change their D"
 
 # Collect the clock network from the clk pad and the scan enable network from the scan_en pad, through every
 # combinational cell, with the pins by which each cell is reached
@@ -530,6 +601,75 @@ foreach group $chain_head_groups {
 puts $file "            default: return 0;"
 puts $file "        endcase"
 puts $file "    endfunction"
+# Every scan flip-flop in chain order, with its D, its state and the reason why its D cannot change at a
+# capture edge, if there is one. The tasks read the pins only when called, because a vector driven by every
+# flip-flop would be updated at each of their changes.
+foreach {task pin direction} {read_flop_data D output read_flop_states Q output load_flop_states state input} {
+    puts $file "    task automatic $task\($direction logic \[0:SCAN_FLOPS-1\] values\);"
+    set index 0
+    foreach entry $scan_flop_list {
+        set path "dut.[verilog_name [[lindex $entry 0] getName]].$pin"
+        if {$direction eq "input"} {
+            puts $file "        $path = values\[$index\];"
+        } else {
+            puts $file "        values\[$index\] = $path;"
+        }
+        incr index
+    }
+    puts $file "    endtask"
+}
+puts $file "    function automatic string flop_name(input int index);"
+puts $file "        case (index)"
+set index 0
+foreach entry $scan_flop_list {
+    puts $file "            $index: return \"[string map {\\ {}} [[lindex $entry 0] getName]]\";"
+    incr index
+}
+puts $file "            default: return \"\";"
+puts $file "        endcase"
+puts $file "    endfunction"
+set still_kinds [lsort -unique [lsearch -all -inline -not -exact $still_texts ""]]
+puts $file "    localparam int STILL_KINDS = [llength $still_kinds];"
+puts $file "    function automatic int still_kind(input int index);"
+puts $file "        case (index)"
+set index 0
+foreach text $still_texts {
+    if {$text ne ""} {
+        puts $file "            $index: return [expr {[lsearch -exact $still_kinds $text] + 1}];"
+    }
+    incr index
+}
+puts $file "            default: return 0;"
+puts $file "        endcase"
+puts $file "    endfunction"
+puts $file "    function automatic string still_reason(input int kind);"
+puts $file "        case (kind)"
+set kind 1
+foreach text $still_kinds {
+    puts $file "            $kind: return \"$text\";"
+    incr kind
+}
+puts $file "            default: return \"\";"
+puts $file "        endcase"
+puts $file "    endfunction"
+foreach {function field} {flop_chain 1 flop_falling 2} {
+    puts $file "    function automatic int $function\(input int index\);"
+    puts $file "        case (index)"
+    set index 0
+    foreach entry $scan_flop_list {
+        set value [lindex $entry $field]
+        if {$field == 2} {
+            set value [expr {$value eq "falling"}]
+        }
+        if {$value != 0} {
+            puts $file "            $index: return $value;"
+        }
+        incr index
+    }
+    puts $file "            default: return 0;"
+    puts $file "        endcase"
+    puts $file "    endfunction"
+}
 foreach {signal pin} {group_clock X group_select S group_input0 A0 group_input1 A1} {
     puts $file "    wire \[$group_count-1:0\] $signal;"
     set group 0

@@ -20,7 +20,7 @@ if ! attempt "trace chains" 1200 "$out/trace.log" \
     count_results "$out/trace.log" ""
     give_up "trace chains: $step_problem"
 fi
-grep "^netlist\|^stagger\|^timing\|^chain\|^scan trace" "$out/trace.log"
+grep "^netlist\|^stagger\|^timing\|^capture\|^chain\|^scan trace" "$out/trace.log"
 count_results "$out/trace.log" "^scan trace:"
 
 # build one model for the zero-delay and the slow-corner runs
@@ -30,11 +30,86 @@ run_step "icarus build" 900 "$out/build.log" \
     scripts/sim/sim_pkg.sv scripts/sim/cells.v "$out/liberty_cells.v" "$out/timed_cells.v" \
     scripts/sim/sram_blackbox.v "$out/netlist.v" scripts/sim/shift_tb.sv
 
-# zero-delay run first, which writes the reference capture
-run_step "zero-delay run" 1800 "$out/zero_delay.log" vvp -n "$out/shift_tb.vvp" +capture_file="$out/capture.txt"
-count_results "$out/zero_delay.log" "^shift_tb:"
-run_step "slow-corner run" 3600 "$out/slow.log" vvp -n "$out/shift_tb.vvp" +timed +capture_file="$out/capture.txt"
-grep "stagger mux\|capture differs\| reset at " "$out/slow.log" | head -10
-grep "^chain [0-9]*: head" "$out/slow.log"
-count_results "$out/slow.log" "^shift_tb:"
+# Run the three simulations side by side: the slow-corner shift run checks the chains, and the slow-corner and
+# zero-delay capture runs write their responses. The zero-delay run also counts the scan flip-flops whose D
+# changes at a capture edge.
+runs=()
+start_run() {
+    local log=$1
+    shift
+    timeout 2400 vvp -n "$out/shift_tb.vvp" "$@" > "$log" 2>&1 &
+    runs+=($!)
+}
+
+finish_run() {
+    local label=$1 pid=$2 log=$3 status
+    wait "$pid"
+    status=$?
+    if [ "$status" -ne 0 ]; then
+        grep -v "^\[WARNING" "$log" | tail -15 | sed 's/^/    /'
+        fail "$label: $([ "$status" -eq 124 ] && echo "timed out after 2400 s" || echo "exit status $status")"
+        return 1
+    fi
+    echo "$label done in $((SECONDS - runs_start)) s"
+    count_results "$log" "^shift_tb: .* passed, [0-9]* failed"
+}
+
+echo "slow-corner shift, slow-corner capture and zero-delay capture runs ..."
+runs_start=$SECONDS
+start_run "$out/slow_shift.log" +timed +shift
+start_run "$out/slow_capture.log" +timed +response_file="$out/capture_slow.txt"
+start_run "$out/zero_delay.log" +response_file="$out/capture_zero.txt" +quiet_file="$out/quiet.txt"
+trap 'kill "${runs[@]}" 2> /dev/null' EXIT
+finish_run "zero-delay capture run" "${runs[2]}" "$out/zero_delay.log" && captured=1 || captured=0
+grep "^data changes: [0-9]* scan flip-flops cannot" "$out/zero_delay.log"
+finish_run "slow-corner capture run" "${runs[1]}" "$out/slow_capture.log" || captured=0
+finish_run "slow-corner shift run" "${runs[0]}" "$out/slow_shift.log"
+trap - EXIT
+grep "stagger mux\| reset at " "$out/slow_shift.log" "$out/slow_capture.log" | head -10
+grep "^chain [0-9]*: head" "$out/slow_shift.log"
+[ "$captured" -eq 1 ] || give_up "capture: no responses to compare"
+
+# Compare the responses bit by bit, naming the first flip-flops that differ. Response 1 is the serial pattern,
+# in which the falling-edge heads are not unloaded (z), and each capture edge of a parallel pattern gives one
+# more.
+echo "capture compare ..."
+awk '
+    FILENAME == ARGV[1] {
+        if ($2 != "latch") name[flops++] = $5
+        next
+    }
+    FILENAME == ARGV[2] {
+        expected[FNR] = $0
+        responses = FNR
+        next
+    }
+    {
+        compared = FNR
+        if (length($0) != flops || length(expected[FNR]) != flops) {
+            broken++
+            next
+        }
+        for (bit = 1; bit <= flops; bit++) {
+            want = substr(expected[FNR], bit, 1)
+            got = substr($0, bit, 1)
+            if (want == "z") continue
+            bits++
+            if (want == "x" && got == "x") unknown++
+            if (got != want) {
+                if (differ < 5) {
+                    printf "capture differs at %s in response %d: %s, zero-delay %s\n", name[bit - 1], FNR, got, want
+                }
+                differ++
+            }
+        }
+    }
+    END {
+        ok = responses > 0 && compared == responses && broken == 0 && differ == 0
+        printf "%s capture: %d of %d bits in %d responses differ from the zero-delay run, %d unknown in both%s\n",
+            ok ? "PASS" : "FAIL", differ, bits, compared, unknown,
+            broken ? ", " broken " responses of the wrong length" : compared != responses ? ", " compared " of " responses " responses" : ""
+    }
+' "$out/chains.txt" "$out/capture_zero.txt" "$out/capture_slow.txt" > "$out/compare.log" 2>&1
+grep "^capture differs" "$out/compare.log"
+count_results "$out/compare.log" "capture:"
 finish

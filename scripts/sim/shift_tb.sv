@@ -22,6 +22,8 @@ module shift_tb;
     int passed = 0;
     int failed = 0;
     bit timed;
+    bit shift_only;
+    string run_name;
     int first_load;
     int position;
     bit [7:0] inputs;
@@ -31,7 +33,10 @@ module shift_tb;
     bit heads_in_time;
     real latest_head;
     real earliest_change;
-    string capture_file;
+    string response_file;
+    string quiet_file;
+    int patterns;
+    int sequence_length;
 
     task automatic report(input bit ok, input string text);
         if (ok) begin
@@ -54,6 +59,47 @@ module shift_tb;
         mixed = (position + 1) * 32'h9E3779B1 + chain * 32'h85EBCA6B;
         mixed = mixed ^ (mixed >> 16);
         return mixed[3];
+    endfunction
+
+    // Fill of parallel pattern k, weighted towards ones or zeros in most patterns so that wide conditions such
+    // as counter carries and address matches come true in some of them
+    function automatic int fill_weight(input int pattern);
+        case (pattern % 8)
+            2: return 8;
+            3: return 56;
+            4: return 2;
+            5: return 62;
+            6: return 16;
+            7: return 48;
+            default: return 32;
+        endcase
+    endfunction
+
+    function automatic bit [5:0] mixed_bits(input int pattern, input int index);
+        bit [31:0] mixed;
+        mixed = index * 32'h9E3779B1 + pattern * 32'h7FEB352D + 32'h165667B1;
+        mixed = mixed ^ (mixed >> 16);
+        mixed = mixed * 32'h85EBCA6B;
+        mixed = mixed ^ (mixed >> 13);
+        mixed = mixed * 32'hC2B2AE35;
+        mixed = mixed ^ (mixed >> 16);
+        return mixed[31:26];
+    endfunction
+
+    function automatic bit fill_bit(input int pattern, input int index);
+        return mixed_bits(pattern, index) < fill_weight(pattern);
+    endfunction
+
+    // Input link and SPI pins for each capture cycle of a parallel pattern, so that frames, beats and SPI bits
+    // arrive while the pattern runs. The clock and SPI data are even, the rest weighted as the fill.
+    localparam bit [19:0] IDLE_PINS = {1'b0, 16'h5A3C, 1'b0, 1'b1, 1'b0};
+
+    function automatic bit [19:0] pin_values(input int pattern, input int step);
+        bit [19:0] values;
+        for (int pin = 0; pin < 20; pin++) values[pin] = fill_bit(pattern, SCAN_FLOPS + 20 * step + pin);
+        values[2] = mixed_bits(pattern, SCAN_FLOPS + 20 * step + 2) < 32;
+        values[0] = mixed_bits(pattern, SCAN_FLOPS + 20 * step) < 32;
+        return values;
     endfunction
 
     // one tester cycle
@@ -191,54 +237,138 @@ module shift_tb;
         end
     endtask
 
-    // write the zero-delay capture response, or compare with it
-    task automatic check_capture();
-        int file;
-        int mismatches = 0;
-        int unknown = 0;
-        if (!timed) begin
-            file = $fopen(capture_file, "w");
-            for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-                string line = "";
-                for (int position = 0; position < chain_length(chain); position++) begin
-                    line = {line, response[chain][position] === 1'b1 ? "1" : response[chain][position] === 1'b0 ? "0" : "x"};
-                end
-                $fdisplay(file, "%s", line);
+    // Capture with the functional inputs, noting which D pins change at their own capture edge. Rising-edge
+    // flip-flops compare D before the edge with D before the pins move, and falling-edge ones D just before
+    // their edge with D at the end of the cycle. Only the zero-delay run counts them. Parallel patterns read
+    // the response from the flip-flops and load the next fill in the same cycle, so scan_en stays low until
+    // the last one.
+    localparam real READ_AT = 24.0;
+    localparam real LOAD_AT = 25.0;
+
+    logic [0:SCAN_FLOPS-1] data_before;
+    logic [0:SCAN_FLOPS-1] data_rising;
+    logic [0:SCAN_FLOPS-1] data_before_falling;
+    logic [0:SCAN_FLOPS-1] data_falling;
+    logic [0:SCAN_FLOPS-1] captured;
+    bit   [0:SCAN_FLOPS-1] data_changed;
+    logic [0:SCAN_FLOPS-1] responses [$];
+    int captures = 0;
+
+    task automatic capture_cycle(input bit last, input bit [19:0] pins, input bit load, input logic [0:SCAN_FLOPS-1] fill);
+        read_flop_data(data_before);
+        fork
+            begin
+                #(INPUT_AT - 1.0);
+                read_flop_data(data_rising);
+                #1.0;
+                {ilink_valid, ilink_data, spi_sclk, spi_cs_n, spi_mosi} = pins;
+                #(CLOCK_LOW_AT - 1.0 - INPUT_AT);
+                read_flop_data(data_before_falling);
+                #(READ_AT - CLOCK_LOW_AT + 1.0);
+                read_flop_data(data_falling);
+                read_flop_states(captured);
+                #(LOAD_AT - READ_AT);
+                if (load) load_flop_states(fill);
             end
-            $fclose(file);
-            $display("capture response written to %s", capture_file);
-            return;
+        join_none
+        tester_cycle(8'd0, last);
+        note_stagger();
+        for (int index = 0; index < SCAN_FLOPS; index++) begin
+            logic first = flop_falling(index) ? data_before_falling[index] : data_before[index];
+            logic second = flop_falling(index) ? data_falling[index] : data_rising[index];
+            if ((first ^ second) === 1'b1) data_changed[index] = 1'b1;
         end
-        file = $fopen(capture_file, "r");
+        captures++;
+    endtask
+
+    // Weighted random fill of parallel pattern k, loaded straight into the scan flip-flops
+    function automatic logic [0:SCAN_FLOPS-1] parallel_fill(input int pattern);
+        for (int index = 0; index < SCAN_FLOPS; index++) parallel_fill[index] = fill_bit(pattern, index);
+    endfunction
+
+    // Place each unloaded bit of the serial pattern at its flip-flop. The falling-edge heads pass their bit on
+    // within the cycle, so they are not unloaded and stay z.
+    task automatic keep_serial_response();
+        logic [0:SCAN_FLOPS-1] captured;
+        int next_position [CHAIN_COUNT];
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) next_position[chain] = 0;
+        for (int index = 0; index < SCAN_FLOPS; index++) begin
+            int chain = flop_chain(index);
+            if (flop_falling(index)) begin
+                captured[index] = 1'bz;
+            end else begin
+                captured[index] = response[chain][next_position[chain]];
+                next_position[chain]++;
+            end
+        end
+        responses.push_back(captured);
+    endtask
+
+    // One line per capture edge, one character per scan flip-flop in chain order, which the script compares
+    // between the two capture runs
+    task automatic write_responses();
+        int file = $fopen(response_file, "w");
         if (file == 0) begin
-            report(0, $sformatf("capture: no zero-delay response in %s", capture_file));
+            report(0, $sformatf("capture: cannot write %s", response_file));
             return;
         end
-        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-            string line;
-            if ($fscanf(file, "%s", line) != 1 || line.len() != chain_length(chain)) begin
-                mismatches += chain_length(chain);
-                continue;
-            end
-            for (int position = 0; position < chain_length(chain); position++) begin
-                logic expected = line[position] == "1" ? 1'b1 : line[position] == "0" ? 1'b0 : 1'bx;
-                if (expected !== response[chain][position]) begin
-                    if (mismatches < 5) $display("capture differs on chain %0d position %0d", chain, position);
-                    mismatches++;
+        foreach (responses[pattern]) $fdisplay(file, "%b", responses[pattern]);
+        $fclose(file);
+        $display("capture: %0d responses written to %s", responses.size(), response_file);
+    endtask
+
+    // Report the flip-flops whose D never changed at a capture edge, apart from those that cannot by structure
+    task automatic report_data_changes();
+        int quiet = 0;
+        int fed = 0;
+        int still = 0;
+        int changed_still = 0;
+        string quiet_names = "";
+        int kind_count [STILL_KINDS + 1];
+        string kind_examples [STILL_KINDS + 1];
+        int file;
+        for (int kind = 0; kind <= STILL_KINDS; kind++) begin
+            kind_count[kind] = 0;
+            kind_examples[kind] = "";
+        end
+        file = $fopen(quiet_file, "w");
+        for (int index = 0; index < SCAN_FLOPS; index++) begin
+            int kind = still_kind(index);
+            if (!data_changed[index] && kind != 0) $fdisplay(file, "%s: %s", flop_name(index), still_reason(kind));
+            if (!data_changed[index] && kind == 0) $fdisplay(file, "%s: D never changed at a capture edge", flop_name(index));
+            if (kind != 0) begin
+                still++;
+                if (data_changed[index]) changed_still++;
+                if (kind_count[kind] < 3) kind_examples[kind] = {kind_examples[kind], " ", flop_name(index)};
+                kind_count[kind]++;
+            end else begin
+                fed++;
+                if (!data_changed[index]) begin
+                    if (quiet < 10) quiet_names = {quiet_names, " ", flop_name(index)};
+                    quiet++;
                 end
-                if (response[chain][position] === 1'bx) unknown++;
             end
         end
         $fclose(file);
-        report(mismatches == 0, $sformatf("capture: %0d of %0d response bits differ from the zero-delay run, %0d unknown in both",
-                                          mismatches, SCAN_FLOPS, unknown));
+        for (int kind = 1; kind <= STILL_KINDS; kind++) begin
+            $display("data changes: %0d scan flip-flops cannot change at a capture edge, %s, for example%s",
+                     kind_count[kind], still_reason(kind), kind_examples[kind]);
+        end
+        report(changed_still == 0, $sformatf("data changes: %0d of the %0d scan flip-flops that cannot change by structure changed D at a capture edge",
+                                             changed_still, still));
+        report(quiet == 0, $sformatf("data changes: %0d of %0d other scan flip-flops saw D change at one of %0d capture edges of %0d loads, %0d never did (all in %s)%s",
+                                     fed - quiet, fed, captures, patterns + 1, quiet, quiet_file, quiet_names));
     endtask
 
     initial begin
         test_mode = 1'b1;
         scan_en = 1'b1;
         timed = $test$plusargs("timed");
-        if (!$value$plusargs("capture_file=%s", capture_file)) capture_file = "capture.txt";
+        shift_only = timed && $test$plusargs("shift");
+        if (!$value$plusargs("response_file=%s", response_file)) response_file = "capture.txt";
+        if (!$value$plusargs("patterns=%d", patterns)) patterns = 512;
+        if (!$value$plusargs("sequence_length=%d", sequence_length)) sequence_length = 4;
+        if (!$value$plusargs("quiet_file=%s", quiet_file)) quiet_file = "quiet.txt";
         timing_enabled = timed;
         scan_enable = 1'b1;
         for (int step = 0; step < GROUP_COUNT; step++) begin
@@ -250,8 +380,8 @@ module shift_tb;
             head_change[chain] = PERIOD;
             head_flop_rise[chain] = 0.0;
         end
-        $display("shift_tb: %s run, %0d chains up to %0d cycles long",
-                 timed ? "slow-corner" : "zero-delay", CHAIN_COUNT, LONGEST_CHAIN);
+        run_name = !timed ? "zero-delay capture" : shift_only ? "slow-corner shift" : "slow-corner capture";
+        $display("shift_tb: %s run, %0d chains up to %0d cycles long", run_name, CHAIN_COUNT, LONGEST_CHAIN);
         $fflush();
 
         // settle the delayed outputs before the first edge
@@ -260,9 +390,9 @@ module shift_tb;
         #(PERIOD - 1);
         checks_active = 1'b1;
 
-        // The slow-corner run shifts the position codes and all ones, checking each load as the next goes in.
-        // The zero-delay run only gives the reference capture.
-        first_load = timed ? 0 : CODE_BITS + 1;
+        // The shift run shifts the position codes and all ones, checking each load as the next goes in. The
+        // capture runs start with the scattered fill.
+        first_load = shift_only ? 0 : CODE_BITS + 1;
         for (int load = first_load; load <= CODE_BITS + 1; load++) begin
             for (int cycle = 0; cycle < LONGEST_CHAIN; cycle++) begin
                 inputs = 8'd0;
@@ -278,12 +408,37 @@ module shift_tb;
             $fflush();
         end
 
-        // shift the last bit in and drop scan_en, capture, then unload the response
+        if (!shift_only) capture_patterns();
+        checks_active = 1'b0;
+
+        if (shift_only) report_chains();
+        report(test_resets == 0, $sformatf("resets: %0d scan flip-flop resets while rst_n stayed high", test_resets));
+        report(functional_captures == 0 && shift_edges > 0,
+               $sformatf("R4: %0d of %0d scan flip-flop edges with scan_en high took the functional input",
+                         functional_captures, shift_edges));
+        if (shift_only) report_shift_timing();
+        if (timed) begin
+            report(mux_switch_errors == 0 && pin_switch_errors == 0,
+                   $sformatf("R6: every group clock low from %.2f ns, %0d mux switches and %0d scan_en changes with a clock high",
+                             latest_fall, mux_switch_errors, pin_switch_errors));
+        end
+        if (!timed) report_data_changes();
+        if (!shift_only) write_responses();
+        $display("shift_tb: %s run, %0d passed, %0d failed", run_name, passed, failed);
+        $finish;
+    end
+
+    // Capture the serial pattern and unload it, then run the parallel patterns
+    task automatic capture_patterns();
         tester_cycle(8'd0, 1'b0);
         note_stagger();
         for (int cycle = 0; cycle < LONGEST_CHAIN; cycle++) begin
-            tester_cycle(8'd0, 1'b1);
-            note_stagger();
+            if (cycle == 0) begin
+                capture_cycle(1'b1, IDLE_PINS, 1'b0, '0);
+            end else begin
+                tester_cycle(8'd0, 1'b1);
+                note_stagger();
+            end
             for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
                 position = chain_length(chain) - 1 - cycle;
                 if (position >= 0) response[chain][position] = strobed[chain] ^ chain_inverted(chain);
@@ -291,51 +446,64 @@ module shift_tb;
         end
         $display("capture response unloaded");
         $fflush();
-        checks_active = 1'b0;
+        keep_serial_response();
 
-        if (timed) report_chains();
-        report(test_resets == 0, $sformatf("resets: %0d scan flip-flop resets while rst_n stayed high", test_resets));
-        report(functional_captures == 0 && shift_edges > 0,
-               $sformatf("R4: %0d of %0d scan flip-flop edges with scan_en high took the functional input",
-                         functional_captures, shift_edges));
-        if (timed) begin
-            steps = "";
-            staggered = 1'b1;
-            for (int step = 1; step < GROUP_COUNT; step++) begin
-                steps = {steps, $sformatf(" %.2f-%.2f", step_min[step], step_max[step])};
-                if (step_min[step] < 0.5) staggered = 1'b0;
+        // Load the first parallel pattern after the last shift edge. Run each one for a few capture cycles with
+        // the link and SPI pins moving, and load the next in the last of them.
+        fork
+            begin
+                #(LOAD_AT);
+                load_flop_states(parallel_fill(0));
             end
-            report(staggered, $sformatf("stagger: group clocks rise %.2f ns after the test clock, steps of%s ns",
-                                        rise_at[0], steps));
-            late_heads = "";
-            latest_head = 0.0;
-            earliest_change = PERIOD;
-            for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-                if (head_rise[chain] > latest_head) latest_head = head_rise[chain];
-                if (head_change[chain] < earliest_change) earliest_change = head_change[chain];
-                if (head_rise[chain] >= head_change[chain]) late_heads = {late_heads, $sformatf(" %0d", chain)};
+        join_none
+        tester_cycle(8'd0, 1'b0);
+        note_stagger();
+        for (int pattern = 0; pattern < patterns; pattern++) begin
+            for (int step = 1; step <= sequence_length; step++) begin
+                capture_cycle(pattern + 1 == patterns && step == sequence_length, pin_values(pattern, step),
+                              pattern + 1 < patterns && step == sequence_length,
+                              step == sequence_length ? parallel_fill(pattern + 1) : '0);
+                responses.push_back(captured);
             end
-            // Give each chain's head group and the hold that its scan_in would need without a lockup latch
-            for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-                if (head_flop_rise[chain] == 0.0) begin
-                    $display("chain %0d: head in group %0d on the falling edge", chain, head_group(chain));
-                end else begin
-                    $display("chain %0d: head in group %0d clocked at %.2f ns, scan_in reaches the chain at %.2f ns, %.2f ns after its pin; a head without a latch needs %.2f ns of scan_in hold at %.1f ns input delay and %.2f ns at 0 ns",
-                             chain, head_group(chain), head_flop_rise[chain], head_change[chain], head_change[chain] - INPUT_AT,
-                             head_flop_rise[chain] - head_change[chain], INPUT_AT, head_flop_rise[chain] - head_change[chain] + INPUT_AT);
-                end
+            if ((pattern + 1) % 64 == 0 || pattern + 1 == patterns) begin
+                $display("parallel pattern %0d of %0d captured", pattern + 1, patterns);
+                $fflush();
             end
-            heads_in_time = late_heads == "";
-            if (heads_in_time) late_heads = " none";
-            report(heads_in_time, $sformatf("scan_in hold: the elements that take scan_in close up to %.2f ns into the cycle, scan_in reaches them from %.2f ns, late chains:%s",
-                                            latest_head, earliest_change, late_heads));
-            report(mux_switch_errors == 0 && pin_switch_errors == 0,
-                   $sformatf("R6: every group clock low from %.2f ns, %0d mux switches and %0d scan_en changes with a clock high",
-                             latest_fall, mux_switch_errors, pin_switch_errors));
         end
-        check_capture();
-        $display("shift_tb: %0d passed, %0d failed", passed, failed);
-        $finish;
-    end
+    endtask
+
+    // Report the stagger and the scan_in hold of the heads
+    task automatic report_shift_timing();
+        steps = "";
+        staggered = 1'b1;
+        for (int step = 1; step < GROUP_COUNT; step++) begin
+            steps = {steps, $sformatf(" %.2f-%.2f", step_min[step], step_max[step])};
+            if (step_min[step] < 0.5) staggered = 1'b0;
+        end
+        report(staggered, $sformatf("stagger: group clocks rise %.2f ns after the test clock, steps of%s ns",
+                                    rise_at[0], steps));
+        late_heads = "";
+        latest_head = 0.0;
+        earliest_change = PERIOD;
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+            if (head_rise[chain] > latest_head) latest_head = head_rise[chain];
+            if (head_change[chain] < earliest_change) earliest_change = head_change[chain];
+            if (head_rise[chain] >= head_change[chain]) late_heads = {late_heads, $sformatf(" %0d", chain)};
+        end
+        // Give each chain's head group and the hold that its scan_in would need without a lockup latch
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+            if (head_flop_rise[chain] == 0.0) begin
+                $display("chain %0d: head in group %0d on the falling edge", chain, head_group(chain));
+            end else begin
+                $display("chain %0d: head in group %0d clocked at %.2f ns, scan_in reaches the chain at %.2f ns, %.2f ns after its pin; a head without a latch needs %.2f ns of scan_in hold at %.1f ns input delay and %.2f ns at 0 ns",
+                         chain, head_group(chain), head_flop_rise[chain], head_change[chain], head_change[chain] - INPUT_AT,
+                         head_flop_rise[chain] - head_change[chain], INPUT_AT, head_flop_rise[chain] - head_change[chain] + INPUT_AT);
+            end
+        end
+        heads_in_time = late_heads == "";
+        if (heads_in_time) late_heads = " none";
+        report(heads_in_time, $sformatf("scan_in hold: the elements that take scan_in close up to %.2f ns into the cycle, scan_in reaches them from %.2f ns, late chains:%s",
+                                        latest_head, earliest_change, late_heads));
+    endtask
 
 endmodule

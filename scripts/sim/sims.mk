@@ -19,7 +19,8 @@ sim-mbist:
 sim-reset:
 	SIM_DB=$(SIM_DB) scripts/sim/reset.sh
 
-# Cut chain 4, then tie a scan enable low and delay a clock pin in chains 2 and 7
+# Cut chain 4, tie a scan enable low and delay a clock pin in chains 2 and 7, then clock the output link's beat
+# registers late, which only the capture compare can see
 sim-shift-fails:
 	@mkdir -p $(SIM_BAD)
 	SIM_DB=$(SIM_DB) DAMAGE=cut DAMAGED_DB=$(SIM_BAD)/chain_cut.odb $(SIM_OPENROAD) tests/cases/damage_chains.tcl \
@@ -30,6 +31,10 @@ sim-shift-fails:
 		> $(SIM_BAD)/chain_timing.log 2>&1 || (tail -5 $(SIM_BAD)/chain_timing.log; exit 1)
 	scripts/sim/expect_failure $(SIM_BAD)/shift_chain_timing.log "R4" "chain 2 shift" "chain 7 shift" -- \
 		env SIM_DB=$(SIM_BAD)/chain_timing.odb SIM_OUT=$(SIM_BAD)/shift_chain_timing scripts/sim/shift.sh
+	SIM_DB=$(SIM_DB) DAMAGE=capture DAMAGED_DB=$(SIM_BAD)/beat_clocks.odb $(SIM_OPENROAD) tests/cases/damage_chains.tcl \
+		> $(SIM_BAD)/beat_clocks.log 2>&1 || (tail -5 $(SIM_BAD)/beat_clocks.log; exit 1)
+	scripts/sim/expect_failure $(SIM_BAD)/shift_beat_clocks.log "capture: [1-9][0-9]* of" -- \
+		env SIM_DB=$(SIM_BAD)/beat_clocks.odb SIM_OUT=$(SIM_BAD)/shift_beat_clocks scripts/sim/shift.sh
 
 # A stuck cell in u_coef1 must fail that memory alone
 sim-mbist-fails:
