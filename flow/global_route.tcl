@@ -81,6 +81,14 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -ski
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repair_timing.rpt
+
+# Repair slew and load once more on the rerouted nets. After the setup repair and its reroute, ten macro inputs
+# that had met their limit were over it again, up to 0.70 ns against 0.38 ns.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repair_final.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/grt_electrical.rpt
