@@ -174,9 +174,10 @@ if {!$test_mode_on} {
 
 # Likewise no register takes its scan input while scan_en is low, so the setup of a chain head's scan input
 # from its scan_in pin is false in the functional modes. The head of chain 0 is the output link's falling-edge
-# divider beside the east pads, half a period from the south pad. The hold check stays.
+# divider beside the east pads, half a period from the south pad. The hold check stays. A head on the input link's
+# clock keeps the one-period bound of its crossing instead, which a false path would override.
 if {!$test_mode_on} {
-    set_false_path -setup -from $scan_inputs
+    set_false_path -setup -from $scan_inputs -to [get_clocks {clk olink_*} -quiet]
 }
 
 # Asynchronous inputs
