@@ -12,13 +12,14 @@ set_false_path -from [get_clocks olink_*]
 # Buffer the long nets to the kit's slew, capacitance and fanout limits, then repair setup at the slow corner by
 # buffering and sizing. The nets that these repairs create have no parasitics until they are routed, so a buffer
 # sized on its pins alone comes out too small: one sg13g2_buf_1 drove 535 fF on the third routed chip (run record
-# Third routed chip). The two smallest buffers are left out here.
+# Third routed chip). The two smallest buffers are left out here, and so are the delay cells, which the repair
+# otherwise takes for the smallest buffers left: a dlygate4sd3_1 as a fanout buffer into 640 fF cost 3.8 ns.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_vt_swap
 
-# Repair hold with buffers alone, the small ones allowed again
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Repair hold with buffers and delay cells, the small ones allowed again
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -match_cell_footprint -skip_pin_swap \
     -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_last_gasp -skip_vt_swap

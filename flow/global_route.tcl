@@ -66,7 +66,7 @@ if {$::env(ALLOW_OVERFLOW)} {
 # slow corner's value at the fast one, and the ECO stage times the link one corner at a time.
 set_false_path -to [get_clocks olink_*]
 set_false_path -from [get_clocks olink_*]
-set_dont_use sg13g2_buf_1
+set_dont_use {sg13g2_buf_1 sg13g2_dlygate*}
 set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
 estimate_parasitics -global_routing
 puts "global route before repair: setup WNS [format %.3f [sta::worst_slack -max -corner slow]] ns,\
