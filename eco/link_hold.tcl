@@ -1,4 +1,6 @@
 # Delay cells ahead of the output link's registers that miss hold
+# Each endpoint is brought to 0.1 ns of hold slack. At 0.05 ns, olink_data[6] ended 2 ps short at the fast corner
+# once the second ECO round had rerouted around it.
 # The slacks come from flow/link_hold.tcl, with one corner loaded per session. Each dlygate4sd1 is counted at
 # 0.08 ns, its delay at the fast corner under light load.
 set slacks {}
@@ -15,7 +17,7 @@ foreach corner {slow fast} {
 }
 set cells 0
 dict for {pin slack} $slacks {
-    set count [expr {int(ceil((0.05 - $slack) / 0.08))}]
+    set count [expr {int(ceil((0.1 - $slack) / 0.08))}]
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] -buffer_name eco_link_hold \
             -net_name eco_link_hold_net

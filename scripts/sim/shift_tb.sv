@@ -36,6 +36,7 @@ module shift_tb;
     string response_file;
     string quiet_file;
     int patterns;
+    int loads;
     int sequence_length;
 
     task automatic report(input bit ok, input string text);
@@ -286,6 +287,165 @@ module shift_tb;
         for (int index = 0; index < SCAN_FLOPS; index++) parallel_fill[index] = fill_bit(pattern, index);
     endfunction
 
+    // Register names of the scan flip-flops without the cell suffix. A flip-flop that resets to one is mapped
+    // onto a resetting cell with its state inverted, so a load writes the complement.
+    string register_name [0:SCAN_FLOPS-1];
+    bit    stored_inverted [0:SCAN_FLOPS-1];
+    int    missing_bits = 0;
+    logic [0:SCAN_FLOPS-1] fill;
+
+    task automatic name_registers();
+        for (int index = 0; index < SCAN_FLOPS; index++) begin
+            string name = flop_name(index);
+            int cut = name.len();
+            stored_inverted[index] = 1'b0;
+            for (int at = 0; at + 1 < name.len(); at++) begin
+                if (name.substr(at, at + 1) == "$_" && cut == name.len()) cut = at;
+                if (at + 2 < name.len() && name.substr(at, at + 2) == "PN1") stored_inverted[index] = 1'b1;
+            end
+            register_name[index] = name.substr(0, cut - 1);
+        end
+    endtask
+
+    // Write the low width bits of a register into the fill under construction
+    task automatic set_register(input string register, input int width, input bit [63:0] value);
+        int found = 0;
+        string prefix = {register, "["};
+        for (int index = 0; index < SCAN_FLOPS; index++) begin
+            string name = register_name[index];
+            int bit_index = -1;
+            if (name == register) begin
+                bit_index = 0;
+            end else if (name.len() > prefix.len() && name.substr(0, prefix.len() - 1) == prefix
+                         && name.substr(name.len() - 1, name.len() - 1) == "]") begin
+                string digits = name.substr(prefix.len(), name.len() - 2);
+                bit_index = digits.atoi();
+            end
+            if (bit_index < 0 || bit_index >= width) continue;
+            fill[index] = value[bit_index] ^ stored_inverted[index];
+            found++;
+        end
+        if (found != width) begin
+            missing_bits++;
+            $display("directed loads: %0d of %0d bits of %s found among the scan flip-flops", found, width, register);
+        end
+    endtask
+
+    // SPI slave at the rising sclk edge of the last data bit of a write, so that host_valid rises at the next
+    // capture edge. The data register shifts mosi in at that edge.
+    task automatic spi_last_bit(input bit [2:0] space, input bit [15:0] address, input bit [15:0] data,
+                                input bit mosi);
+        set_register("u_core.u_spi.u_pin_sync.q", 3, {mosi, 2'b11});
+        set_register("u_core.u_spi.u_pin_sync.sync_stage1", 3, {mosi, 2'b11});
+        set_register("u_core.u_spi.sclk_last", 1, 0);
+        set_register("u_core.u_spi.bit_count", 7, 87);
+        set_register("u_core.u_spi.host_write", 1, 1);
+        set_register("u_core.u_spi.host_space", 3, space);
+        set_register("u_core.u_spi.command", 4, 0);
+        set_register("u_core.u_spi.host_addr", 16, address);
+        set_register("u_core.u_spi.host_wdata", 16, data);
+        set_register("u_core.u_regs.halt", 1, 0);
+    endtask
+
+    // Input link with one word waiting in the FIFO for a frame under way
+    task automatic link_word(input bit [16:0] word, input int beats);
+        set_register("u_core.u_ilink.in_frame", 1, 1);
+        set_register("u_core.u_ilink.forwarding", 1, 1);
+        set_register("u_core.u_ilink.beat_count", 5, beats);
+        set_register("u_core.u_ilink.u_fifo.u_write_gray_sync.q", 4, 1);
+        set_register("u_core.u_ilink.u_fifo.u_write_gray_sync.sync_stage1", 4, 1);
+        set_register("u_core.u_ilink.u_fifo.storage[0]", 17, word);
+        set_register("u_core.u_regs.halt", 1, 0);
+        set_register("u_core.u_servo.servo_busy", 1, 1);
+    endtask
+
+    // Directed loads start from the reset state and set up an enable that random fills rarely reach, with the
+    // register behind it holding the complement of its next value
+    localparam int DIRECTED_LOADS = 16;
+
+    logic [0:SCAN_FLOPS-1] directed_fills [DIRECTED_LOADS];
+
+    task automatic make_directed_fills();
+        for (int load = 0; load < DIRECTED_LOADS; load++) begin
+            fill = '0;
+            case (load)
+                // CTRL write refused while no coefficients are valid, which also sets learn_en
+                0: spi_last_bit(3'd0, 16'd2, 16'h0001, 1'b0);
+                // commit
+                1: spi_last_bit(3'd0, 16'd3, 16'h0000, 1'b1);
+                // scan of 1,023 samples over registers that hold 1,024
+                2: begin
+                    spi_last_bit(3'd0, 16'd4, 16'h01FF, 1'b1);
+                    set_register("u_core.u_regs.scan_length", 11, 11'h400);
+                    set_register("u_core.u_seq.scan_length_q", 11, 11'h400);
+                    set_register("u_core.u_seq.scan_count", 11, 11'h7FF);
+                end
+                // scan of length zero
+                3: spi_last_bit(3'd0, 16'd4, 16'h0000, 1'b0);
+                // write to the active filter bank
+                4: spi_last_bit(3'd1, 16'h0000, 16'h0000, 1'b0);
+                // trace write over a request register that holds the complement
+                5: begin
+                    spi_last_bit(3'd3, 16'h0B55, 16'h0000, 1'b0);
+                    set_register("u_core.u_regs.mem_space", 3, 3'b100);
+                    set_register("u_core.u_regs.mem_axis", 3, 3'b010);
+                    set_register("u_core.u_regs.mem_addr", 9, 9'h0AA);
+                end
+                // sclk rising in the address field
+                6: begin
+                    set_register("u_core.u_spi.u_pin_sync.q", 3, 3'b001);
+                    set_register("u_core.u_spi.u_pin_sync.sync_stage1", 3, 3'b011);
+                    set_register("u_core.u_spi.bit_count", 7, 12);
+                    set_register("u_core.u_spi.host_addr", 16, 16'h5555);
+                end
+                // end marker of a good frame while the servo result is ready
+                7: begin
+                    link_word(17'h10000, 24);
+                    set_register("u_core.u_servo.result_ready", 1, 1);
+                    set_register("u_core.u_regs.frame_count", 32, 32'hFFFFFFFF);
+                end
+                // Last beat of each axis, 16'h7FFF in beat_data and 16'h8000 next in the FIFO over a lower position of
+                // 16'h8000, so the error goes from all ones to zero
+                8, 9, 10, 11, 12, 13: begin
+                    link_word(17'h08000, 4 * (load - 8) + 3);
+                    set_register("u_core.u_ilink.beat_valid", 1, 1);
+                    set_register("u_core.u_ilink.beat_index", 5, 4 * (load - 8) + 3);
+                    set_register("u_core.u_ilink.beat_data", 16, 16'h7FFF);
+                    set_register("u_core.u_servo.position_low", 16, 16'h8000);
+                    set_register("u_core.u_servo.upper_borrowed", 17, 17'h1FFFF);
+                end
+                // third beat of axis 0 next in the FIFO over the complement of its upper difference
+                14: begin
+                    link_word(17'h01234, 2);
+                    set_register("u_core.u_ilink.beat_valid", 1, 1);
+                    set_register("u_core.u_ilink.beat_index", 5, 1);
+                    set_register("u_core.u_servo.upper_difference", 17, 17'h1EDCB);
+                end
+                // good frame of the last scan sample with learning on, which starts the update
+                15: begin
+                    set_register("u_core.u_ilink.frame_good", 1, 1);
+                    set_register("u_core.u_servo.err_valid", 1, 1);
+                    set_register("u_core.u_seq.frame_in_scan", 1, 1);
+                    set_register("u_core.u_seq.scan_running", 1, 1);
+                    set_register("u_core.u_seq.scan_length_q", 11, 1);
+                    set_register("u_core.u_regs.halt", 1, 0);
+                    set_register("u_core.u_regs.learn_en", 1, 1);
+                    set_register("u_core.u_regs.update_cycles", 32, 32'hFFFFFFFF);
+                end
+            endcase
+            directed_fills[load] = fill;
+        end
+    endtask
+
+    // Booth digit 6 of the matrix multiplier takes coefficient bits 13 to 11, which are all the sign of the
+    // upper half, or zero and bit 11 of the lower half, so it is never a two
+    function automatic string constant_reason(input int index);
+        if (register_name[index] == "u_core.u_servo.u_matrix.u_multiplier.digit_two[6]") begin
+            return "D stays low, since Booth digit 6 of the matrix multiplier is never two for a 12-bit coefficient half";
+        end
+        return "";
+    endfunction
+
     // Place each unloaded bit of the serial pattern at its flip-flop. The falling-edge heads pass their bit on
     // within the cycle, so they are not unloaded and stay z.
     task automatic keep_serial_response();
@@ -317,24 +477,37 @@ module shift_tb;
         $display("capture: %0d responses written to %s", responses.size(), response_file);
     endtask
 
-    // Report the flip-flops whose D never changed at a capture edge, apart from those that cannot by structure
+    localparam int CONSTANT_FLOPS = 1;
+
+    function automatic string kind_reason(input int kind, input int index);
+        if (kind > STILL_KINDS) return constant_reason(index);
+        return still_reason(kind);
+    endfunction
+
+    // Report the flip-flops whose D never changed at a capture edge, apart from those that cannot by structure or
+    // by their logic
     task automatic report_data_changes();
         int quiet = 0;
         int fed = 0;
         int still = 0;
         int changed_still = 0;
         string quiet_names = "";
-        int kind_count [STILL_KINDS + 1];
-        string kind_examples [STILL_KINDS + 1];
+        int kind_count [STILL_KINDS + 2];
+        string kind_examples [STILL_KINDS + 2];
+        int constant_found = 0;
         int file;
-        for (int kind = 0; kind <= STILL_KINDS; kind++) begin
+        for (int kind = 0; kind <= STILL_KINDS + 1; kind++) begin
             kind_count[kind] = 0;
             kind_examples[kind] = "";
         end
         file = $fopen(quiet_file, "w");
         for (int index = 0; index < SCAN_FLOPS; index++) begin
             int kind = still_kind(index);
-            if (!data_changed[index] && kind != 0) $fdisplay(file, "%s: %s", flop_name(index), still_reason(kind));
+            if (kind == 0 && constant_reason(index) != "") begin
+                kind = STILL_KINDS + 1;
+                constant_found++;
+            end
+            if (!data_changed[index] && kind != 0) $fdisplay(file, "%s: %s", flop_name(index), kind_reason(kind, index));
             if (!data_changed[index] && kind == 0) $fdisplay(file, "%s: D never changed at a capture edge", flop_name(index));
             if (kind != 0) begin
                 still++;
@@ -354,10 +527,14 @@ module shift_tb;
             $display("data changes: %0d scan flip-flops cannot change at a capture edge, %s, for example%s",
                      kind_count[kind], still_reason(kind), kind_examples[kind]);
         end
-        report(changed_still == 0, $sformatf("data changes: %0d of the %0d scan flip-flops that cannot change by structure changed D at a capture edge",
+        $display("data changes: %0d scan flip-flops cannot change at a capture edge by their logic,%s",
+                 kind_count[STILL_KINDS + 1], kind_examples[STILL_KINDS + 1]);
+        report(constant_found == CONSTANT_FLOPS, $sformatf("data changes: %0d of the %0d flip-flops held by their logic found among the scan flip-flops",
+                                                           constant_found, CONSTANT_FLOPS));
+        report(changed_still == 0, $sformatf("data changes: %0d of the %0d scan flip-flops that cannot change by structure or logic changed D at a capture edge",
                                              changed_still, still));
         report(quiet == 0, $sformatf("data changes: %0d of %0d other scan flip-flops saw D change at one of %0d capture edges of %0d loads, %0d never did (all in %s)%s",
-                                     fed - quiet, fed, captures, patterns + 1, quiet, quiet_file, quiet_names));
+                                     fed - quiet, fed, captures, patterns + DIRECTED_LOADS + 1, quiet, quiet_file, quiet_names));
     endtask
 
     initial begin
@@ -380,6 +557,8 @@ module shift_tb;
             head_change[chain] = PERIOD;
             head_flop_rise[chain] = 0.0;
         end
+        name_registers();
+        make_directed_fills();
         run_name = !timed ? "zero-delay capture" : shift_only ? "slow-corner shift" : "slow-corner capture";
         $display("shift_tb: %s run, %0d chains up to %0d cycles long", run_name, CHAIN_COUNT, LONGEST_CHAIN);
         $fflush();
@@ -449,20 +628,23 @@ module shift_tb;
         keep_serial_response();
 
         // Load the first parallel pattern after the last shift edge. Run each one for a few capture cycles with
-        // the link and SPI pins moving, and load the next in the last of them.
+        // the link and SPI pins moving, and load the next in the last of them. The directed loads follow with
+        // the pins idle.
+        loads = patterns + DIRECTED_LOADS;
         fork
             begin
                 #(LOAD_AT);
-                load_flop_states(parallel_fill(0));
+                load_flop_states(next_fill(0));
             end
         join_none
         tester_cycle(8'd0, 1'b0);
         note_stagger();
-        for (int pattern = 0; pattern < patterns; pattern++) begin
+        for (int pattern = 0; pattern < loads; pattern++) begin
             for (int step = 1; step <= sequence_length; step++) begin
-                capture_cycle(pattern + 1 == patterns && step == sequence_length, pin_values(pattern, step),
-                              pattern + 1 < patterns && step == sequence_length,
-                              step == sequence_length ? parallel_fill(pattern + 1) : '0);
+                capture_cycle(pattern + 1 == loads && step == sequence_length,
+                              pattern < patterns ? pin_values(pattern, step) : IDLE_PINS,
+                              pattern + 1 < loads && step == sequence_length,
+                              step == sequence_length ? next_fill(pattern + 1) : '0);
                 responses.push_back(captured);
             end
             if ((pattern + 1) % 64 == 0 || pattern + 1 == patterns) begin
@@ -470,7 +652,14 @@ module shift_tb;
                 $fflush();
             end
         end
+        $display("directed loads: %0d captured", DIRECTED_LOADS);
+        report(missing_bits == 0, $sformatf("directed loads: %0d registers with bits missing from the scan flip-flops", missing_bits));
     endtask
+
+    function automatic logic [0:SCAN_FLOPS-1] next_fill(input int load);
+        if (load < patterns) return parallel_fill(load);
+        return directed_fills[load - patterns];
+    endfunction
 
     // Report the stagger and the scan_in hold of the heads
     task automatic report_shift_timing();

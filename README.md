@@ -82,7 +82,7 @@ commit b290b02, with the RTL of commit 8703646.
 | global-route overflow, router violations, antennas | none | 0, 0, 0 | run record Third routed chip |
 | LVS | clean | pass | run record Third routed chip |
 | DRC | clean | pass, no marker | run record Third routed chip |
-| scan shift simulation, all chains | pass | 8 of 8 chains at the slow corner, capture matches (0 of 13,629,947 bits in 2,049 responses), 261 scan flip-flops never see D change at a capture edge | `make sim-shift` on the third routed chip's final database |
+| scan shift simulation, all chains | pass | pass: 8 of 8 chains at the slow corner, capture matches (0 of 14,055,675 bits in 2,113 responses), all 5,653 scan flip-flops that a capture edge can change see D change | `make sim-shift` on the third routed chip's final database |
 | MBIST simulation, all 14 macros | pass | pass | run record Third routed chip |
 | four-state reset simulation | no control output unknown | pass | run record Third routed chip |
 
@@ -99,20 +99,23 @@ constraints, and the flow from synthesis to GDS on the derived outline, with its
 views, measurements and netlist simulations, run by one `make signoff`.
 
 Open, each in `signoff/pending` with its figure: setup at the slow corner and the slew and capacitance of some
-nets, behind fanout buffers that the ECO sizes with no wire load on the nets it creates; the core skew at the
-slow corner; and the scan flip-flops whose data the shift simulation's capture patterns never change.
+nets, behind fanout buffers that the ECO sizes with no wire load on the nets it creates; and the core skew at the
+slow corner.
 
 Known weaknesses found by probes:
 
 - The shift simulation finds a hold miss at capture only where its patterns change the data at the capture edge. It
-  captures a serial pattern and 512 weighted random loads put straight into the flip-flops, each run for four
-  capture cycles with the link and SPI pins moving, and compares the 2,049 responses with its zero-delay run. A
-  late clock on the sixteen output link beat registers now fails it (`make sim-shift-fails`). On the third routed
-  chip 261 of the 5,654 scan flip-flops that a capture edge can change never see their D change, so a hold miss
-  there stays unseen: 152 of the servo's error registers, the frame counter, the update cycle counter, the scan
-  length and count, the control registers written over SPI and nine others. Their enables need a whole input frame
-  or SPI write, which random loads rarely set up. The other 998 cannot change by structure, and the script names
-  why.
+  captures a serial pattern, 512 weighted random loads with the link and SPI pins moving and 16 directed loads, all
+  put straight into the flip-flops and run for four capture cycles, and compares the 2,113 responses with its
+  zero-delay run. The directed loads set up the enables that random loads rarely reach: the SPI slave at the last
+  bit of a register or trace write and in the address field, the input link at a frame's end marker and at the last
+  beat of each axis, and the last sample of a scan with learning on. The registers behind each enable are loaded
+  with the complement of their next value. In `make sim-shift` on the third routed chip's final database all 5,653
+  scan flip-flops that a capture edge can change see their D change, so a hold miss at any of them is seen if it
+  corrupts that change. A late clock on the sixteen output link beat registers fails the simulation
+  (`make sim-shift-fails`). The other 999 cannot change, and the script names why: 998 by structure, and Booth
+  digit 6 of the servo's matrix multiplier by its logic, because a 12-bit coefficient half never recodes to a two
+  in that digit.
 - In RTL simulation from a random start, an asynchronous reset that is already low at time zero makes no edge, so
   the output link's beat registers, whose divided clock stops during reset, can keep their start value until the
   third `clk` edge after reset. Netlist simulation and the silicon act on the reset's level, and `signoff`'s bench
