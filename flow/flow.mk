@@ -61,8 +61,8 @@ define stamp
 endef
 
 # Run-time copies of the macros' Liberty with a usable A_DOUT load limit. The slow view also takes the fast
-# view's input slew limit of 0.38 ns in place of 0.595 ns: the resizer judges slew at the slow corner, and on
-# the third routed chip 41 macro inputs met the slow limit and missed the fast one.
+# view's input slew limit of 0.38 ns in place of 0.595 ns: the resizer judges slew at the slow corner, and after
+# repair at global route four A_ADDR pins were left over the fast one.
 $(FLOW_OUT)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' \

@@ -20,16 +20,22 @@ part() {
 }
 
 # The measurements read sign-off's own parasitics, so they follow the main run. With RECORD=1 the main run
-# writes its figures to runs/signoff.csv. With RELEASE=1 a run at the release bars goes beside it, recording its
-# own figures too, since its record item would otherwise read a file that the main run is still to write.
+# writes its figures to runs/signoff.csv. With RELEASE=1 a run at the release bars follows too: it compares its
+# figures with the record, and signoff writes no record in a release run, so it starts once the main run has
+# written runs/signoff.csv. With RELEASE=1 alone it compares with the committed record and starts at once.
 parts=(signoff ir_update measure signoff_shift ir_shift handoff scan_def sims)
 record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
+release_run() {
+    part release signoff run "$CONFIG" -j "${RELEASE_THREADS:-6}" --release --out "${SIGNOFF_OUT}_release"
+}
 main_run() {
     part signoff signoff run "$CONFIG" -j "$SIGNOFF_THREADS" "${record[@]}" --out "$SIGNOFF_OUT"
+    [ "${RELEASE:-0}" = 1 ] && [ "${RECORD:-0}" = 1 ] && release_run &
     part ir_update python3 scripts/measure/ir_summary.py "$SIGNOFF_OUT"
     part measure make --no-print-directory -f Makefile measure MEASURE_DB="$FLOW_OUT/6_final.odb" \
         MEASURE_GDS="$FLOW_OUT/6_final.gds" MEASURE_DEF="$FLOW_OUT/6_final.def" MEASURE_SPEF_DIR="$SIGNOFF_OUT/parasitics"
+    wait
 }
 views() {
     part handoff make --no-print-directory -f Makefile handoff
@@ -38,7 +44,7 @@ views() {
 }
 if [ "${RELEASE:-0}" = 1 ]; then
     parts+=(release)
-    part release signoff run "$CONFIG" -j "${RELEASE_THREADS:-6}" --release --record --out "${SIGNOFF_OUT}_release" &
+    [ "${RECORD:-0}" = 1 ] || release_run &
 fi
 main_run &
 shift_run() {
