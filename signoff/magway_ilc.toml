@@ -156,3 +156,10 @@ scheme = "other"
 from = ["scan_in"]
 to = ["scan_head*"]
 reason = "scan input, taken only in shift, where it is timed as a port of the test clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_ilink.armed"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "chain 6 ends on the input link's armed register; in the functional modes a scan output only repeats the last register of its chain, which nobody reads there, and the constraints make it a false path"
