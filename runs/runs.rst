@@ -136,8 +136,23 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 0
      - 990,443
+   * - release 1.0: per-strip selects, masks and address registers, repair at global route, two ECO rounds,
+       a bond pad on every pad, one ``make signoff`` from a fresh clone
+     - ae07015, 08494e5
+     - ECO, GDS, sign-off
+     - 0.000
+     - 0.0
+     - 0.073
+     - 0
+     - 0
+     - 1,025,943
 
 The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
-placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip, Second routed chip, Clean-checkout sign-off and Third
-routed chip, and the
-experiments between them in the run record Routability of the three-lane placement.
+placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip,
+Second routed chip, Clean-checkout sign-off, Third routed chip and Release 1.0 sign-off, and the experiments
+between them in the run record Routability of the three-lane placement. The release row's setup WNS of 0.000 ns
+is that of a lockup latch that borrows; its worst path into a flip-flop has 0.052 ns.
+
+The closure of the third routed chip's misses, class by class, is in the run records Setup at the slow corner,
+Slew and capacitance, Core-domain skew and Surviving mutants, and release 1.0 in the run record Release 1.0
+sign-off.

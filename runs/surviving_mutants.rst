@@ -103,3 +103,7 @@ as survivors.
 
 The stagger model costs the gate-level bench about a third more time on the final netlist (1,283 s against
 998 s).
+
+The release run (run record Release 1.0 sign-off, commit 08494e5) drew the same mutants and caught 28 of 30 and 20
+of 20; mutants 5 and 10 are its two survivors. Neither was shown equivalent by a proof, so both rest on the
+argument above.

@@ -1,0 +1,102 @@
+Slew and capacitance
+====================
+
+Sign-off judges every pin's slew and capacitance against the kit's limits in every mode at every corner. The
+output pads, which face the board, and the macros' ``A_DOUT`` pins are listed under ``[[timing.macro_pin]]`` with
+their reasons. This record follows the misses from the third routed chip (commit b290b02) to the release build
+(run record Release 1.0 sign-off, commit 08494e5).
+
+Before
+------
+
+Sign-off on the third routed chip::
+
+    fail slew/func/slow_1p08V_125C 165 pins over; worst u_core.u_err[2].u_sram.g_macro.u_macro/A_BM[31] 2.658 ns
+        (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C 31 pins over; worst fanout22668/X 615.4 fF (at most 300)
+    fail slew/func/fast_1p32V_m40C 20 pins over; worst u_core.u_err[2].u_sram.g_macro.u_macro/A_BM[31] 0.9248 ns
+        (at most 0.38)
+
+Causes
+------
+
+- One byte-mask register drove the 192 ``A_BM`` pins of six macros, each half-word bit reaching 32 pins along a
+  784 um pin edge, and one register each address bit of six macros across the die.
+- The ECO's repair sized the buffers it inserted on pin loads alone (see the run record Setup at the slow
+  corner), and nothing repaired the nets it created.
+- The resizer judges slew at the slow corner, where the macros' inputs allow 0.595 ns, while the fast views allow
+  0.38 ns. On the third routed chip one macro input (``u_ff[4]`` ``A_ADDR[5]``) was over the fast limit alone,
+  and at global route on the per-strip registers four ``A_ADDR`` pins were left at 0.42 to 0.52 ns against
+  0.38 ns after repair. The commit message of d8288e8 and the comment beside the library rule gave 41 pins for
+  the third chip; that figure counted report lines, and most of those pins were over the slow limit as well.
+
+Fixes
+-----
+
+- Each strip has its own byte-mask and address registers beside its macro pins (commits 28cf1e7 and ae07015).
+  At global route on those commits the ``A_BM`` pins no longer appear among the misses.
+- The flow's run-time copies of the slow macro views take the fast views' input slew limit of 0.38 ns (commit
+  d8288e8), so every repair holds the macro inputs to the tighter limit.
+- Slew, capacitance and fanout are repaired on global-route parasitics before detailed routing, again after the
+  setup repair there (commits a3dd70a and 24f23d2), and in two ECO rounds on extracted parasitics, the second on
+  the first round's routed result. The ECO leaves out the smallest buffers and the delay cells (commit db94c41).
+
+At global route of the release build::
+
+    before repair: 39 core pins over slew, none over capacitance or fanout; worst
+        u_core.u_ff[2].u_sram.g_macro.u_macro/A_ADDR[0]    0.38    0.85   -0.47 (VIOLATED)
+    global route after repair: setup WNS 0.000 ns, TNS 0.000 ns at the slow corner, 6 core pins over a slew,
+        capacitance or fanout limit
+        u_core.u_ff[5].u_sram.g_macro.u_macro/A_ADDR[5]    0.38    0.66   -0.28 (VIOLATED)
+
+The first line counts the flow's own report ahead of the repair (``grt_electrical_before.rpt``, pads left out). The
+six pins left are macro address and write-enable inputs at the fast views' limit.
+
+After
+-----
+
+The ECO's first round repaired 50 slew, 59 fanout and 42 capacitance violations, and its second round, on the
+first round's extraction, found 105 pins over a limit and repaired 122 nets. Sign-off of the release build still
+finds::
+
+    fail slew/func/slow_1p08V_125C: 42 pins over; worst ANTENNA_517/A 3.46 ns (at most 2.507),
+        u_core.u_seq.c0_din[13]$_DFF_P_/D 3.46 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 26 pins over; worst place17732/X 704.2 fF (at most 600),
+        place14016/X 680.2 fF (at most 600)
+    fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_core.u_ff[5].u_sram.g_macro.u_macro/A_ADDR[3] 0.436 ns
+        (at most 0.38)
+
+The same counts stand in ``mbist``, ``shift`` and ``capture``, and fanout passes everywhere. The worst slew is on the
+net of ``fanout25186``, an ``sg13g2_buf_4`` that drives nine pins, three of them antenna diodes, over 470 x 975 um.
+The worst capacitance is at ``place17732``, an ``sg13g2_buf_2`` from placement whose net spans 315 x 291 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins over their limit
+     - Third routed chip
+     - Release 1.0
+   * - slew, slow corner
+     - 165 (worst 2.658 ns at ``u_err[2]`` ``A_BM[31]``)
+     - 42 (worst 3.46 ns on the net of ``fanout25186``)
+   * - capacitance, slow corner
+     - 31 (worst 615 fF at an ECO fanout buffer)
+     - 26 (worst 704 fF at ``place17732``)
+   * - slew, typical corner
+     - 26
+     - 9 (and 11 over capacitance)
+   * - slew, fast corner
+     - 20
+     - 1 (``u_ff[5]`` ``A_ADDR[3]``, 0.436 ns)
+   * - capacitance, fast corner
+     - 9
+     - 0
+
+The ``A_BM`` misses are gone. The worst slew is now 3.46 ns against a cell input's 2.507 ns (138% of its
+limit), where the third chip's was 2.658 ns against a macro input's 0.595 ns (447%), but the slow-corner counts
+fell only from 165 and 31 to 42 and 26: the misses moved to long nets of repair and placement buffers in the
+core. The class stays open in ``signoff/pending`` with these figures after three attempts (the
+per-strip registers, the tighter macro limit, and repair at global route with a second ECO round). What limits it
+is that each round repairs the nets it changes before they are routed and nothing checks the routed result of the
+last round: the second round's own extraction found 105 pins over after the first. A further round on the second
+round's extraction, or repair of those nets on global-route estimates of their new wires, was not tried.
