@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and again later
-by reading the plan against the requirements. Each row is a fault shown by a worked case, with the fix now in the
+The plan was reviewed before design work from the requirements and the plan alone, and again later by reading
+the plan against the requirements. Each row is a fault shown by a worked case, with the fix now in the
 design and the test or run that covers it. Every bench run named here passes on the RTL (``make bench``). A cover
 marked "open" has not been run yet.
 
@@ -20,8 +20,8 @@ marked "open" has not been run yet.
        at the slow corner
      - high
      - TDO changes after the rising TCK edge, a stated departure from IEEE 1149.1
-     - bench run ``test=test_access``; ``signoff`` slack on ``tdo`` in ``func`` and ``mbist``, 48.19 ns of setup
-       at the slow corner and 1.72 ns of hold at the fast corner (Third routed chip, commit b290b02)
+     - bench run ``test=test_access``; ``signoff`` slack on ``tdo`` in ``func`` and ``mbist``, 48.22 ns of setup
+       at the slow corner and 1.72 ns of hold at the fast corner (Release 1.0 sign-off, commit 08494e5)
    * - R2
      - A JTAG MBIST start under the running servo returns BIST data to the servo and overwrites coefficients
      - high
@@ -51,20 +51,23 @@ marked "open" has not been run yet.
      - A late group clock still high when ``scan_en`` switches makes an extra edge at the slow corner
      - high
      - test clock high only in the first quarter, ``scan_en`` changes at 30 ns, largest stagger about 5 ns
-     - netlist shift and capture simulation at slow-corner delays (run record First routed chip)
+     - netlist shift and capture simulation at slow-corner delays (run records First routed chip and Release 1.0
+       sign-off)
    * - R7
      - Beat registers clocked every ``clk`` cycle pair a launch with the wrong ``olink_clk`` edge, -3.33 ns
      - medium
      - beat registers on a rising-edge divided clock ``olink_launch`` in the right phase, no exception
-     - bench output link checker in every run (passes); ``signoff`` port budgets on ``olink_*`` met, 2.51 ns of
-       setup and 3.44 ns of hold at the slow corner, port skew 0.046 ns (Third routed chip, commit b290b02)
+     - bench output link checker in every run (passes); ``signoff`` port budgets on ``olink_*`` met, 1.73 ns of
+       setup at the slow corner and 3.98 ns of hold at the fast corner, port skew 0.036 ns (Release 1.0 sign-off,
+       commit 08494e5)
    * - R8
      - A 512-word March stream aliases on the 256-word macros and fails every good die
      - medium
      - the 256-word collar disables macro and compare while address bit 8 is set
      - bench run ``test=mbist``; netlist MBIST simulation on the final netlist, all 14 memories pass, and
-       ``signoff`` gate-level ``test=mbist`` with two injected faults on the final netlist (Third routed chip,
-       commit b290b02)
+       ``signoff`` gate-level ``test=mbist`` with two injected faults on the final netlist (Release 1.0 sign-off,
+       commit 08494e5); a stuck cell planted in ``u_coef1`` fails that memory alone in the netlist simulation
+       (``make sim-mbist-fails``, run by hand on the same layout)
    * - R9
      - At 12 lanes two windows on one port miss the scaled update time
      - medium
@@ -85,9 +88,9 @@ marked "open" has not been run yet.
      - medium
      - falling-edge registers at the head of a chain, followed by a lockup latch, behind a retiming register that
        holds its bit in capture
-     - netlist shift simulation through all eight chains (run records First routed chip and Third routed chip);
-       CI chain check, which fails a capturing register ahead of the head; ``signoff`` shift setup met at every
-       corner (run record Third routed chip)
+     - netlist shift simulation through all eight chains (run records First routed chip, Third routed chip and
+       Release 1.0 sign-off); CI chain check, which fails a capturing register ahead of the head; ``signoff``
+       shift setup met at every corner (run record Release 1.0 sign-off)
    * - R13
      - SPI rewrites coefficients in place and a frame runs with a mixed, possibly unstable set
      - medium
@@ -100,13 +103,15 @@ marked "open" has not been run yet.
      - macros 0.17 to 0.36 ns ahead after the tree; hold buffers 3.75% of the cell area; ``signoff`` hold in
        ``func`` misses at one endpoint, not a macro's; core skew 1.63 ns at the slow corner, missed (run record
        First routed chip); on the third routed chip macros 0.24 to 0.36 ns ahead, hold met in every mode, hold
-       buffers 2.21%, core skew 0.696 ns at the slow corner, missed (run record Third routed chip)
+       buffers 2.21%, core skew 0.696 ns at the slow corner, missed (run record Third routed chip); on release
+       1.0 macros 0.15 to 0.26 ns ahead, hold met in every mode, hold buffers 3.24%, core skew 0.711 ns at the
+       slow corner, missed (run record Release 1.0 sign-off)
    * - R15
      - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
      - medium
      - quarter-period phase stated, about 5 ns setup and 3.6 ns hold margin
-     - ``signoff`` port budgets on ``olink_*`` met at every corner, 2.51 ns of setup margin at the slow corner and
-       3.44 ns of hold margin (Third routed chip, commit b290b02)
+     - ``signoff`` port budgets on ``olink_*`` met at every corner, 1.73 ns of setup margin at the slow corner and
+       3.98 ns of hold margin at the fast corner (Release 1.0 sign-off, commit 08494e5)
 
 Second reading
 --------------
@@ -134,15 +139,18 @@ Second reading
    * - S3
      - ``scan_en`` changes 30 ns into the cycle but is timed as arriving by 10 ns
      - medium
-     - ``scan_en`` timed as a switching input arriving at 30 ns to every scan enable and stagger select
+     - ``scan_en`` timed as a switching input arriving at 30 ns to every scan enable; the stagger selects are held
+       by case analysis in ``capture``, so their path from ``scan_en`` is not timed
      - ``signoff`` setup and hold met in ``shift`` and ``capture`` at every corner, ``scan_en`` at 30 ns with
-       4.04 ns of setup margin at the slow corner in ``capture`` (Third routed chip, commit b290b02)
+       3.61 ns of setup margin at the slow corner and 0.22 ns of hold at the fast corner in ``capture``
+       (Release 1.0 sign-off, commit 08494e5); the stagger selects only by the netlist shift simulation's R6
+       rule, no select switch while a group clock is high
    * - S4
      - The workload dilutes the update's switching with the long recording phase
      - medium
      - power activity taken only over the update window that the workload run prints
      - ``signoff`` power and ir over the update window (2,717,070 to 3,904,973 ns of the run), 74.3 mW, static
-       drop 0.41% on ``VDD`` and 0.33% on ``VSS`` against 1.6% (Third routed chip, commit b290b02)
+       drop 0.51% on ``VDD`` and 0.35% on ``VSS`` against 1.6% (Release 1.0 sign-off, commit 08494e5)
    * - S5
      - An odd scan length lets a stale error reach the feedforward past the scan's end
      - medium

@@ -17,8 +17,9 @@ south side.
 
 The tables list the pads of each side in order, south and north from west to east, east and west from south to
 north. A position is the pad's centre along its side, in um from the die's south-west corner. A pad's bond pad,
-70 x 70 um, is centred at that position, 105 um inside the die edge (see Known limits). The floorplan script fixes
-the order and the spacing, and the positions are those of the third routed chip (commit b290b02). Signal inputs use
+70 x 70 um, is centred at that position, 105 um inside the die edge. The floorplan script fixes the order and
+the spacing, and the positions and pins below were checked against the final layout of release 1.0 (commit
+08494e5), in which every one of the 89 pads has its bond pad. Signal inputs use
 the kit's input pad, outputs its 30 mA output pad, and ``spi_miso`` and ``tdo`` its 30 mA tri-state pad.
 
 West side, 22 pads:
@@ -167,8 +168,8 @@ Board timing
 Each interface is timed at the pins against its own clock. Every input is assumed to be driven with the strength
 of the kit's ``sg13g2_buf_4``, and every output to drive the load in the table. The chip's timing was closed with
 250 ps of setup and 50 ps of hold uncertainty on every clock, and the cycle-to-cycle jitter of the board's clocks
-must stay within that. The margin column gives the slack that sign-off found on the third routed chip (commit
-b290b02), setup at the slow corner and hold at the fast corner unless noted.
+must stay within that. The margin column gives the slack that sign-off found on release 1.0 (commit 08494e5,
+run record Release 1.0 sign-off), setup at the slow corner and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -177,18 +178,17 @@ b290b02), setup at the slow corner and hold at the fast corner unless noted.
    * - Interface
      - What the board must meet
      - Load
-     - Margin, third routed chip
+     - Margin, release 1.0
    * - input link
      - ``ilink_valid`` and ``ilink_data`` change from 2 ns to 9 ns after each rising edge of ``ilink_clk`` (50 MHz
        at most) at the pins, and are stable for the rest of the period
      - inputs only
-     - 3.23 ns setup, 3.70 ns hold
+     - 4.36 ns setup, 3.59 ns hold
    * - output link
      - the receiver samples ``olink_valid`` and ``olink_data`` at the rising edge of ``olink_clk`` (60 MHz) and may
        need up to 7.5 ns of setup plus skew and 0 ns of hold before and after it at the pins
      - 10 pF on each of the 18 pins, matched between clock and data
-     - 2.51 ns setup, 3.44 ns hold (slow corner), so the data are stable from 10.0 ns before to 3.4 ns after each
-       rising edge
+     - 1.73 ns setup, 3.98 ns hold, so the data are stable from 9.2 ns before to 4.0 ns after each rising edge
    * - SPI
      - mode 0, ``spi_sclk`` period at least 100 ns with high and low times of at least 45 ns, ``spi_mosi``
        stable from 10 ns before to 20 ns after each rising edge, ``spi_cs_n`` low at least 50 ns before the first
@@ -200,7 +200,7 @@ b290b02), setup at the slow corner and hold at the fast corner unless noted.
      - ``tms`` and ``tdi`` change at most 40 ns after each rising edge of ``tck`` (10 MHz at most). ``tdo`` changes
        after the rising edge, and the probe samples it at the next rising edge.
      - 5 pF on ``tdo``
-     - ``tdo`` valid 6.6 ns after the rising edge (48.19 ns of setup margin) and held 1.72 ns after the next one
+     - ``tdo`` valid 6.5 ns after the rising edge (48.22 ns of setup margin) and held 1.72 ns after the next one
    * - status
      - ``stat_irq``, ``stat_fault``, ``stat_learn_busy`` and ``stat_scan_active`` change only at rising edges of
        ``clk`` and hold each level for at least two ``clk`` cycles, so the board samples them without ``clk``
@@ -292,8 +292,8 @@ high. Change ``tms`` and ``tdi`` at the falling edge of ``tck`` and sample ``tdo
      - 1, 0, 0, then 0 with each of the first n - 1 bits and 1 with the last, then 1, 0
 
 ``tdo`` changes after the rising edge of ``tck``, not after the falling edge as IEEE 1149.1 requires. A probe that
-samples at the rising edge reads the same bits. The netlist MBIST simulation of the third routed chip (commit
-b290b02) ran this procedure and read ``done`` with no fail bit set after at most 13,189 ``clk`` cycles, at its
+samples at the rising edge reads the same bits. The netlist MBIST simulation of release 1.0 (commit 08494e5) ran
+this procedure and read ``done`` with no fail bit set after at most 13,189 ``clk`` cycles, at its
 10 us polling interval.
 
 Test on a tester
@@ -301,7 +301,7 @@ Test on a tester
 
 Scan runs on the ``clk`` pad at 25 MHz with ``test_mode`` held high. The 40 ns cycle has ``clk`` high from 0 to
 10 ns, inputs applied at 5 ns, ``scan_en`` changing only at 30 ns and outputs strobed at 35 ns. The eight chains
-are 831 or 832 flip-flops long, and the scan definition in the hand-off gives every position, its shift group and
+are 847 or 848 flip-flops long, and the scan definition in the hand-off gives every position, its shift group and
 its polarity.
 
 In shift the flip-flops form six groups whose clocks are staggered on chip, so each scan and input link port is
@@ -309,7 +309,7 @@ taken by a register of one group, and each scan, output link and status output i
 constraints time such a port against its group's clock, an input from 0 to 10 ns after that group's edge and an
 output from 30 ns after it up to the group's next edge. The times in the table are counted from the edge of the
 port's group in shift and from the ``clk`` edge at the pad in capture. The offsets are those of the netlist shift
-simulation of the third routed chip (commit b290b02) at slow-corner delays. With them, the plain schedule of the
+simulation of release 1.0 (commit 08494e5) at slow-corner delays. With them, the plain schedule of the
 scan definition, every input at 5 ns and every strobe at 35 ns after the ``clk`` edge, also shifted all eight
 chains without error.
 
@@ -349,7 +349,7 @@ chains without error.
      - apply at 5 ns
    * - ``scan_in[0]``
      - 3
-     - 5.12 ns
+     - 5.21 ns
      - apply at 5 ns
      - apply at 5 ns
    * - ``scan_out[6]``, ``scan_out[7]``
@@ -359,7 +359,7 @@ chains without error.
      - strobe at 35 ns
    * - ``scan_out[5]``
      - 1
-     - 2.29 ns
+     - 2.26 ns
      - strobe at 35 ns
      - strobe at 35 ns
    * - ``scan_out[4]``, status outputs, ``spi_miso``
@@ -369,17 +369,17 @@ chains without error.
      - strobe at 35 ns
    * - ``scan_out[2]``, ``scan_out[3]``, ``olink_valid``, ``olink_data``
      - 3
-     - 5.12 ns
+     - 5.21 ns
      - strobe at 35 ns
      - strobe at 35 ns
    * - ``scan_out[1]``
      - 4
-     - 6.53 ns
+     - 6.49 ns
      - strobe at 35 ns
      - strobe at 35 ns
    * - ``scan_out[0]``
      - 5
-     - 7.90 ns
+     - 7.87 ns
      - strobe at 35 ns
      - strobe at 35 ns
    * - ``ilink_clk``, ``tck``, ``tms``, ``tdi``, ``trst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
@@ -408,8 +408,8 @@ Note the following when you generate and apply patterns:
 - ``olink_clk`` comes from the divider, a flip-flop of chain 0, and toggles with the shifted data.
 - The TAP is held in reset while ``test_mode`` is high, so ``tdo`` stays released.
 
-The group clocks of the third routed chip rose 0.97 ns after the test clock in steps of 1.32 to 1.46 ns at
-slow-corner delays, and every group clock was low again from 19.0 ns, well before ``scan_en`` changes at 30 ns.
+The group clocks of release 1.0 rose 0.97 ns after the test clock in steps of 1.28 to 1.49 ns at slow-corner
+delays, and every group clock was low again from 19.0 ns, well before ``scan_en`` changes at 30 ns.
 
 MBIST on a tester follows the JTAG procedure above with ``test_mode`` low and ``clk`` at 120 MHz.
 
@@ -440,24 +440,24 @@ inverters, gates, muxes and stagger delays, and logic is the flip-flops, latches
      - Logic
      - Worst ``VDD`` drop
      - Worst ``VSS`` rise
-   * - update pass (Third routed chip, commit b290b02)
+   * - update pass (Release 1.0 sign-off, commit 08494e5)
      - 1,187,903 ns
      - 74.3 mW
      - 4.5 mW
-     - 10.9 mW
-     - 25.5 mW
-     - 33.4 mW
-     - 4.40 mV (0.37% of 1.2 V) at x 1216, y 1285 um
-     - 3.61 mV (0.30% of 1.2 V) at x 1294, y 1561 um
-   * - shift with random fill (Third routed chip, commit b290b02)
+     - 7.8 mW
+     - 28.0 mW
+     - 34.0 mW
+     - 5.46 mV (0.51% of 1.08 V) at x 1822, y 1270 um
+     - 3.79 mV (0.35% of 1.08 V) at x 1815, y 971 um
+   * - shift with random fill (Release 1.0 sign-off, commit 08494e5)
      - 144,000 ns
-     - 71.8 mW
+     - 72.8 mW
      - 21.8 mW
-     - 20.7 mW
-     - 6.4 mW
-     - 22.9 mW
-     - 2.92 mV (0.24% of 1.2 V) at x 1216, y 1285 um
-     - 2.35 mV (0.20% of 1.2 V) at x 1824, y 1062 um
+     - 20.5 mW
+     - 7.0 mW
+     - 23.4 mW
+     - 3.19 mV (0.30% of 1.08 V) at x 1822, y 1270 um
+     - 2.45 mV (0.23% of 1.08 V) at x 1807, y 1070 um
 
 The specification's limit is 2% per rail at 1.25 times each workload's power, which sign-off applies as 1.6% of
 the 1.08 V supply at the workload power. The core rails carry the total less the pad ring's share. The activity
@@ -466,18 +466,17 @@ comes from a simulation without cell delays, so glitch power is not included.
 Known limits
 ------------
 
-These hold for the third routed chip (commit b290b02). The release notes give the state of the released build.
+These hold for release 1.0 (commit 08494e5, run record Release 1.0 sign-off).
 
-- The design is not signed off. Setup in ``func`` and ``mbist`` misses by 1.486 ns at the slow corner (22
-  endpoints), so 120 MHz is not assured at 1.08 V and 125 C. Slew and capacitance limits are exceeded on 165 and 31
-  pins at the slow corner, and the core skew is 0.696 ns against 0.6 ns there.
-- Only 41 of the 89 pads have a bond pad. The 48 pads of ``ilink_data``, ``olink_data``, ``scan_in`` and
-  ``scan_out`` have none in the final layout, so those pins cannot be bonded on this build.
+- The design is not signed off. Setup and hold are met in every mode at every corner, with 0.052 ns into the worst
+  flip-flop at the slow corner, but slew and capacitance limits are exceeded on 42 and 26 pins at the slow corner
+  (9 and 11 at the typical, 1 over slew at the fast), and the core skew is 0.711 ns against 0.6 ns at the slow
+  corner.
+- The netlist shift simulation's capture compare differs from its zero-delay run in 2,918 bits on 144 registers,
+  where sign-off finds capture-mode hold met by at least 0.091 ns. Treat the capture responses of those registers
+  with care until a simulation with timed data logic or a tester confirms them.
 - ``tdo`` changes after the rising edge of ``tck``, a stated departure from IEEE 1149.1.
 - The chip has three learning lanes, so an update of 1,024 samples takes 142,554 ``clk`` cycles (1.19 ms at
   120 MHz) of the 2 ms between scans.
 - The Liberty views of the hand-off model the functional mode only. Use the netlist with the SPEF for the test
   modes.
-
-
-
