@@ -67,7 +67,7 @@ marked "open" has not been run yet.
      - bench run ``test=mbist``; netlist MBIST simulation on the final netlist, all 14 memories pass, and
        ``signoff`` gate-level ``test=mbist`` with two injected faults on the final netlist (Release 1.0 sign-off,
        commit 08494e5); a stuck cell planted in ``u_coef1`` fails that memory alone in the netlist simulation
-       (``make sim-mbist-fails``, run by hand on the same layout)
+       (``make sim-mbist-fails``, run outside ``make signoff`` on the same layout)
    * - R9
      - At 12 lanes two windows on one port miss the scaled update time
      - medium

@@ -17,7 +17,7 @@ Verdicts
     SIGNOFF OPEN magway_ilc (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt,
         levels, faults, record
 
-``make signoff`` exited with status 1. Its parts::
+``make signoff`` failed. Its parts::
 
     signoff        passed     (the verdict above)
     ir_update      passed
@@ -135,7 +135,8 @@ Figures from the release run; the run record Release 1.0 sign-off gives the tool
      - 0.30% and 0.23% at 72.8 mW
    * - DRC and LVS
      - clean
-     - clean: 863 rules and density with no marker, LVS 25 of 25 items
+     - clean: 863 rules and density with no marker counted, LVS 25 of 25 items (see the run record for what DRC
+       left out)
    * - netlist simulations of shift through all eight chains and of MBIST on every macro
      - pass
      - MBIST passes on all 14 macros; all eight chains shift with 0 bits wrong, but the capture compare (2,918
@@ -180,7 +181,7 @@ verdicts.
 Power and IR figures
 --------------------
 
-These replace the figures of the integration notes' Power and IR drop table.
+The integration notes' Power and IR drop table gives the same figures with the places of the worst drop.
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,8 @@ ns of hold, the status outputs 4.79 ns of setup and 2.93 ns of hold.
 Electrical
 ----------
 
-Slew and capacitance miss at every corner in every mode (run record Slew and capacitance)::
+Slew misses at every corner and capacitance at the slow and typical corners, in every mode (run record Slew and
+capacitance)::
 
     fail slew/func/slow_1p08V_125C: 42 pins over; worst ANTENNA_517/A 3.46 ns (at most 2.507),
         u_core.u_seq.c0_din[13]$_DFF_P_/D 3.46 ns (at most 2.507)
@@ -172,16 +173,22 @@ The main run failed ``crossings`` in ``func`` and ``mbist``::
 Stitching by location now ends chain 6 on the input link's ``armed`` register, and ``scan_out[6]`` carries an
 output delay on ``clk``. In the functional modes a scan output only repeats the last register of its chain, which
 nobody reads there, and the constraints false-path it, so commit 08494e5 lists the crossing as ``other`` with that
-reason. ``signoff run --only crossings`` with that entry on the 29b428b build passed 15 of 15 items, and the
+reason. ``signoff run --only crossings`` with that entry on the 29b428b build passed 16 of 16 items, and the
 release run passed ``crossings`` with 16 of 16.
 
 Other sign-off figures
 ----------------------
 
-LVS (25 items), DRC (863 rules and density, no marker, the GDS equal to the database), antennas, equivalence, the
+LVS (25 items), DRC (863 rules and density, no marker counted, the GDS equal to the database), antennas, equivalence, the
 proof against the RTL, the placement and grid checks, power and IR pass. Coverage is 99.5% of lines and 98.2% of
 branches, mutants 28 of 30 and 20 of 20 in control. Synthesis gave 49,234 cells at three lanes; the placed
 design has 66,808 cells and 1,025,943 um2 of standard cells. The record holds 20 figures in ``runs/signoff.csv``.
+
+Sign-off's notes qualify three of these passes. DRC did not count 1,154 markers inside the kit's I/O cells, where
+a bond pad meets its pad cell (``Pad.fR_M2`` to ``Pad.fR_TM2``), since it treats those cells as black boxes, and
+the release-bars run did not run the kit's extra rules, which it leaves out above 10,000 cells. Equivalence and
+the proof against the RTL compare only with ``test_mode`` and ``scan_en`` at 0, and leave the eight ``scan_out``
+outputs out.
 
 Own scripts
 -----------
@@ -212,7 +219,7 @@ Own scripts
    * - four-state reset simulation
      - 16 passed
 
-``make signoff`` exited with status 1, since the measurements, the shift simulation and the release bars failed.
+``make signoff`` failed, since the measurements, the shift simulation and the release bars failed.
 
 Shift simulation
 ----------------
@@ -234,16 +241,19 @@ of these 144 registers is at least 0.268 ns at the slow corner, 0.165 ns at the 
 one. The timed simulation gives slow-corner delays only to the clock and scan-enable networks, the scan paths and
 the hold cells, with wires estimated from placement, and runs the rest of the logic at zero delay; a register whose
 clock arrives later than its source's by more than the source's clock-to-output and the timed cells between them
-takes the new value. The error-data and collar registers are at the late end of the skew measurement (4.44 to
-4.46 ns). That the simulation's delay model and not the chip causes these bits is reasoned from those figures, not
-shown: a trial that also timed every one of the 49,373 logic cells was started on this layout, but its Icarus
+takes the new value. The simulation's clock arrivals per register were not compared with sign-off's, and only
+the two collar registers are among the latest clock pins of the skew measurement. That the simulation's delay
+model and not the chip causes these bits is reasoned from sign-off's hold slack and the model, not shown: a trial that also timed every one of the 49,373 logic cells was started on this layout, but its Icarus
 build had not finished after 80 minutes of processor time and was stopped, so no simulation with the data logic
-timed ran. The six registers that never saw D change are new in this
-RTL or this placement and no directed load reaches them. Both checks stay failed.
+timed ran. On the third routed chip every scan flip-flop that a capture edge can change saw its D change; here
+six do not, and no directed load reaches them. Five of the six are in modules that the RTL change did not touch,
+so the new chain order, which changes what each random load puts into each register, is the likely cause; that
+was not checked. Both checks stay failed.
 
 The damaged copies of ``make sim-shift-fails`` were not run in this pass; its capture case looks for a nonzero
 count of differing bits, which the undamaged chip now gives too, so that case no longer tells the damage apart.
-``make sim-mbist-fails`` and ``make sim-reset-fails`` ran by hand on the 29b428b build, whose layout is this one.
+``make sim-mbist-fails`` and ``make sim-reset-fails`` were run separately, outside ``make signoff``, on the 29b428b
+build, whose layout is this one.
 The netlist MBIST simulation with a stuck cell planted in ``u_coef1``'s memory model failed that memory alone
 (``FAIL memory u_coef1: fail bit 1``), and the reset simulation of a copy whose output link divider has no reset
 failed (``FAIL olink_clk unknown in 3000 of 3000 samples``), as expected. Sign-off's own gate-level ``test=mbist``

@@ -23,7 +23,7 @@ signoff run signoff/magway_ilc.toml --release
         rebuilt, levels, faults
 ```
 
-`make signoff` exits with status 1: besides the release bars, which fail while any item is open, the skew
+`make signoff` fails: besides the release bars, which fail while any item is open, the skew
 measurement and the netlist shift simulation failed. Every other part passed.
 
 Release 1.0 is **not signed off**. Setup and hold are met in every mode at every corner with sign-off's 5% OCV
@@ -75,12 +75,12 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 ## Targets
 
 Figures of the routed chip come from the release run (run record Release 1.0 sign-off): `make signoff` from a
-fresh clone of commit 08494e5, with the RTL of commit ae07015. The bench figures come from the runs named.
+fresh clone of commit 08494e5, with the RTL of commit ae07015.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sample latency | at most 88 cycles | 53 cycles | bench `test=workload`, commit 1dab45a |
-| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | bench `test=workload`, commit 1dab45a |
+| sample latency | at most 88 cycles | 53 cycles | release run, commit 08494e5 (bench `test=workload`) |
+| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | release run, commit 08494e5 (bench `test=workload`) |
 | cells | about 31,000 | 49,234 after the flow's synthesis, three lanes | release run, commit 08494e5 |
 | coverage | 90% of lines and branches | 99.5% and 98.2% | release run, commit 08494e5 |
 | mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | release run, commit 08494e5 |
@@ -100,10 +100,17 @@ fresh clone of commit 08494e5, with the RTL of commit ae07015. The bench figures
 | signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | release run, commit 08494e5 |
 | global-route overflow, router violations, antennas | none | 0, 0, 0 | release run, commit 08494e5 |
 | LVS | clean | pass | release run, commit 08494e5 |
-| DRC | clean | pass, no marker | release run, commit 08494e5 |
+| DRC | clean | pass, no marker counted (see below) | release run, commit 08494e5 |
 | scan shift simulation, all chains | pass | missed: 8 of 8 chains shift at the slow corner, but 2,918 of 14,319,800 capture bits differ from the zero-delay run and 6 scan flip-flops never see D change (see below) | release run, commit 08494e5 |
 | MBIST simulation, all 14 macros | pass | pass, `done` after at most 13,189 `clk` cycles | release run, commit 08494e5 |
 | four-state reset simulation | no control output unknown | pass | release run, commit 08494e5 |
+
+The cell count of about 31,000 is the plan's estimate. Three lanes come nearest it in the first synthesis, which
+counts 36,700 cells (run record First synthesis and the lane count); the flow's synthesis maps for delay and counts
+49,234. Sign-off's DRC did not count 1,154 markers inside the kit's I/O cells, where a bond pad meets its pad cell
+(`Pad.fR_M2` to `Pad.fR_TM2`), since it reads those cells as black boxes, and the release-bars run leaves the
+kit's extra rules out above 10,000 cells. Equivalence and the proof against the RTL compare only with `test_mode`
+and `scan_en` at 0 and leave the `scan_out` outputs out.
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's `signal_layers`
 script alone. It reads the final DEF and fails on any routed signal or clock wire or via above Metal5. Sign-off
@@ -133,10 +140,9 @@ Known weaknesses found by probes, reasoning or the release run:
   144 registers, differ from its zero-delay run, though sign-off's capture-mode hold slack at each of those
   registers is at least 0.268 ns at the slow corner and 0.091 ns at the fast. The simulation times only the clock
   and scan-enable networks, the scan paths and the hold cells, and runs the other logic at zero delay, so a
-  register clocked later than its source by more than the source's clock-to-output takes the new value; the
-  differing registers sit at the late end of the skew. That this is the model and not the chip is reasoned, not
-  shown. Six scan flip-flops, new in this RTL or placement, never see their D change at a capture edge, since no
-  directed load reaches them. Both checks stay failed, and the capture case of `make sim-shift-fails` cannot tell
+  register clocked later than its source by more than the source's clock-to-output takes the new value. That
+  this is the model and not the chip is reasoned, not shown. Six scan flip-flops never see their D change at a
+  capture edge, since no directed load reaches them; on the third routed chip none was left out. Both checks stay failed, and the capture case of `make sim-shift-fails` cannot tell
   its damaged copy apart while the undamaged chip fails too.
 - The shift simulation finds a hold miss at capture only where its patterns change the data at the capture edge. It
   captures a serial pattern, 512 weighted random loads with the link and SPI pins moving and 16 directed loads, all
