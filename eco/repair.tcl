@@ -17,6 +17,45 @@ set_false_path -from [get_clocks olink_*]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer the nets that the routed parasitics still show over a limit. The resizer sizes a net on its own wire
+# estimate, which read a third to a half of the extracted load on such nets of the release 1.0 build, and so
+# leaves them as they are. A net whose driver is over its limit gets a buffer beside the driver for all its
+# loads, and a load that is over the slew limit alone gets a buffer beside it.
+tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+set over_drivers {}
+set over_loads {}
+foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line] || [string match */pad\ * $line] || [string match */A_DOUT* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    set net [[$iterm getNet] getName]
+    if {[$iterm isOutputSignal]} {
+        dict set over_drivers $net $iterm
+    } elseif {[$iterm isInputSignal]} {
+        dict set over_loads $net [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+    }
+}
+set buffered 0
+dict for {net iterm} $over_drivers {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_drive -net_name eco_drive_net
+    incr buffered
+}
+dict for {net pins} $over_loads {
+    if {[dict exists $over_drivers $net]} continue
+    dict for {name iterm} $pins {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_load -net_name eco_load_net
+        incr buffered
+    }
+}
+puts "eco: $buffered buffers on nets that the routed parasitics show over a limit"
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_vt_swap
 
 # Repair hold with buffers and delay cells, the small ones allowed again

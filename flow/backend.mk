@@ -46,11 +46,11 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
 	$(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || (tail -20 $(FLOW_OUT)/cts.log; exit 1)
 	@grep "^stagger\|^macro clock\|^corner" $(FLOW_OUT)/cts.log
 
-$(FLOW_OUT)/global_route.stamp: flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_OUT)/4_cts.odb FORCE
+$(FLOW_OUT)/global_route.stamp: flow/global_route.tcl flow/shift_groups.tcl $(BACKEND_COMMON) $(FLOW_OUT)/4_cts.odb FORCE
 	$(call stamp,$(THREADS) $(MODE) $(HOLD_MARGIN) $(GRT_SETUP_MARGIN) $(CELL_PADDING) $(ALLOW_OVERFLOW))
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.stamp
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || (tail -20 $(FLOW_OUT)/global_route.log; exit 1)
-	@grep "^overflow\|^antennas\|^corner" $(FLOW_OUT)/global_route.log
+	@grep "^overflow\|^clock\|^antennas\|^corner" $(FLOW_OUT)/global_route.log
 
 $(FLOW_OUT)/route.stamp: flow/route.tcl flow/route_steps.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))

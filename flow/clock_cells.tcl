@@ -670,3 +670,141 @@ proc fix_clock_cells {} {
     }
     puts "clock cells fixed in place: [dict size $fixed]"
 }
+
+# Balance the clk tree again on global-route parasitics. The balance after the tree is timed on placement
+# estimates, and on the release 1.0 build the routed registers spread 0.45 ns wider than those estimates,
+# while the global routes read within 0.1 ns of the routed latency at most registers. Each register later
+# than `high` loses padding cells above it, the lowest first, as long as no register or macro below the cell
+# comes out earlier than `low`. Registers still earlier than `low` are then padded up to it.
+proc rebalance_on_routes {block muxes low high} {
+    set latencies [sink_latencies]
+
+    # Find the padding cells above each register, and the registers and macro clock pins below each one
+    set path_cells {}
+    set below {}
+    set macro_below {}
+    dict for {sink latency} $latencies {
+        set cells {}
+        set net [$sink getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[lsearch -exact $muxes $inst] >= 0 || [clock_input $inst] eq "NULL"} break
+            if {[string match clkpad* [$inst getName]]} {
+                lappend cells $inst
+                dict lappend below $inst $sink
+            }
+            set net [[clock_input $inst] getNet]
+        }
+        dict set path_cells $sink $cells
+    }
+    foreach inst [dict keys $below] {
+        set queue [list [[$inst findITerm X] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock] || [string match *_clock_tap [$load getName]]} {
+                    dict set macro_below $inst 1
+                } elseif {[clock_input $load] ne "NULL" && ![is_register [$load getMaster]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    # Take out padding cells above the late registers, latest register first
+    set current $latencies
+    set removed {}
+    foreach entry [lsort -real -decreasing -index 1 [lmap {sink latency} $latencies {list $sink $latency}]] {
+        lassign $entry sink
+        foreach inst [dict get $path_cells $sink] {
+            if {[dict get $current $sink] <= $high} break
+            if {[dict exists $removed $inst] || [dict exists $macro_below $inst]} continue
+            set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] -
+                [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+            set earliest [tcl::mathfunc::min {*}[lmap other [dict get $below $inst] {dict get $current $other}]]
+            if {$earliest - $delay < $low} continue
+            foreach other [dict get $below $inst] {
+                dict set current $other [expr {[dict get $current $other] - $delay}]
+            }
+            dict set removed $inst $delay
+        }
+    }
+
+    # Pad the registers that are still early, in steps of 50 ps. No register below a cell that is taken out
+    # is early.
+    set by_need {}
+    dict for {sink latency} $current {
+        set need [expr {int(ceil(($low - $latency) / 0.05))}]
+        if {$need > 0} {
+            dict lappend by_need [list [$sink getNet] $need] $sink
+        }
+    }
+
+    # The smallest padding is one buffer, counted at 0.16 ns
+    set added 0
+    dict for {key pins} $by_need {
+        incr added [pad_pins_in_database $block $pins [expr {max([lindex $key 1] * 0.05, 0.16)}]]
+    }
+    puts "clock rebalance: $added delay cells ahead of [dict size $by_need] register groups earlier than $low ns"
+
+    # Take the chosen padding cells out
+    foreach inst [dict keys $removed] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "clock rebalance: [dict size $removed] padding cells taken out above registers later than $high ns"
+}
+
+# Pad some clock pins of one net like pad_pins, with the cells made in the database itself. insert_buffer stops
+# on global-route parasitics (EST-0104). Returns the number of cells.
+proc pad_pins_in_database {block iterms delay} {
+    set steps {sg13g2_dlygate4sd2_1 0.34 sg13g2_buf_1 0.13}
+    set driver [expr {[llength $iterms] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    set chain [delay_chain $steps [expr {$delay - 0.16}]]
+    lappend chain $driver
+
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {round($x / double([llength $iterms]))}]
+    set y [expr {round($y / double([llength $iterms]))}]
+
+    set db [ord::get_db]
+    set net [[lindex $iterms 0] getNet]
+    foreach cell $chain {
+        set index [incr ::clock_padding_count]
+        set inst [odb::dbInst_create $block [$db findMaster $cell] clkpad_route_$index]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clkpad_route_net_$index]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        set net $output
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [llength $chain]
+}

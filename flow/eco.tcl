@@ -78,11 +78,75 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Note the gate that each antenna diode protects, the nearest other load on its net. A buffer that the repair
+# puts on a net leaves the net's diodes on the driver's side, where on the release 1.0 build they drew wires of
+# nearly 4 mm out to gates that had moved behind the new buffer. The resizer also counts a diode as a load, and
+# it split 59 nets that diodes carried past the kit's fanout limit into fanout buffers by count, one of them
+# spanning 470 x 975 um at 3.46 ns of slew. Diodes are therefore taken off such nets during the edits, and
+# every diode then goes to the net of its gate.
+set diode_gates {}
+set diodes_off 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set diodes {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes $iterm
+        } else {
+            lappend gates $iterm
+        }
+    }
+    if {[llength $diodes] == 0 || [llength $gates] == 0} continue
+    foreach diode $diodes {
+        lassign [$diode getAvgXY] found x y
+        set nearest ""
+        foreach gate $gates {
+            lassign [$gate getAvgXY] found gate_x gate_y
+            set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $gate
+                set best $distance
+            }
+        }
+        dict set diode_gates [[$diode getInst] getName] [[$nearest getInst] getName]/[[$nearest getMTerm] getName]
+    }
+    if {[llength $diodes] + [llength $gates] > 8} {
+        foreach diode $diodes {
+            $diode disconnect
+            incr diodes_off
+        }
+    }
+}
+puts "eco: [dict size $diode_gates] antenna diodes, $diodes_off of them off nets over eight loads"
+
 # Apply the edits in name order. Each is a Tcl script on this session that edits the database.
 foreach edit $edits {
     puts "eco: applying [file tail $edit]"
     source $edit
 }
+
+# Put every diode on the net of its gate
+set moved 0
+dict for {name gate_name} $diode_gates {
+    set diode [[$block findInst $name] findITerm A]
+    set gate [$block findITerm $gate_name]
+    if {$gate eq "NULL" || [$gate getNet] eq "NULL"} {
+        if {[$diode getNet] eq "NULL"} {
+            error "eco: antenna diode $name lost its gate $gate_name"
+        }
+        continue
+    }
+    if {[$diode getNet] ne [$gate getNet]} {
+        if {[$diode getNet] ne "NULL"} {
+            $diode disconnect
+        }
+        $diode connect [$gate getNet]
+        incr moved
+    }
+}
+puts "eco: $moved antenna diodes put on the nets of their gates"
 
 # Hold the unchanged cells in place, and reroute every net whose pins or cells changed
 set new_cells 0

@@ -1,6 +1,8 @@
 # Global routing
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/clock_cells.tcl
+source [file dirname [info script]]/shift_groups.tcl
 read_db $out_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
@@ -57,6 +59,30 @@ if {$::env(ALLOW_OVERFLOW)} {
 } else {
     puts "overflow: none"
 }
+
+# Balance the clk tree again on the global routes, in two rounds, since each cell taken out or added changes
+# the routes around it. The band runs from 0.25 ns below the registers' median latency to 0.15 ns above it.
+# The routed registers came out 0.05 ns later than on the global routes, with a spread of 0.085 ns, on the
+# release 1.0 build, so this band keeps the routed skew inside the specification's 0.6 ns with the macros'
+# clock lead.
+set stagger [stagger_muxes [ord::get_db_block]]
+set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set latencies [lsort -real [dict values [sink_latencies]]]
+    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+    global_route -start_incremental
+    rebalance_on_routes [ord::get_db_block] $stagger [expr {$median - 0.25}] [expr {$median + 0.15}]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_clock_round$round.rpt
+}
+fix_clock_cells
+
+# Estimate every net afresh once from the placement, since an estimate from the global routes keeps the nets
+# that the database edits above invalidated, and the resizer then stops (EST-0104)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_tree_latency
 
 # Repair slew, load, fanout and setup on the global routes' parasitics, so that detailed routing starts with no
 # electrical miss and positive setup slack and the ECO on the routed design only trims. On the third routed chip
