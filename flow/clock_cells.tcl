@@ -793,6 +793,9 @@ proc pad_pins_in_database {block iterms delay} {
     set net [[lindex $iterms 0] getNet]
     foreach cell $chain {
         set index [incr ::clock_padding_count]
+        while {[$block findInst clkpad_route_$index] ne "NULL"} {
+            set index [incr ::clock_padding_count]
+        }
         set inst [odb::dbInst_create $block [$db findMaster $cell] clkpad_route_$index]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
