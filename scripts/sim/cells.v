@@ -1,53 +1,35 @@
-// Sequential cell and delay models for netlist simulation
+// Sequential cell models for netlist simulation
 
 `timescale 1ns/1ps
 
-// Output delay of one cell pin. The testbench sets rise and fall per instance; with timing off the output
-// follows the cell at once.
-module sim_delay (
-    input  in,
-    output out
-);
+// The slow-corner build delays each input by the wire delay into it and each output by the clock-to-output
+// delay, both from the instance's parameters. The zero-delay build updates the state with an ordinary
+// nonblocking assignment, so clock buffers without delay cause no race.
+`ifdef SIM_TIMED
+`define SIM_INPUT(pin) wire pin``_late; assign #(pin``_WIRE) pin``_late = pin;
+`define SIM_DELAY(value) #(value)
+`else
+`define SIM_INPUT(pin) wire pin``_late = pin;
+`define SIM_DELAY(value) #(0.0)
+`endif
 
-    import sim_timing::*;
-
-    real rise = 0.0;
-    real fall = 0.0;
-    real delay;
-    realtime due = 0.0;
-    reg  late;
-
-    // Hold each change back until the one before it is out, in whole picoseconds. A pulse shorter than the
-    // difference of rise and fall, such as a glitch of the zero-delay logic ahead, would otherwise land in
-    // reverse order and leave the output at the wrong level, and a time half a picosecond off the grid can
-    // round either way.
-    always @(in or timing_refresh) begin
-        delay = $rtoi((in ? rise : fall) * 1000.0 + 0.5) / 1000.0;
-        if ($realtime + delay < due) delay = due - $realtime;
-        due = $realtime + delay;
-        late <= #(delay) in;
-    end
-
-    assign out = timing_enabled ? late : in;
-
-endmodule
-
-// Flip-flop state with the instance's own clock-to-output delay, set by the testbench. With timing off the
-// delay is zero and the update is an ordinary nonblocking one, so clock buffers without delay cause no race.
-`define SIM_FLOP(next_value) \
-    real rise = 0.0; \
-    real fall = 0.0; \
+// flip-flop state
+`define SIM_FLOP \
+    `SIM_INPUT(CLK) \
+    `SIM_INPUT(D) \
     reg state; \
-    always @(posedge CLK or negedge RESET_B) begin \
-        if (!RESET_B) state <= #(timing_enabled ? fall : 0.0) 1'b0; \
-        else state <= #(timing_enabled ? ((next_value) ? rise : fall) : 0.0) (next_value); \
+    always @(posedge CLK_late or negedge RESET_B) begin \
+        if (!RESET_B) state <= `SIM_DELAY(FALL) 1'b0; \
+        else state <= `SIM_DELAY(D_late ? RISE : FALL) D_late; \
     end
 
 // Scan flip-flop state. Count the edges at which the scan_en pin is high and the functional input is
 // selected all the same, and the resets while the test runs with rst_n high.
 `define SIM_SCAN_FLOP \
-    real rise = 0.0; \
-    real fall = 0.0; \
+    `SIM_INPUT(CLK) \
+    `SIM_INPUT(D) \
+    `SIM_INPUT(SCD) \
+    `SIM_INPUT(SCE) \
     reg state; \
     always @(negedge RESET_B) begin \
         if (checks_active) begin \
@@ -55,80 +37,80 @@ endmodule
             if (test_resets <= 3) $display("%m reset at %.1f ns", $realtime); \
         end \
     end \
-    always @(posedge CLK or negedge RESET_B) begin \
+    always @(posedge CLK_late or negedge RESET_B) begin \
         if (!RESET_B) begin \
-            state <= #(timing_enabled ? fall : 0.0) 1'b0; \
+            state <= `SIM_DELAY(FALL) 1'b0; \
         end else begin \
-            state <= #(timing_enabled ? ((SCE ? SCD : D) ? rise : fall) : 0.0) (SCE ? SCD : D); \
+            state <= `SIM_DELAY((SCE_late ? SCD_late : D_late) ? RISE : FALL) (SCE_late ? SCD_late : D_late); \
             if (checks_active && scan_enable) begin \
                 shift_edges = shift_edges + 1; \
-                if (SCE !== 1'b1) functional_captures = functional_captures + 1; \
+                if (SCE_late !== 1'b1) functional_captures = functional_captures + 1; \
             end \
         end \
     end
 
 // Latch state, open while gate_open is high
-`define SIM_LATCH(gate_open) \
-    real rise = 0.0; \
-    real fall = 0.0; \
+`define SIM_LATCH(gate, gate_open) \
+    `SIM_INPUT(D) \
+    `SIM_INPUT(gate) \
     reg state; \
     always @* begin \
-        if (!RESET_B) state <= #(timing_enabled ? fall : 0.0) 1'b0; \
-        else if (gate_open) state <= #(timing_enabled ? (D ? rise : fall) : 0.0) D; \
+        if (!RESET_B) state <= `SIM_DELAY(FALL) 1'b0; \
+        else if (gate_open) state <= `SIM_DELAY(D_late ? RISE : FALL) D_late; \
     end
 
 // flip-flops
-module sg13g2_dfrbpq_1 (output Q, input CLK, input D, input RESET_B);
-    import sim_timing::*;
-    `SIM_FLOP(D)
+module sg13g2_dfrbpq_1 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0)
+    (output Q, input CLK, input D, input RESET_B);
+    `SIM_FLOP
     assign Q = state;
 endmodule
 
-module sg13g2_dfrbpq_2 (output Q, input CLK, input D, input RESET_B);
-    import sim_timing::*;
-    `SIM_FLOP(D)
+module sg13g2_dfrbpq_2 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0)
+    (output Q, input CLK, input D, input RESET_B);
+    `SIM_FLOP
     assign Q = state;
 endmodule
 
-module sg13g2_dfrbp_1 (output Q, output Q_N, input CLK, input D, input RESET_B);
-    import sim_timing::*;
-    `SIM_FLOP(D)
+module sg13g2_dfrbp_1 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0)
+    (output Q, output Q_N, input CLK, input D, input RESET_B);
+    `SIM_FLOP
     assign Q = state;
     assign Q_N = !state;
 endmodule
 
-module sg13g2_dfrbp_2 (output Q, output Q_N, input CLK, input D, input RESET_B);
-    import sim_timing::*;
-    `SIM_FLOP(D)
+module sg13g2_dfrbp_2 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0)
+    (output Q, output Q_N, input CLK, input D, input RESET_B);
+    `SIM_FLOP
     assign Q = state;
     assign Q_N = !state;
 endmodule
 
 // scan flip-flops
-module sg13g2_sdfrbpq_1 (output Q, input CLK, input D, input RESET_B, input SCD, input SCE);
-    import sim_timing::*;
+module sg13g2_sdfrbpq_1 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0, SCD_WIRE = 0.0, SCE_WIRE = 0.0)
+    (output Q, input CLK, input D, input RESET_B, input SCD, input SCE);
     import sim_checks::*;
     `SIM_SCAN_FLOP
     assign Q = state;
 endmodule
 
-module sg13g2_sdfrbpq_2 (output Q, input CLK, input D, input RESET_B, input SCD, input SCE);
-    import sim_timing::*;
+module sg13g2_sdfrbpq_2 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0, SCD_WIRE = 0.0, SCE_WIRE = 0.0)
+    (output Q, input CLK, input D, input RESET_B, input SCD, input SCE);
     import sim_checks::*;
     `SIM_SCAN_FLOP
     assign Q = state;
 endmodule
 
-module sg13g2_sdfrbp_1 (output Q, output Q_N, input CLK, input D, input RESET_B, input SCD, input SCE);
-    import sim_timing::*;
+module sg13g2_sdfrbp_1 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0, SCD_WIRE = 0.0, SCE_WIRE = 0.0)
+    (output Q, output Q_N, input CLK, input D, input RESET_B, input SCD, input SCE);
     import sim_checks::*;
     `SIM_SCAN_FLOP
     assign Q = state;
     assign Q_N = !state;
 endmodule
 
-module sg13g2_sdfrbp_2 (output Q, output Q_N, input CLK, input D, input RESET_B, input SCD, input SCE);
-    import sim_timing::*;
+module sg13g2_sdfrbp_2 #(parameter real RISE = 0.0, FALL = 0.0, CLK_WIRE = 0.0, D_WIRE = 0.0, SCD_WIRE = 0.0, SCE_WIRE = 0.0)
+    (output Q, output Q_N, input CLK, input D, input RESET_B, input SCD, input SCE);
     import sim_checks::*;
     `SIM_SCAN_FLOP
     assign Q = state;
@@ -136,36 +118,36 @@ module sg13g2_sdfrbp_2 (output Q, output Q_N, input CLK, input D, input RESET_B,
 endmodule
 
 // latches
-module sg13g2_dllrq_1 (output Q, input D, input GATE_N, input RESET_B);
-    import sim_timing::*;
-    `SIM_LATCH(!GATE_N)
+module sg13g2_dllrq_1 #(parameter real RISE = 0.0, FALL = 0.0, D_WIRE = 0.0, GATE_N_WIRE = 0.0)
+    (output Q, input D, input GATE_N, input RESET_B);
+    `SIM_LATCH(GATE_N, !GATE_N_late)
     assign Q = state;
 endmodule
 
-module sg13g2_dllr_1 (output Q, output Q_N, input D, input GATE_N, input RESET_B);
-    import sim_timing::*;
-    `SIM_LATCH(!GATE_N)
-    assign Q = state;
-    assign Q_N = !state;
-endmodule
-
-module sg13g2_dlhrq_1 (output Q, input D, input GATE, input RESET_B);
-    import sim_timing::*;
-    `SIM_LATCH(GATE)
-    assign Q = state;
-endmodule
-
-module sg13g2_dlhr_1 (output Q, output Q_N, input D, input GATE, input RESET_B);
-    import sim_timing::*;
-    `SIM_LATCH(GATE)
+module sg13g2_dllr_1 #(parameter real RISE = 0.0, FALL = 0.0, D_WIRE = 0.0, GATE_N_WIRE = 0.0)
+    (output Q, output Q_N, input D, input GATE_N, input RESET_B);
+    `SIM_LATCH(GATE_N, !GATE_N_late)
     assign Q = state;
     assign Q_N = !state;
 endmodule
 
-module sg13g2_dlhq_1 (output Q, input D, input GATE);
-    import sim_timing::*;
+module sg13g2_dlhrq_1 #(parameter real RISE = 0.0, FALL = 0.0, D_WIRE = 0.0, GATE_WIRE = 0.0)
+    (output Q, input D, input GATE, input RESET_B);
+    `SIM_LATCH(GATE, GATE_late)
+    assign Q = state;
+endmodule
+
+module sg13g2_dlhr_1 #(parameter real RISE = 0.0, FALL = 0.0, D_WIRE = 0.0, GATE_WIRE = 0.0)
+    (output Q, output Q_N, input D, input GATE, input RESET_B);
+    `SIM_LATCH(GATE, GATE_late)
+    assign Q = state;
+    assign Q_N = !state;
+endmodule
+
+module sg13g2_dlhq_1 #(parameter real RISE = 0.0, FALL = 0.0, D_WIRE = 0.0, GATE_WIRE = 0.0)
+    (output Q, input D, input GATE);
     wire RESET_B = 1'b1;
-    `SIM_LATCH(GATE)
+    `SIM_LATCH(GATE, GATE_late)
     assign Q = state;
 endmodule
 

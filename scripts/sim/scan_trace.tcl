@@ -1,4 +1,4 @@
-# Scan chains, stagger and clock delays of a placed or routed database
+# Scan chains, stagger and cell delays of a placed or routed database
 set platform $::env(PLATFORM_DIR)
 set chain_count 8
 set group_count 6
@@ -381,27 +381,18 @@ foreach entry $scan_flop_list {
 }
 puts "capture: $still_flops scan flip-flops take no register of their own clock edge in their data cone, so no capture edge can change their D"
 
-# Collect the clock network from the clk pad and the scan enable network from the scan_en pad, through every
-# combinational cell, with the pins by which each cell is reached
-set timed [dict create]
-dict set timed [pad_of clk] pad
-dict set timed [pad_of scan_en] pad
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    dict set timed [pad_of "scan_in\\\[$chain\\\]"] pad
-}
+# Find the clock and scan enable networks from their pads, through every combinational cell
+set network_nets {}
 set waiting [list $clock_net $scan_enable_net]
-set visited {}
 while {[llength $waiting]} {
     set waiting [lassign $waiting net]
-    if {$net eq "NULL" || [dict exists $visited $net]} continue
-    dict set visited $net 1
+    if {$net eq "NULL" || [dict exists $network_nets $net]} continue
+    dict set network_nets $net 1
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
         if {[is_flop $inst] || [is_latch $inst] || [is_boundary $inst]} continue
-        if {[is_clock_gate $inst] && $pin ne "CLK"} continue
-        dict lappend timed $inst $pin
+        if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} {
                 lappend waiting [$output getNet]
@@ -409,123 +400,161 @@ while {[llength $waiting]} {
         }
     }
 }
-set network_nets $visited
-
-# Add the buffers on the scan paths and every delay cell and hold buffer, so that hold repair counts
-set extra 0
-foreach inst [$block getInsts] {
-    if {[dict exists $timed $inst]} continue
-    if {[dict exists $scan_path_cells $inst] || [string match *dlygate* [master_of $inst]] ||
-            ([is_buffer $inst] && [string match hold* [$inst getName]])} {
-        dict set timed $inst A
-        incr extra
-    }
-}
-puts "timing: [dict size $timed] cells on the clock and scan enable networks, $extra of them on scan and hold paths"
 
 # Nets of the networks with more sinks than a tree leaf have no clock tree yet. Their drivers are timed
 # unloaded, as for an ideal clock, so the sinks are cut off in this session after the netlist is written.
 set detached 0
-dict for {inst pins} $timed {
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        if {![dict exists $network_nets [$output getNet]]} continue
-        set sinks {}
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend sinks $iterm
-            }
+dict for {net unused} $network_nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
         }
-        if {[llength $sinks] > 32} {
-            foreach iterm $sinks {
-                $iterm disconnect
-            }
-            incr detached
+    }
+    if {[llength $sinks] > 32} {
+        foreach iterm $sinks {
+            $iterm disconnect
         }
+        incr detached
     }
 }
 puts "timing: $detached unbuffered networks timed as ideal"
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Read the routed parasitics, or estimate them from placement where the script was given none
+set spef [expr {[info exists ::env(SIM_SPEF)] ? $::env(SIM_SPEF) : ""}]
+if {$spef ne ""} {
+    read_spef $spef
+    puts "timing: routed parasitics from $spef"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "timing: no routed parasitics given, wire parasitics estimated from placement"
+}
 set_input_transition 0.2 [all_inputs]
 
-# Read the slow-corner delay of each arc of a cell into rise and fall of its output
-proc arc_delays {inst from to} {
-    set name [string map {\\ ""} [$inst getName]]
-    set from_pin [get_pins -quiet "$name/$from"]
-    set to_pin [get_pins -quiet "$name/$to"]
-    if {$from_pin eq "" || $to_pin eq ""} {
-        return {}
+# Count the drivers left without parasitics. The chip's input ports, the pads' chip-side pins and the clock
+# tree's load cells have none in a matching SPEF, about 1% of the drivers, while a SPEF of another netlist
+# leaves most of them bare.
+sta::redirect_string_begin
+report_parasitic_annotation
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "no parasitic annotation report: $text"
+}
+set drivers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getFirstOutput] ne "NULL"} {
+        incr drivers
     }
-    sta::redirect_string_begin
-    report_dcalc -from $from_pin -to $to_pin -max -digits 4
-    set text [sta::redirect_string_end]
+}
+puts "timing: $unannotated of $drivers drivers without parasitics"
+if {$unannotated > $drivers / 10} {
+    error "$unannotated of $drivers drivers have no parasitics, so $spef does not belong to this database"
+}
+
+# Late slow-corner delay of a timing arc in ns
+proc late_delay {edge arc} {
+    return [expr {[lindex [$edge arc_delays $arc] end] * 1.0e9}]
+}
+
+# Wire delay into an input pin, for a rising and a falling signal
+proc wire_delays {pin} {
     set delays {rise 0.0 fall 0.0}
-    set edge ""
-    foreach line [split $text "\n"] {
-        if {[regexp {^\S+ [\^v] -> \S+ ([\^v])$} $line -> to_edge]} {
-            set edge [expr {$to_edge eq "^" ? "rise" : "fall"}]
-        } elseif {$edge ne "" && [regexp {^Delay = ([-0-9.eE]+)} $line -> delay]} {
-            dict set delays $edge [expr {max([dict get $delays $edge], $delay)}]
-            set edge ""
+    foreach edge [get_timing_edges -to $pin] {
+        foreach arc [$edge timing_arcs] {
+            if {[$arc role] ne "wire"} continue
+            set edge_name [$arc from_edge_name]
+            dict set delays $edge_name [expr {max([dict get $delays $edge_name], [late_delay $edge $arc])}]
         }
     }
     return $delays
 }
 
-set lines {}
+# Give every arc of every cell its late delay at the slow corner, with the wire delay into the arc's input
+# added. Flip-flops and latches get one clock-to-output delay for each edge of Q and the wire delay into each
+# input, since their models sample the pins. Pad outputs to the chip pins stay at zero delay, because the
+# testbench strobes them late in the cycle.
+set cell_arcs {}
+set arc_delay {}
+set flop_delay {}
+set widest_input_wire 0.0
+set timed_arcs 0
 set untimed {}
-dict for {inst pins} $timed {
-    foreach output [$inst getITerms] {
-        if {[[$output getMTerm] getIoType] ne "OUTPUT"} continue
-        set to [[$output getMTerm] getName]
-        set rise 0.0
-        set fall 0.0
-        foreach from [lsort -unique $pins] {
-            set delays [arc_delays $inst $from $to]
-            if {$delays eq ""} {
-                lappend untimed [$inst getName]
-                continue
-            }
-            set rise [expr {max($rise, [dict get $delays rise])}]
-            set fall [expr {max($fall, [dict get $delays fall])}]
-        }
-        set path "dut.[verilog_name [$inst getName]].delay_$to"
-        lappend lines [format "        %s.rise = %.4f;" $path $rise]
-        lappend lines [format "        %s.fall = %.4f;" $path $fall]
-    }
-}
-if {[llength $untimed]} {
-    puts "timing: no arc found in [llength [lsort -unique $untimed]] cells, left at zero delay"
-}
-
-# Give every flip-flop and latch its own clock-to-output delay
-set shortest ""
 foreach inst [$block getInsts] {
-    if {[is_flop $inst]} {
-        set pins CLK
-    } elseif {[is_latch $inst]} {
-        set pins [list [clock_pin_of $inst] D]
-    } else {
+    if {[[$inst getMaster] getType] eq "BLOCK" || [string match sg13g2_tie* [master_of $inst]]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set sequential [expr {[is_flop $inst] || [is_latch $inst]}]
+    set cell [get_cells -quiet $name]
+    set edges [expr {$cell eq "" ? {} : [concat {*}[get_timing_edges -of_objects $cell]]}]
+    set wires {}
+    set delays {}
+    foreach edge $edges {
+        set to [get_property [$edge to_pin] lib_pin_name]
+        if {$to eq "pad"} continue
+        set from_pin [$edge from_pin]
+        set from [get_property $from_pin lib_pin_name]
+        foreach arc [$edge timing_arcs] {
+            if {[$arc role] ni {combinational "Reg Clk to Q" "Latch D to Q" "Latch En to Q"}} continue
+            set to_edge [$arc to_edge_name]
+            set delay [late_delay $edge $arc]
+            if {$sequential} {
+                set key [list Q $to_edge]
+            } else {
+                if {![dict exists $wires $from]} {
+                    dict set wires $from [wire_delays $from_pin]
+                }
+                set delay [expr {$delay + [dict get $wires $from [$arc from_edge_name]]}]
+                set key [list $from $to $to_edge]
+            }
+            if {![dict exists $delays $key] || $delay > [dict get $delays $key]} {
+                dict set delays $key $delay
+            }
+        }
+    }
+    if {[dict size $delays] == 0} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "pad"} {
+                lappend untimed $name
+                break
+            }
+        }
         continue
     }
-    set rise 0.0
-    set fall 0.0
-    foreach pin $pins {
-        set delays [arc_delays $inst $pin Q]
-        if {$delays ne ""} {
-            set rise [expr {max($rise, [dict get $delays rise])}]
-            set fall [expr {max($fall, [dict get $delays fall])}]
+    incr timed_arcs [dict size $delays]
+    if {!$sequential} {
+        set master [master_of $inst]
+        dict for {key delay} $delays {
+            lassign $key from to to_edge
+            dict set cell_arcs $master [list $from $to] 1
+            dict set arc_delay $inst [list $from $to] $to_edge $delay
         }
+        continue
     }
-    if {$rise <= 0 || $fall <= 0} {
-        error "no clock-to-output delay for [$inst getName]"
+    if {![dict exists $delays {Q rise}] || ![dict exists $delays {Q fall}]} {
+        error "no clock-to-output delay for $name"
     }
-    set path "dut.[verilog_name [$inst getName]]"
-    lappend lines [format "        %s.rise = %.4f;" $path $rise]
-    lappend lines [format "        %s.fall = %.4f;" $path $fall]
-    if {$shortest eq "" || min($rise, $fall) < $shortest} {
-        set shortest [expr {min($rise, $fall)}]
+    set values [list RISE [dict get $delays {Q rise}] FALL [dict get $delays {Q fall}]]
+    foreach pin {CLK D SCD SCE GATE GATE_N} {
+        set pin_handle [get_pins -quiet $name/$pin]
+        if {$pin_handle eq ""} continue
+        set delay [tcl::mathfunc::max {*}[dict values [wire_delays $pin_handle]]]
+        lappend values ${pin}_WIRE $delay
+        set widest_input_wire [expr {max($widest_input_wire, $delay)}]
+    }
+    dict set flop_delay $inst $values
+}
+puts "timing: $timed_arcs arc delays on [dict size $arc_delay] cells and [dict size $flop_delay] flip-flops and latches"
+if {[llength $untimed]} {
+    error "no timing arc found for [llength $untimed] cells that drive a net, for example [lrange $untimed 0 2]"
+}
+puts [format "timing: wire delays into flip-flop and latch inputs up to %.3f ns" $widest_input_wire]
+
+# Report the shortest clock-to-output
+set shortest ""
+dict for {inst values} $flop_delay {
+    set delay [expr {min([dict get $values RISE], [dict get $values FALL])}]
+    if {$shortest eq "" || $delay < $shortest} {
+        set shortest $delay
     }
 }
 puts [format "timing: shortest clock-to-output %.3f ns" $shortest]
@@ -536,20 +565,14 @@ foreach mux $stagger_muxes {
     set total 0.0
     set net [net_of $mux A1]
     while {[set driver [driver_of $net]] ne "NULL" && [is_buffer $driver]} {
-        set total [expr {$total + [dict get [arc_delays $driver A X] rise]}]
+        set total [expr {$total + [dict get $arc_delay $driver {A X} rise]}]
         set net [net_of $driver A]
     }
     lappend step_delays [format %.2f $total]
 }
 puts "stagger: delay lines ahead of the group muxes rise after $step_delays ns"
 
-# Write the delays and the scan setup for the testbench
-set file [open $sim_dir/delays.svh w]
-puts $file "    initial begin"
-puts $file [join $lines "\n"]
-puts $file "    end"
-close $file
-
+# Write the scan setup for the testbench
 set file [open $sim_dir/scan.svh w]
 puts $file "    localparam int CHAIN_COUNT = $chain_count;"
 puts $file "    localparam int GROUP_COUNT = $group_count;"
@@ -680,36 +703,53 @@ foreach {signal pin} {group_clock X group_select S group_input0 A0 group_input1 
 }
 close $file
 
-# Wrap every timed cell in a module that delays its outputs
+# Wrap every timed cell in a module whose specify paths take the delay of each arc from its parameters
+proc parameter_name {from to edge} {
+    return [string toupper "${from}_${to}_$edge"]
+}
+
 set file [open $sim_dir/timed_cells.v w]
 puts $file "`timescale 1ns/1ps"
-foreach master [lsort -unique [lmap inst [dict keys $timed] {master_of $inst}]] {
+dict for {master arcs} $cell_arcs {
     set ports {}
     set connections {}
-    set delays {}
     foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set pin [$mterm getName]
-        if {[$mterm getIoType] eq "OUTPUT"} {
-            lappend ports "output $pin"
-            lappend connections ".$pin\(${pin}_cell\)"
-            lappend delays "    wire ${pin}_cell;" "    sim_delay delay_$pin (.in(${pin}_cell), .out($pin));"
-        } else {
-            lappend ports "input $pin"
-            lappend connections ".$pin\($pin\)"
-        }
+        lappend ports "[expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}] $pin"
+        lappend connections ".$pin\($pin\)"
     }
-    puts $file "module timed_$master ([join $ports {, }]);"
-    puts $file [join $delays "\n"]
+    set parameters {}
+    set paths {}
+    foreach arc [dict keys $arcs] {
+        lassign $arc from to
+        lappend parameters "[parameter_name $from $to rise] = 0.0" "[parameter_name $from $to fall] = 0.0"
+        lappend paths "        ($from => $to) = ([parameter_name $from $to rise], [parameter_name $from $to fall]);"
+    }
+    puts $file "module timed_$master #(parameter real [join $parameters {, }]) ([join $ports {, }]);"
     puts $file "    $master u_cell ([join $connections {, }]);"
+    puts $file "    specify"
+    puts $file [join $paths "\n"]
+    puts $file "    endspecify"
     puts $file "endmodule\n"
 }
 close $file
 
-# Point the timed instances of the netlist at their wrappers
-set timed_names {}
-foreach inst [dict keys $timed] {
-    dict set timed_names [string map {\\ ""} [$inst getName]] 1
+# Point the timed instances of the netlist at their wrappers, and give each its delays
+set overrides {}
+dict for {inst arcs} $arc_delay {
+    set values {}
+    dict for {arc delays} $arcs {
+        lassign $arc from to
+        foreach edge {rise fall} {
+            lappend values [format ".%s(%.4f)" [parameter_name $from $to $edge] [dict get $delays $edge]]
+        }
+    }
+    dict set overrides [string map {\\ ""} [$inst getName]] [list "timed_[master_of $inst]" [join $values ", "]]
+}
+dict for {inst values} $flop_delay {
+    set text [join [lmap {parameter delay} $values {format ".%s(%.4f)" $parameter $delay}] ", "]
+    dict set overrides [string map {\\ ""} [$inst getName]] [list [master_of $inst] $text]
 }
 set file [open $sim_dir/netlist.v r]
 set text [read $file]
@@ -717,9 +757,11 @@ close $file
 set output {}
 set renamed 0
 foreach line [split $text "\n"] {
-    if {[regexp {^ (\S+) (\\\S+|[A-Za-z_]\S*) +\(} $line -> master name]} {
-        if {[dict exists $timed_names [string trimleft $name \\]]} {
-            set line " timed_[string range $line 1 end]"
+    if {[regexp {^ (\S+) (\\\S+|[A-Za-z_]\S*)( +\(.*)$} $line -> master name rest]} {
+        set plain [string trimleft $name \\]
+        if {[dict exists $overrides $plain]} {
+            lassign [dict get $overrides $plain] module values
+            set line " $module #($values) $name$rest"
             incr renamed
         }
     }
@@ -728,7 +770,7 @@ foreach line [split $text "\n"] {
 set file [open $sim_dir/netlist.v w]
 puts -nonewline $file [join $output "\n"]
 close $file
-if {$renamed != [dict size $timed]} {
-    error "renamed $renamed timed instances in the netlist, expected [dict size $timed]"
+if {$renamed != [dict size $overrides]} {
+    error "gave delays to $renamed instances of the netlist, expected [dict size $overrides]"
 }
 puts "scan trace: $chain_count chains, $scan_flops scan flip-flops, $renamed timed cells"

@@ -7,15 +7,25 @@ source scripts/sim/common.sh
 db=${SIM_DB:-build/flow/3_3_placed.odb}
 out=${SIM_OUT:-build/sims/shift}
 
-echo "shift: database $db, results in $out"
+# The flow writes the routed database's slow-corner parasitics beside it, extracted as sign-off extracts them.
+# A placed database has none, so its wires are estimated from placement.
+if [ -z "${SIM_SPEF+set}" ]; then
+    case "$db" in
+        */6_final.odb) SIM_SPEF=${db%.odb}_slow.spef ;;
+        *) SIM_SPEF= ;;
+    esac
+fi
+
+echo "shift: database $db, parasitics ${SIM_SPEF:-estimated from placement}, results in $out"
 need_tools openroad yosys iverilog vvp timeout
 need_file "$db"
+[ -z "$SIM_SPEF" ] || need_file "$SIM_SPEF"
 rm -rf "$out"
 mkdir -p "$out"
 
-# trace the chains and time the clock network
-if ! attempt "trace chains" 1200 "$out/trace.log" \
-        env SIM_DB="$db" SIM_DIR="$out" openroad -no_init -threads "$threads" -exit scripts/sim/scan_trace.tcl; then
+# trace the chains and time every cell
+if ! attempt "trace chains" 1200 "$out/trace.log" env SIM_DB="$db" SIM_DIR="$out" SIM_SPEF="$SIM_SPEF" \
+        openroad -no_init -threads "$threads" -exit scripts/sim/scan_trace.tcl; then
     grep -v "^\[WARNING\|^PASS \|^FAIL " "$out/trace.log" | tail -5 | sed 's/^/    /'
     count_results "$out/trace.log" ""
     give_up "trace chains: $step_problem"
@@ -23,21 +33,23 @@ fi
 grep "^netlist\|^stagger\|^timing\|^capture\|^chain\|^scan trace" "$out/trace.log"
 count_results "$out/trace.log" "^scan trace:"
 
-# build one model for the zero-delay and the slow-corner runs
+# Build the zero-delay model, which leaves out the specify paths, and the slow-corner one
 run_step "cell models" 300 "$out/models.log" yosys -p "$(liberty_script "$out/liberty_cells.v")"
-run_step "icarus build" 900 "$out/build.log" \
-    iverilog -g2012 -o "$out/shift_tb.vvp" -s shift_tb -I"$out" -Iscripts/sim \
-    scripts/sim/sim_pkg.sv scripts/sim/cells.v "$out/liberty_cells.v" "$out/timed_cells.v" \
-    scripts/sim/sram_blackbox.v "$out/netlist.v" scripts/sim/shift_tb.sv
+sources=(scripts/sim/sim_pkg.sv scripts/sim/cells.v "$out/liberty_cells.v" "$out/timed_cells.v"
+    scripts/sim/sram_blackbox.v "$out/netlist.v" scripts/sim/shift_tb.sv)
+run_step "icarus zero-delay build" 900 "$out/build_zero.log" \
+    iverilog -g2012 -o "$out/shift_zero.vvp" -s shift_tb -I"$out" -Iscripts/sim "${sources[@]}"
+run_step "icarus slow-corner build" 900 "$out/build_slow.log" \
+    iverilog -g2012 -gspecify -DSIM_TIMED -o "$out/shift_slow.vvp" -s shift_tb -I"$out" -Iscripts/sim "${sources[@]}"
 
 # Run the three simulations side by side: the slow-corner shift run checks the chains, and the slow-corner and
 # zero-delay capture runs write their responses. The zero-delay run also counts the scan flip-flops whose D
 # changes at a capture edge.
 runs=()
 start_run() {
-    local log=$1
-    shift
-    timeout 2400 vvp -n "$out/shift_tb.vvp" "$@" > "$log" 2>&1 &
+    local log=$1 model=$2
+    shift 2
+    timeout 2400 vvp -n "$out/shift_$model.vvp" "$@" > "$log" 2>&1 &
     runs+=($!)
 }
 
@@ -56,9 +68,9 @@ finish_run() {
 
 echo "slow-corner shift, slow-corner capture and zero-delay capture runs ..."
 runs_start=$SECONDS
-start_run "$out/slow_shift.log" +timed +shift
-start_run "$out/slow_capture.log" +timed +response_file="$out/capture_slow.txt"
-start_run "$out/zero_delay.log" +response_file="$out/capture_zero.txt" +quiet_file="$out/quiet.txt"
+start_run "$out/slow_shift.log" slow +shift
+start_run "$out/slow_capture.log" slow +response_file="$out/capture_slow.txt"
+start_run "$out/zero_delay.log" zero +response_file="$out/capture_zero.txt" +quiet_file="$out/quiet.txt"
 trap 'kill "${runs[@]}" 2> /dev/null' EXIT
 finish_run "zero-delay capture run" "${runs[2]}" "$out/zero_delay.log" && captured=1 || captured=0
 grep "^data changes: [0-9]* scan flip-flops cannot" "$out/zero_delay.log"

@@ -4,13 +4,11 @@
 
 module shift_tb;
 
-    import sim_timing::*;
     import sim_checks::*;
 
 `include "pins.svh"
 
 `include "scan.svh"
-`include "delays.svh"
 
     // test clock: high from 0 to 10 ns, inputs at 5 ns, scan_en at 30 ns, strobe at 35 ns
     localparam real INPUT_AT = 5.0;
@@ -540,13 +538,16 @@ module shift_tb;
     initial begin
         test_mode = 1'b1;
         scan_en = 1'b1;
-        timed = $test$plusargs("timed");
+`ifdef SIM_TIMED
+        timed = 1'b1;
+`else
+        timed = 1'b0;
+`endif
         shift_only = timed && $test$plusargs("shift");
         if (!$value$plusargs("response_file=%s", response_file)) response_file = "capture.txt";
         if (!$value$plusargs("patterns=%d", patterns)) patterns = 512;
         if (!$value$plusargs("sequence_length=%d", sequence_length)) sequence_length = 4;
         if (!$value$plusargs("quiet_file=%s", quiet_file)) quiet_file = "quiet.txt";
-        timing_enabled = timed;
         scan_enable = 1'b1;
         for (int step = 0; step < GROUP_COUNT; step++) begin
             step_min[step] = 1.0e9;
@@ -564,9 +565,7 @@ module shift_tb;
         $fflush();
 
         // settle the delayed outputs before the first edge
-        #1;
-        timing_refresh = 1'b1;
-        #(PERIOD - 1);
+        #(PERIOD);
         checks_active = 1'b1;
 
         // The shift run shifts the position codes and all ones, checking each load as the next goes in. The
@@ -597,6 +596,7 @@ module shift_tb;
                          functional_captures, shift_edges));
         if (shift_only) report_shift_timing();
         if (timed) begin
+            report(rise_at[0] > 0.1, $sformatf("timing: group 0 clock rises %.2f ns after the test clock in shift", rise_at[0]));
             report(mux_switch_errors == 0 && pin_switch_errors == 0,
                    $sformatf("R6: every group clock low from %.2f ns, %0d mux switches and %0d scan_en changes with a clock high",
                              latest_fall, mux_switch_errors, pin_switch_errors));

@@ -1,13 +1,5 @@
 // Netlist simulation controls and counters
 
-package sim_timing;
-
-    // timing_enabled selects the slow-corner delays of the testbench's delay file
-    bit timing_enabled = 1'b0;
-    bit timing_refresh = 1'b0;
-
-endpackage
-
 package sim_checks;
 
     // scan_enable mirrors the scan_en pin, set by the testbench

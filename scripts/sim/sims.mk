@@ -2,6 +2,10 @@
 
 SIM_DB ?= $(firstword $(wildcard $(or $(FLOW_OUT),build/flow)/6_final.odb) $(or $(FLOW_OUT),build/flow)/3_3_placed.odb)
 SIM_BAD := build/sims/bad_inputs
+
+# The damaged copies of a routed database are timed on its own extracted parasitics, which cover every net
+# but the few that the damage adds
+SIM_SPEF := $(patsubst %.odb,%_slow.spef,$(filter %/6_final.odb,$(SIM_DB)))
 SIM_OPENROAD := openroad -no_init -exit
 
 .PHONY: sims sims-fails sim-shift sim-shift-fails sim-mbist sim-mbist-fails sim-reset sim-reset-fails
@@ -26,15 +30,15 @@ sim-shift-fails:
 	SIM_DB=$(SIM_DB) DAMAGE=cut DAMAGED_DB=$(SIM_BAD)/chain_cut.odb $(SIM_OPENROAD) tests/cases/damage_chains.tcl \
 		> $(SIM_BAD)/chain_cut.log 2>&1 || (tail -5 $(SIM_BAD)/chain_cut.log; exit 1)
 	scripts/sim/expect_failure $(SIM_BAD)/shift_chain_cut.log "chain 4: not found" -- \
-		env SIM_DB=$(SIM_BAD)/chain_cut.odb SIM_OUT=$(SIM_BAD)/shift_chain_cut scripts/sim/shift.sh
+		env SIM_DB=$(SIM_BAD)/chain_cut.odb SIM_SPEF=$(SIM_SPEF) SIM_OUT=$(SIM_BAD)/shift_chain_cut scripts/sim/shift.sh
 	SIM_DB=$(SIM_DB) DAMAGE=timing DAMAGED_DB=$(SIM_BAD)/chain_timing.odb $(SIM_OPENROAD) tests/cases/damage_chains.tcl \
 		> $(SIM_BAD)/chain_timing.log 2>&1 || (tail -5 $(SIM_BAD)/chain_timing.log; exit 1)
 	scripts/sim/expect_failure $(SIM_BAD)/shift_chain_timing.log "R4" "chain 2 shift" "chain 7 shift" -- \
-		env SIM_DB=$(SIM_BAD)/chain_timing.odb SIM_OUT=$(SIM_BAD)/shift_chain_timing scripts/sim/shift.sh
+		env SIM_DB=$(SIM_BAD)/chain_timing.odb SIM_SPEF=$(SIM_SPEF) SIM_OUT=$(SIM_BAD)/shift_chain_timing scripts/sim/shift.sh
 	SIM_DB=$(SIM_DB) DAMAGE=capture DAMAGED_DB=$(SIM_BAD)/beat_clocks.odb $(SIM_OPENROAD) tests/cases/damage_chains.tcl \
 		> $(SIM_BAD)/beat_clocks.log 2>&1 || (tail -5 $(SIM_BAD)/beat_clocks.log; exit 1)
 	scripts/sim/expect_failure $(SIM_BAD)/shift_beat_clocks.log "capture: [1-9][0-9]* of" -- \
-		env SIM_DB=$(SIM_BAD)/beat_clocks.odb SIM_OUT=$(SIM_BAD)/shift_beat_clocks scripts/sim/shift.sh
+		env SIM_DB=$(SIM_BAD)/beat_clocks.odb SIM_SPEF=$(SIM_SPEF) SIM_OUT=$(SIM_BAD)/shift_beat_clocks scripts/sim/shift.sh
 
 # A stuck cell in u_coef1 must fail that memory alone
 sim-mbist-fails:
