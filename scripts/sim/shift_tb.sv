@@ -359,7 +359,7 @@ module shift_tb;
 
     // Directed loads start from the reset state and set up an enable that random fills rarely reach, with the
     // register behind it holding the complement of its next value
-    localparam int DIRECTED_LOADS = 16;
+    localparam int DIRECTED_LOADS = 20;
 
     logic [0:SCAN_FLOPS-1] directed_fills [DIRECTED_LOADS];
 
@@ -412,12 +412,13 @@ module shift_tb;
                     set_register("u_core.u_servo.position_low", 16, 16'h8000);
                     set_register("u_core.u_servo.upper_borrowed", 17, 17'h1FFFF);
                 end
-                // third beat of axis 0 next in the FIFO over the complement of its upper difference
+                // third beat of axis 0 next in the FIFO over the complement of both upper differences
                 14: begin
                     link_word(17'h01234, 2);
                     set_register("u_core.u_ilink.beat_valid", 1, 1);
                     set_register("u_core.u_ilink.beat_index", 5, 1);
                     set_register("u_core.u_servo.upper_difference", 17, 17'h1EDCB);
+                    set_register("u_core.u_servo.upper_borrowed", 17, 17'h1EDCC);
                 end
                 // good frame of the last scan sample with learning on, which starts the update
                 15: begin
@@ -429,6 +430,25 @@ module shift_tb;
                     set_register("u_core.u_regs.halt", 1, 0);
                     set_register("u_core.u_regs.learn_en", 1, 1);
                     set_register("u_core.u_regs.update_cycles", 32, 32'hFFFFFFFF);
+                end
+                // write to the inactive filter bank, which raises c0_wen two capture edges later
+                16: spi_last_bit(3'd1, 16'h0040, 16'h1234, 1'b0);
+                // DROP_COUNT clear over a count with both upper bits set
+                17: begin
+                    spi_last_bit(3'd0, 16'd6, 16'h0000, 1'b0);
+                    set_register("u_core.u_regs.drop_count", 16, 16'hC000);
+                end
+                // March element 7 one address before its last, so the element count steps from 7 to 8. Synthesis
+                // encodes the MBIST state one-hot, with RUN on bit 2 (the FSM recoding in the synthesis log).
+                18: begin
+                    set_register("u_core.u_mbist.state", 6, 6'b000100);
+                    set_register("u_core.u_mbist.element", 4, 4'd7);
+                    set_register("u_core.u_mbist.address_count", 9, 9'h1FE);
+                end
+                // second beat of axis 0 next in the FIFO over the complement of the lower position
+                19: begin
+                    link_word(17'h04000, 1);
+                    set_register("u_core.u_servo.position_low", 16, 16'hBFFF);
                 end
             endcase
             directed_fills[load] = fill;
