@@ -112,13 +112,15 @@ awk '
                     printf "capture differs at %s in response %d: %s, zero-delay %s\n", name[bit - 1], FNR, got, want
                 }
                 differ++
+                if (!(bit in differing)) registers++
+                differing[bit] = 1
             }
         }
     }
     END {
         ok = responses > 0 && compared == responses && broken == 0 && differ == 0
-        printf "%s capture: %d of %d bits in %d responses differ from the zero-delay run, %d unknown in both%s\n",
-            ok ? "PASS" : "FAIL", differ, bits, compared, unknown,
+        printf "%s capture: %d of %d bits in %d responses differ from the zero-delay run on %d registers, %d unknown in both%s\n",
+            ok ? "PASS" : "FAIL", differ, bits, compared, registers, unknown,
             broken ? ", " broken " responses of the wrong length" : compared != responses ? ", " compared " of " responses " responses" : ""
     }
 ' "$out/chains.txt" "$out/capture_zero.txt" "$out/capture_slow.txt" > "$out/compare.log" 2>&1

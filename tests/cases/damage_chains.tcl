@@ -4,9 +4,10 @@
 # DAMAGE=timing ties the scan enable of the 300th flip-flop of chain 2 low, which R4 and the chain 2 shift
 # must report, and clocks the 400th flip-flop of chain 7 through three delay cells, a hold failure on the
 # scan path that only the slow-corner run shows.
-# DAMAGE=capture clocks the sixteen output link beat registers through three delay cells and delays their scan
+# DAMAGE=capture clocks the sixteen output link beat registers through nine delay cells and delays their scan
 # inputs as much, so that they still shift but miss hold from their data at capture, which the capture
-# compare must report.
+# compare must report. Their data paths carry the hold buffers of the output link, 1.9 to 4.4 ns of hold
+# margin in capture at the slow corner, so three delay cells (about 1.8 ns) are not enough.
 read_db $::env(SIM_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -67,10 +68,10 @@ proc tie_low {inst pin} {
     puts "damage: [$inst getName] $pin tied low"
 }
 
-# put three delay cells ahead of a pin
-proc delay_pin {inst pin tag} {
+# put a number of delay cells ahead of a pin
+proc delay_pin {inst pin tag count} {
     set net [[$inst findITerm $pin] getNet]
-    foreach step {1 2 3} {
+    for {set step 1} {$step <= $count} {incr step} {
         set delay [odb::dbInst_create $::block [$::db findMaster sg13g2_dlygate4sd3_1] "damage_${tag}_delay_$step"]
         set output [odb::dbNet_create $::block "damage_${tag}_net_$step"]
         [$delay findITerm A] connect $net
@@ -89,20 +90,20 @@ if {$::env(DAMAGE) eq "cut"} {
     set beats 0
     foreach inst [$block getInsts] {
         if {![string match {u_core.u_olink.olink_data*} [$inst getName]]} continue
-        delay_pin $inst CLK clock_$beats
-        delay_pin $inst SCD scan_$beats
+        delay_pin $inst CLK clock_$beats 9
+        delay_pin $inst SCD scan_$beats 9
         incr beats
     }
     if {$beats != 16} {
         error "found $beats output link beat registers, expected 16"
     }
-    puts "damage: $beats output link beat registers clocked through three delay cells"
+    puts "damage: $beats output link beat registers clocked through nine delay cells"
 } else {
     tie_low [scan_flop 2 300] SCE
 
     # delay one clock pin by three delay cells
     set inst [scan_flop 7 400]
-    delay_pin $inst CLK clock
+    delay_pin $inst CLK clock 3
     puts "damage: [$inst getName] clocked through three delay cells"
 }
 write_db $::env(DAMAGED_DB)
