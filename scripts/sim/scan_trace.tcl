@@ -703,11 +703,12 @@ foreach {signal pin} {group_clock X group_select S group_input0 A0 group_input1 
 }
 close $file
 
-# Wrap every timed cell in a module whose specify paths take the delay of each arc from its parameters
+# Name the parameter that holds the delay of one arc to one edge of its output
 proc parameter_name {from to edge} {
     return [string toupper "${from}_${to}_$edge"]
 }
 
+# Wrap every timed cell in a module whose specify paths take the delay of each arc from its parameters
 set file [open $sim_dir/timed_cells.v w]
 puts $file "`timescale 1ns/1ps"
 dict for {master arcs} $cell_arcs {
