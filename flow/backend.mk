@@ -58,7 +58,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	@grep "^router\|^antennas" $(FLOW_OUT)/route.log
 
-$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/test_hold.tcl flow/link_hold.tcl flow/route_steps.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) \
+$(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/test_hold.tcl flow/link_hold.tcl flow/route_steps.tcl flow/shift_groups.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) \
 		$(FLOW_OUT)/5_2_route.odb FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp

@@ -110,7 +110,8 @@ foreach net [$block getNets] {
                 set best $distance
             }
         }
-        dict set diode_gates [[$diode getInst] getName] [[$nearest getInst] getName]/[[$nearest getMTerm] getName]
+        dict set diode_gates [[$diode getInst] getName] \
+            [list [[$nearest getInst] getName]/[[$nearest getMTerm] getName] [$net getName]]
     }
     if {[llength $diodes] + [llength $gates] > 8} {
         foreach diode $diodes {
@@ -127,14 +128,18 @@ foreach edit $edits {
     source $edit
 }
 
-# Put every diode on the net of its gate
+# Put every diode on the net of its gate, or back on its own net where an edit took the gate out
 set moved 0
-dict for {name gate_name} $diode_gates {
+dict for {name entry} $diode_gates {
+    lassign $entry gate_name net_name
     set diode [[$block findInst $name] findITerm A]
     set gate [$block findITerm $gate_name]
     if {$gate eq "NULL" || [$gate getNet] eq "NULL"} {
-        if {[$diode getNet] eq "NULL"} {
-            error "eco: antenna diode $name lost its gate $gate_name"
+        set net [$block findNet $net_name]
+        if {[$diode getNet] eq "NULL" && $net ne "NULL"} {
+            $diode connect $net
+        } elseif {[$diode getNet] eq "NULL"} {
+            error "eco: antenna diode $name lost its gate $gate_name and its net $net_name"
         }
         continue
     }
