@@ -29,13 +29,14 @@ export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_L
 
 BACKEND_COMMON := flow/load.tcl flow/checks.tcl flow/clock_cells.tcl $(SDC_FILES)
 
-.PHONY: cts global_route route eco eco2 finish gds backend_image handoff signoff
+.PHONY: cts global_route route eco eco2 eco3 finish gds backend_image handoff signoff
 
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco2: $(FLOW_OUT)/5_4_eco.odb
+eco3: $(FLOW_OUT)/5_5_eco.odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 backend_image: $(FLOW_OUT)/routed.png $(FLOW_OUT)/chip.png
@@ -78,7 +79,17 @@ $(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco2.stamp
 	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco2.log 2>&1 || (tail -20 $(FLOW_OUT)/eco2.log; exit 1)
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco2.log
 
-$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_4_eco.odb FORCE
+# Third ECO round on the extracted result of the second. On the closure run the second round's routed result
+# missed setup by 0.103 ns at one register that the second round had seen met.
+$(FLOW_OUT)/eco3.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl eco/repair.tcl $(BACKEND_COMMON) \
+		$(FLOW_OUT)/5_4_eco.odb FORCE
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+$(FLOW_OUT)/5_5_eco.odb: $(FLOW_OUT)/eco3.stamp
+	EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract3.log 2>&1 || (tail -20 $(FLOW_OUT)/extract3.log; exit 1)
+	ECO_ROUND=3 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco3.log 2>&1 || (tail -20 $(FLOW_OUT)/eco3.log; exit 1)
+	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco3.log
+
+$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_5_eco.odb FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || (tail -20 $(FLOW_OUT)/finish.log; exit 1)

@@ -3,8 +3,8 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/route_steps.tcl
 
-# The first round applies every edit in eco/ to the routed design. The second round repairs again what the
-# first one's new nets break once they are routed and extracted, and changes nothing where nothing is broken.
+# The first round applies every edit in eco/ to the routed design. Each later round repairs again what the
+# round before breaks once its new nets are routed and extracted, and changes nothing where nothing is broken.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_dir [file join [file dirname [info script]] .. eco]
 if {$eco_round == 1} {
@@ -12,8 +12,8 @@ if {$eco_round == 1} {
     set stage_out 5_3_eco
     set edits [lsort [glob -nocomplain [file join $eco_dir *.tcl]]]
 } else {
-    set stage_in 5_3_eco
-    set stage_out 5_4_eco
+    set stage_in 5_[expr {$eco_round + 1}]_eco
+    set stage_out 5_[expr {$eco_round + 2}]_eco
     set edits [list [file join $eco_dir repair.tcl]]
 }
 read_db $out_dir/$stage_in.odb
@@ -42,9 +42,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/${stage_in}_$corner.spef
 }
 
-# Leave a clean design as it is in the second round. Pad pins with their board loads and the macros' A_DOUT
+# Leave a clean design as it is in a later round. Pad pins with their board loads and the macros' A_DOUT
 # limit are left out, as sign-off's [[timing.macro_pin]] entries leave them out.
-if {$eco_round == 2} {
+if {$eco_round >= 2} {
     set_false_path -to [get_clocks olink_*]
     set_false_path -from [get_clocks olink_*]
     set electrical 0
@@ -56,9 +56,10 @@ if {$eco_round == 2} {
     }
     set setup [sta::worst_slack -max -corner slow]
     set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-    puts [format "eco: round 2 finds %d pins over a limit, setup WNS %.3f ns, hold WNS %.3f ns" $electrical $setup $hold]
+    puts [format "eco: round %d finds %d pins over a limit, setup WNS %.3f ns, hold WNS %.3f ns" $eco_round $electrical \
+        $setup $hold]
     if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
-        puts "eco: round 2 leaves the design as it is"
+        puts "eco: round $eco_round leaves the design as it is"
         file copy -force $out_dir/$stage_in.odb $out_dir/$stage_out.odb
         exit
     }
