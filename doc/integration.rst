@@ -466,15 +466,11 @@ comes from a simulation without cell delays, so glitch power is not included.
 Known limits
 ------------
 
-These hold for release 1.0 (commit 08494e5, run record Release 1.0 sign-off).
+These hold for the current build (commit 74e37de, run record Closure run).
 
-- The design is not signed off. Setup and hold are met in every mode at every corner, with 0.052 ns into the worst
-  flip-flop at the slow corner, but slew and capacitance limits are exceeded on 42 and 26 pins at the slow corner
-  (9 and 11 at the typical, 1 over slew at the fast), and the core skew is 0.711 ns against 0.6 ns at the slow
-  corner.
-- The netlist shift simulation's capture compare differs from its zero-delay run in 2,918 bits on 144 registers,
-  where sign-off finds capture-mode hold met by at least 0.091 ns. Treat the capture responses of those registers
-  with care until a simulation with timed data logic or a tester confirms them.
+- The design is not signed off. Setup and hold are met in every mode at every corner, slew, capacitance and
+  fanout are within the kit's limits, and the core skew is 0.497 ns at the slow corner, but the clock-pin slew at
+  the typical corner is 171 ps against 150 ps at seven registers of ``u_err[1]``'s MBIST collar.
 - ``tdo`` changes after the rising edge of ``tck``, a stated departure from IEEE 1149.1.
 - The chip has three learning lanes, so an update of 1,024 samples takes 142,554 ``clk`` cycles (1.19 ms at
   120 MHz) of the 2 ms between scans.

@@ -4,11 +4,14 @@ Core-domain skew
 The specification holds the skew of the core clock to 0.6 ns. The project's ``skew`` measurement takes the late
 arrival of ``clk`` at every register clock pin and at every macro clock pin, less the edge that caused it, on
 sign-off's own extraction, and reports the spread. It now runs at the slow, typical and fast corners (commit
-a3dd70a). This record compares the third routed chip (commit b290b02) with the release build (run record Release
-1.0 sign-off, commit 08494e5).
+a3dd70a). This record compares the third routed chip (commit b290b02) with the release 1.0 build (run record Release
+1.0 sign-off, commit 08494e5) and the closure run (run record Closure run, commit 74e37de).
+
+First attempt
+-------------
 
 Before
-------
+~~~~~~
 
 ::
 
@@ -22,7 +25,7 @@ leaf clusters: the gated clock of learning lane 2 (4.38 ns) and one group 5 leaf
 (4.42 ns). The rest lay between 3.95 and 4.30 ns.
 
 Cause
------
+~~~~~
 
 The macros are clocked ahead of their registers so that the SRAMs' input hold, 0.85 ns at the slow corner, needs
 fewer delay cells. A lead of 0.25 ns came out at 0.27 to 0.37 ns, and it set the early end of the spread. The late
@@ -30,13 +33,13 @@ end is a few leaf buffers behind heavily loaded branch buffers (one drove 373 fF
 gated lane trees, which the tree stage pads the plain branches up to.
 
 Fix
----
+~~~
 
 The macro clock lead drops from 0.25 to 0.15 ns (commit a3dd70a). The hold repair makes up what the macro inputs
 lose. The late clusters were not moved: no change to the tree stage was tried in this pass.
 
 After
------
+~~~~~
 
 The release build's measurement at the slow corner::
 
@@ -76,10 +79,102 @@ at registers next to the error macros, such as the MBIST collar of ``u_err[1]`` 
      - 2.21%
      - 3.24% (2,107 buffers)
 
-The class stays open in ``signoff/pending`` with these figures. One attempt was made, the smaller lead, and it
-moved the early end by less than the late end grew. The latest pins at the typical and fast corners are the
+After this first attempt the class stayed open in ``signoff/pending``. The smaller lead moved the early end by
+less than the late end grew. The latest pins at the typical and fast corners are the
 strips' own error address registers (``u_seq.err_addr[37]``), new since commit ae07015, and at the slow corner a
 register of ``u_err[1]``'s MBIST collar. Pulling those late clusters into the
 band of the rest, by buffering their leaves earlier or by useful skew on their leaf nets, was not tried. The hold buffers grew from 2.21% to 3.24% of the cell area,
 within the specification's 10%. The skew is measured on sign-off's extraction at every corner, macro clock pins
 included.
+
+Second attempt
+--------------
+
+Cause
+~~~~~
+
+The tree stage balances the registers on placement parasitics, where they spread over 0.483 ns (3.681 to
+4.165 ns, macro clock pins included). The same measurement on the release build's global routes (its
+``5_1_grt.odb``, parasitics estimated from the global routes) read 0.813 ns, and on the routed chip 0.711 ns. Per
+register, the routed latency was 0.161 ns later than the placement estimate on average with a spread of 0.072 ns,
+and 0.386 ns later at the registers past 4.3 ns, while it was 0.053 ns later than the global-route estimate with
+a spread of 0.085 ns, and 0.054 ns at the late registers. The late clusters are therefore already late on the
+global routes. At the MBIST collar of ``u_err[1]``, for example, the tree stage's padding put a ``buf_1``, two
+``dlygate4sd2_1`` and a ``buf_4`` in a chain whose cells legalized up to 100 um apart, and the two delay cells
+alone took 0.78 ns on the routed chip against the 0.68 ns that the padding counted.
+
+Fix
+~~~
+
+The global route stage balances the tree again on global-route parasitics (commits 61689c7, 6d3a8d7 and 062cc0f,
+``rebalance_on_routes`` in ``flow/clock_cells.tcl``). Above each register later than 0.15 ns past the registers'
+median latency it takes out padding cells, the lowest first, as long as no register or macro clock pin below the
+cell comes out earlier than 0.25 ns before the median. Registers earlier than that get padding cells. It runs
+twice after the first global route and once more after the repairs and the antenna diodes, which moved cells
+beside the leaves and loaded the tree's nets. On the release build's global routes::
+
+    clock rebalance: 11 delay cells ahead of 11 register groups earlier than 3.78294 ns
+    clock rebalance: 102 padding cells taken out above registers later than 4.18294 ns
+    clock rebalance: 1 delay cells ahead of 1 register groups earlier than 3.7797850000000004 ns
+    clock rebalance: 11 padding cells taken out above registers later than 4.179785000000001 ns
+    clock rebalance: 4 delay cells ahead of 4 register groups earlier than 3.7851 ns
+    clock rebalance: 5 padding cells taken out above registers later than 4.1851 ns
+    PASS skew slow: 0.433 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+
+Hold on the global routes, which the ECO repairs, read -0.232 ns at the slow corner and -0.154 ns at the fast,
+against -0.337 and -0.361 ns on the release build.
+
+After
+~~~~~
+
+The global routes alone did not hold the routed spread: on the closure run's first routed chip (commit 062cc0f)
+the flow's extraction, which sign-off repeats, read 0.614 ns, three registers of ``u_err[0]``'s MBIST collar at
+3.694 ns and four of ``u_coef0``'s read registers at 4.308 ns. Commit f66f18f runs the same balance once more in
+the first ECO round on the routed parasitics (``eco/clock_balance.tcl``)::
+
+    clock rebalance: 2 delay cells ahead of 2 register groups earlier than 3.8095179999999997 ns
+    clock rebalance: 25 padding cells taken out above registers later than 4.209518 ns
+
+The closure run's measurement at the slow corner, on the final database with the flow's extraction::
+
+    skew slow: group 0      852 pins, latency 3.889 to 4.290 ns
+    skew slow: group 1     1316 pins, latency 3.891 to 4.217 ns
+    skew slow: group 2     1012 pins, latency 3.793 to 4.166 ns
+    skew slow: group 3     1182 pins, latency 3.828 to 4.217 ns
+    skew slow: group 4      796 pins, latency 3.872 to 4.222 ns
+    skew slow: group 5     1472 pins, latency 3.817 to 4.198 ns
+    skew slow: earliest 3.793 ns at u_core.u_ff[2].u_sram.g_macro.u_macro/A_CLK
+    skew slow: latest   4.290 ns at u_core.u_seq.g_lane[0].u_lane.accumulate_q$_DFF_PN0_/CLK
+    PASS skew slow: 0.497 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Closure run
+   * - skew, slow corner
+     - 0.711 ns
+     - 0.497 ns
+   * - skew, typical corner
+     - 0.503 ns
+     - 0.324 ns
+   * - skew, fast corner
+     - 0.396 ns
+     - 0.279 ns
+   * - skew on the global routes, slow corner
+     - 0.813 ns
+     - 0.433 ns
+   * - hold buffers, share of cell area
+     - 3.24%
+     - 3.27% (2,123 buffers)
+
+The class is closed at 0.497 ns, inside the aim of 0.5 ns by 3 ps. The run at commit f66f18f, whose ECO ended
+after two rounds, had read 0.437 ns with the latest register at 4.232 ns; the third round, which sized two cells
+for setup, moved it to 4.290 ns. The skew is measured on the flow's extraction of the final database, which
+sign-off's own extraction repeats, at every corner with the macro clock pins included.
+
+The balance also brought a new miss. Where it took out the ``sg13g2_buf_4`` that ended a padding chain, a
+``dlygate4sd2_1`` now drives the clock pins: at the seven registers of ``u_err[1]``'s MBIST collar sign-off
+reads 171 ps of clock-pin slew at the typical corner against 150 ps (run record Closure run). The balance must
+keep a chain's last buffer; that fix was not run.

@@ -88,3 +88,21 @@ ps of uncertainty, and the setup and record pending rows are gone. The margin in
 and the standard-cell area grew by 3.6% over the third routed chip. Equivalence, the register-by-register proof
 against the RTL, the bench, coverage (99.5% of lines, 98.2% of branches) and mutants (28 of 30, 20 of 20) passed
 again in the release run.
+
+Closure run
+-----------
+
+The clock tree's second balance on the global routes (run record Core-domain skew) takes padding out above late
+registers, which moves some capture clocks earlier. On the closure run's routed chip the second ECO round saw
+setup met at ``u_core.u_seq.ff_men[2]``, and its own routed result then missed it by 0.103 ns at the slow corner,
+behind ``u_seq.cell_3489``, an ``a221oi_1`` whose net the resizer cannot buffer (``RSZ-0075``). A third ECO round
+on the second round's extraction (commit 74e37de) repaired it by sizing::
+
+    eco: round 3 finds 63 pins over a limit, setup WNS -0.103 ns, hold WNS 0.079 ns
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.103 |       -0.1 |       -0.1 |      1 | u_core.u_seq.ff_men\[2\]$_DFF_PN0_/D
+    final |       0 |       2 |        0 |      0 |     2 |    +0.0% |    0.000 |        0.0 |        0.0 |      0 | scan_lockup0/D
+
+The 63 pins are OpenROAD's fanout count, which takes the antenna diodes as loads and which sign-off does not
+share. Sign-off of the closure run met setup in every mode at every corner (0 ns, at the lockup
+latch that borrows), and the flow's timing of the final database gives ``ff_men[2]`` 0.04 ns. Hold is met
+everywhere, at 0.012 ns at the fast corner.

@@ -4,7 +4,8 @@ Slew and capacitance
 Sign-off judges every pin's slew and capacitance against the kit's limits in every mode at every corner. The
 output pads, which face the board, and the macros' ``A_DOUT`` pins are listed under ``[[timing.macro_pin]]`` with
 their reasons. This record follows the misses from the third routed chip (commit b290b02) to the release build
-(run record Release 1.0 sign-off, commit 08494e5).
+(run record Release 1.0 sign-off, commit 08494e5) and on to the closure run (run record Closure run, commit
+74e37de).
 
 Before
 ------
@@ -95,8 +96,98 @@ The worst capacitance is at ``place17732``, an ``sg13g2_buf_2`` from placement w
 The ``A_BM`` misses are gone. The worst slew is now 3.46 ns against a cell input's 2.507 ns (138% of its
 limit), where the third chip's was 2.658 ns against a macro input's 0.595 ns (447%), but the slow-corner counts
 fell only from 165 and 31 to 42 and 26: the misses moved to long nets of repair and placement buffers in the
-core. The class stays open in ``signoff/pending`` with these figures after three attempts (the
+core. The class stayed open in ``signoff/pending`` with these figures after three attempts (the
 per-strip registers, the tighter macro limit, and repair at global route with a second ECO round). What limits it
 is that each round repairs the nets it changes before they are routed and nothing checks the routed result of the
 last round: the second round's own extraction found 105 pins over after the first. A further round on the second
-round's extraction, or repair of those nets on global-route estimates of their new wires, was not tried.
+round's extraction, or repair of those nets on global-route estimates of their new wires, was not tried at that
+point.
+
+Fourth attempt
+--------------
+
+Cause
+~~~~~
+
+The worst nets of release 1.0 are made by antenna diodes. The global route stage puts the diodes in after its
+repair (871 of them, 1,114 on the routed chip), and OpenROAD's resizer counts a diode as a load. On the routed
+database 67 nets had more than eight loads, and each of them had eight or fewer without its diodes. The ECO's
+first round took them for fanout misses (``RSZ-0035 Found 59 fanout violations``) and split their loads by count
+into fanout buffers, such as ``fanout25186``, whose net reached 470 x 975 um. Where a buffer took a net's gates,
+the diodes stayed on the driver's net beside gates that had left it. ``place17751`` drives one buffer 79 um away,
+but its two diodes lie 240 um off, and its net was routed with 3,900 um of wire, 0.8 pF at the slow corner,
+where the resizer's own estimate read under 0.1 pF. The resizer sizes the nets it repairs on that estimate, so
+the second round found the same nets over and changed 20 cells. The misses left once the diodes were put right
+were macro inputs over the fast views' 0.38 ns, some of them driven from buffers up to 600 um away, and
+three logic nets whose routes carried twice the estimated load.
+
+Fix
+~~~
+
+- Each ECO round notes the gate beside every diode and takes the diodes off every net over eight loads while its
+  edits run. After the edits every diode goes onto its gate's net (commit 61689c7). Nets whose pins changed are
+  routed again, and the antenna repair after routing runs as before.
+- Each round then buffers the nets that the extracted parasitics still show over a limit, after
+  ``repair_design``: an ``sg13g2_buf_8`` beside a driver that is over its limit, and an ``sg13g2_buf_4`` beside
+  a load that is over the slew limit alone.
+
+On the release build's routed database (``5_2_route.odb``), the two rounds of this ECO, timed and extracted by
+the flow's own scripts, gave::
+
+    eco: 1114 antenna diodes, 472 of them off nets over eight loads
+    eco: 37 buffers on nets that the routed parasitics show over a limit
+    eco: 479 antenna diodes put on the nets of their gates
+    eco: round 2 finds 70 pins over a limit, setup WNS -0.274 ns, hold WNS -0.062 ns
+    eco: 4 buffers on nets that the routed parasitics show over a limit
+    antennas: 0 nets over the limit after eco2
+
+and on the second round's extraction no pin over its slew or capacitance limit at the slow or the fast corner,
+pads and ``A_DOUT`` left out as sign-off leaves them. With the diode change alone, 22 pins stayed over slew at
+the slow corner. The 66 pins that OpenROAD still reports over the fanout limit each count diodes, which sign-off
+does not count (it passed fanout on release 1.0, where OpenROAD counted 21 loads at ``clkbuf_6_58__f``).
+
+After
+~~~~~
+
+The closure run (commit 74e37de) ran the three ECO rounds of these commits on its own routed chip::
+
+    eco: 1094 antenna diodes, 457 of them off nets over eight loads
+    eco: 40 buffers on nets that the routed parasitics show over a limit
+    eco: 460 antenna diodes put on the nets of their gates
+    eco: 5 buffers on nets that the routed parasitics show over a limit
+    eco: 0 buffers on nets that the routed parasitics show over a limit
+    antennas: 0 nets over the limit after eco3
+
+Sign-off of the closure run::
+
+    pass slew/func/slow_1p08V_125C: 0 pins over
+    pass capacitance/func/slow_1p08V_125C: 0 pins over; worst g_olink_pads[0].u_pad_olink_data/pad 1e+04 fF
+        (at most 3e+04)
+    pass fanout/func/slow_1p08V_125C: 0 pins over; worst place13436/X 5 (at most 8)
+    fail pending/*: nothing fails under the pending row magway_ilc:electrical: remove the row
+
+and the same in every mode at the typical and fast corners. ``electrical`` itself failed only on its stale
+pending row, which is now removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins over their limit
+     - Release 1.0
+     - Closure run
+   * - slew, slow corner
+     - 42 (worst 3.46 ns on the net of ``fanout25186``)
+     - 0
+   * - capacitance, slow corner
+     - 26 (worst 704 fF at ``place17732``)
+     - 0
+   * - slew and capacitance, typical corner
+     - 9 and 11
+     - 0 and 0
+   * - slew and capacitance, fast corner
+     - 1 and 0
+     - 0 and 0
+
+The class is closed in every mode at every corner, and its pending row is gone. The two ``[[timing.macro_pin]]``
+entries stand as their reasons say: the output pads drive a board load above their Liberty limit but within their
+delay tables, and the SRAM views' ``A_DOUT`` limit lies below any cell's input.
