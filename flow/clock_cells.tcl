@@ -727,6 +727,7 @@ proc rebalance_on_routes {block muxes low high} {
         foreach inst [dict get $path_cells $sink] {
             if {[dict get $current $sink] <= $high} break
             if {[dict exists $removed $inst] || [dict exists $macro_below $inst]} continue
+            if {![can_take_out $inst $removed]} continue
             set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] -
                 [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
             set earliest [tcl::mathfunc::min {*}[lmap other [dict get $below $inst] {dict get $current $other}]]
@@ -769,6 +770,59 @@ proc rebalance_on_routes {block muxes low high} {
         odb::dbNet_destroy $output
     }
     puts "clock rebalance: [dict size $removed] padding cells taken out above registers later than $high ns"
+}
+
+# The cell that drives a padding cell's loads once it and the cells already chosen are taken out
+proc driver_after {inst removed} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [dict exists $removed [$driver getInst]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    return $driver
+}
+
+# The input pins on a net once the given cells are taken out, each of them replaced by the pins it drives.
+# Antenna diodes are no loads.
+proc loads_after {net removed} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match sg13g2_antennanp* [[$load getMaster] getName]]} continue
+        if {[dict exists $removed $load]} {
+            lappend loads {*}[loads_after [[$load findITerm X] getNet] $removed]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# A padding cell may be taken out only if what then drives its loads is fit to, as pad_pins builds its chains:
+# a delay cell drives only padding cells and an sg13g2_buf_1 at most one pin besides, since their slow edge
+# breaks the clock-pin slew limit (on the closure run a delay cell came to drive seven MBIST collar clock pins
+# at 171 ps, typ), and no driver gets more than the kit's eight loads.
+proc can_take_out {inst removed} {
+    set driver [driver_after $inst $removed]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    dict set removed $inst 0
+    set loads [loads_after [$driver getNet] $removed]
+    if {[llength $loads] > 8} {
+        return 0
+    }
+    set pins 0
+    foreach iterm $loads {
+        if {![string match clkpad* [[$iterm getInst] getName]]} {
+            incr pins
+        }
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {($pins > 0 && [string match sg13g2_dlygate* $master]) || ($pins > 1 && $master eq "sg13g2_buf_1")} {
+        return 0
+    }
+    return 1
 }
 
 # Pad some clock pins of one net like pad_pins, with the cells made in the database itself. insert_buffer stops
