@@ -1,7 +1,11 @@
 # Clock cells of the RTL and the macro clock taps
 
+# Flip-flops and latches (sg13g2_dlh*, sg13g2_dll*), not the delay cells (sg13g2_dlygate*). Until the closure
+# run this matched the delay cells too, so that no padding cell above a delay cell counted as lying above a
+# macro, and the clock balance on the global routes took padding out above u_coef0 and u_coef1: their clock
+# pins came 0.2 ns earlier and set the core skew at 0.627 ns.
 proc is_register {master} {
-    return [regexp {^sg13g2_(s?df|dl)} [$master getName]]
+    return [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]
 }
 
 # Collect the cells that carry a clock: everything between the clock sources and the register clock pins,
