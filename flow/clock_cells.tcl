@@ -683,10 +683,14 @@ proc fix_clock_cells {} {
 proc rebalance_on_routes {block muxes low high} {
     set latencies [sink_latencies]
 
-    # Find the padding cells above each register, and the registers and macro clock pins below each one
+    # Find the padding cells above each register, and the registers and macro clock pins below each one. A macro
+    # clock pin counts with its own latency: taking out a cell above it moves the registers below the same cell
+    # by as much, so the macro's lead on them stays, but the pin must not come out earlier than `low` either.
+    # (Until the closure run the balance left every cell above a macro alone, and then took such cells out once a
+    # fault in is_register hid the macros; the first kept the u_coef0 read registers 0.35 ns late on the global
+    # routes, the second put the u_coef0 macro 0.2 ns early.)
     set path_cells {}
     set below {}
-    set macro_below {}
     dict for {sink latency} $latencies {
         set cells {}
         set net [$sink getNet]
@@ -703,6 +707,8 @@ proc rebalance_on_routes {block muxes low high} {
         }
         dict set path_cells $sink $cells
     }
+    set current $latencies
+    set macro_count 0
     foreach inst [dict keys $below] {
         set queue [list [[$inst findITerm X] getNet]]
         while {[llength $queue]} {
@@ -710,8 +716,15 @@ proc rebalance_on_routes {block muxes low high} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[[$load getMaster] isBlock] || [string match *_clock_tap [$load getName]]} {
-                    dict set macro_below $inst 1
+                if {[[$load getMaster] isBlock]} {
+                    if {![dict exists $current $iterm]} {
+                        set pin [get_pins -quiet [$load getName]/[[$iterm getMTerm] getName]]
+                        set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+                        if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+                        dict set current $iterm $arrival
+                        incr macro_count
+                    }
+                    dict lappend below $inst $iterm
                 } elseif {[clock_input $load] ne "NULL" && ![is_register [$load getMaster]]} {
                     foreach output [$load getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -722,15 +735,15 @@ proc rebalance_on_routes {block muxes low high} {
             }
         }
     }
+    puts "clock rebalance: $macro_count macro clock pins below padding cells"
 
     # Take out padding cells above the late registers, latest register first
-    set current $latencies
     set removed {}
     foreach entry [lsort -real -decreasing -index 1 [lmap {sink latency} $latencies {list $sink $latency}]] {
         lassign $entry sink
         foreach inst [dict get $path_cells $sink] {
             if {[dict get $current $sink] <= $high} break
-            if {[dict exists $removed $inst] || [dict exists $macro_below $inst]} continue
+            if {[dict exists $removed $inst]} continue
             if {![can_take_out $inst $removed]} continue
             set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] -
                 [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
@@ -747,6 +760,7 @@ proc rebalance_on_routes {block muxes low high} {
     # is early.
     set by_need {}
     dict for {sink latency} $current {
+        if {![dict exists $latencies $sink]} continue
         set need [expr {int(ceil(($low - $latency) / 0.05))}]
         if {$need > 0} {
             dict lappend by_need [list [$sink getNet] $need] $sink
@@ -803,9 +817,9 @@ proc loads_after {net removed} {
 }
 
 # A padding cell may be taken out only if what then drives its loads is fit to, as pad_pins builds its chains:
-# a delay cell drives only padding cells and an sg13g2_buf_1 at most one pin besides, since their slow edge
-# breaks the clock-pin slew limit (on the closure run a delay cell came to drive seven MBIST collar clock pins
-# at 171 ps, typ), and no driver gets more than the kit's eight loads.
+# a delay cell drives only buffers and delay cells, and an sg13g2_buf_1 at most one other pin besides, since
+# their slow edge breaks the clock-pin slew limit (on the closure run a delay cell came to drive seven MBIST
+# collar clock pins at 171 ps, typ), and no driver gets more than the kit's eight loads.
 proc can_take_out {inst removed} {
     set driver [driver_after $inst $removed]
     if {$driver eq "NULL"} {
@@ -818,7 +832,7 @@ proc can_take_out {inst removed} {
     }
     set pins 0
     foreach iterm $loads {
-        if {![string match clkpad* [[$iterm getInst] getName]]} {
+        if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
             incr pins
         }
     }
