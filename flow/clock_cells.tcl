@@ -774,6 +774,34 @@ proc rebalance_on_routes {block muxes low high} {
     }
     puts "clock rebalance: $added delay cells ahead of [dict size $by_need] register groups earlier than $low ns"
 
+    # Pad the macros that are earlier than `low` too, ahead of the buffer that drives their clock pins. Their
+    # lead on the registers comes from the tree stage; the global routes can move a macro's clock past the band
+    # (u_ff[0] at 0.07 ns below it on a fresh build of b47ace6), and the core skew counts the macros' pins.
+    set macros_padded 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set iterm [$macro findITerm A_CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {[dict exists $current $iterm]} {
+            set latency [dict get $current $iterm]
+        } else {
+            set latency [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+            if {![string is double -strict $latency] || abs($latency) > 1e20} continue
+        }
+        set need [expr {int(ceil(($low - $latency) / 0.05))}]
+        if {$need <= 0} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} continue
+        # The buffer is the tree stage's, kept from the resizer: free it for the edit
+        set buffer [$driver getInst]
+        set kept [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        incr added [pad_pins_in_database $block [list [clock_input $buffer]] [expr {max($need * 0.05, 0.16)}]]
+        $buffer setDoNotTouch $kept
+        incr macros_padded
+    }
+    puts "clock rebalance: $macros_padded macros earlier than $low ns padded"
+
     # Take the chosen padding cells out
     foreach inst [dict keys $removed] {
         set input [[$inst findITerm A] getNet]
