@@ -18,16 +18,15 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
 
-# Buffer the nets that the routed parasitics still show over a limit. The resizer sizes a net on its own wire
-# estimate, which read a third to a half of the extracted load on such nets of the release 1.0 build, and so
-# leaves them as they are. A net whose driver is over its limit gets a buffer beside the driver for all its
-# loads, and a load that is over the slew limit alone gets a buffer beside it.
-tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+# Buffer the nets that the routed parasitics still show over a limit or within 2% of it (pins_near_limit in
+# flow/eco.tcl). The resizer sizes a net on its own wire estimate, which read a third to a half of the
+# extracted load on such nets of the release 1.0 build, and so leaves them as they are. A net whose driver is
+# over its limit gets a buffer beside the driver for all its loads, and a load that is over the slew limit
+# alone gets a buffer beside it.
 set over_drivers {}
 set over_loads {}
-foreach line [split $report \n] {
-    if {![string match *VIOLATED* $line] || [string match */pad\ * $line] || [string match */A_DOUT* $line]} continue
-    set pin [get_pins -quiet [lindex $line 0]]
+foreach name [pins_near_limit] {
+    set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue

@@ -42,6 +42,25 @@ foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/${stage_in}_$corner.spef
 }
 
+# Pins over their slew or capacitance limit, or within 2% of it, on this session's parasitics, pad pins and the
+# macros' A_DOUT left out. Sign-off's own extraction read 301.3 fF against 300 fF at a hold delay cell whose net
+# the flow's extraction put just under the limit (fresh build of 10966db), so the repair keeps this margin.
+proc pins_near_limit {} {
+    set pins {}
+    tee -variable report -quiet {report_check_types -max_slew -max_capacitance -max_count 5000 -no_line_splits}
+    foreach line [split $report \n] {
+        set fields [regexp -inline -all {\S+} $line]
+        if {[llength $fields] < 4} continue
+        lassign $fields pin limit value
+        if {![string is double -strict $limit] || ![string is double -strict $value] || $limit <= 0} continue
+        if {[string match */pad $pin] || [string match */A_DOUT* $pin]} continue
+        if {$value >= 0.98 * $limit} {
+            dict set pins $pin 1
+        }
+    }
+    return [dict keys $pins]
+}
+
 # Leave a clean design as it is in a later round. Pad pins with their board loads and the macros' A_DOUT
 # limit are left out, as sign-off's [[timing.macro_pin]] entries leave them out.
 if {$eco_round >= 2} {
@@ -54,11 +73,12 @@ if {$eco_round >= 2} {
             incr electrical
         }
     }
+    set near [llength [pins_near_limit]]
     set setup [sta::worst_slack -max -corner slow]
     set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-    puts [format "eco: round %d finds %d pins over a limit, setup WNS %.3f ns, hold WNS %.3f ns" $eco_round $electrical \
-        $setup $hold]
-    if {$electrical == 0 && $setup >= 0 && $hold >= 0} {
+    puts [format "eco: round %d finds %d pins over a limit, %d over or within 2%% of a slew or capacitance limit,\
+        setup WNS %.3f ns, hold WNS %.3f ns" $eco_round $electrical $near $setup $hold]
+    if {$electrical == 0 && $near == 0 && $setup >= 0 && $hold >= 0} {
         puts "eco: round $eco_round leaves the design as it is"
         file copy -force $out_dir/$stage_in.odb $out_dir/$stage_out.odb
         exit
