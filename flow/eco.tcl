@@ -66,13 +66,38 @@ proc pins_near_limit {} {
 if {$eco_round >= 2} {
     set_false_path -to [get_clocks olink_*]
     set_false_path -from [get_clocks olink_*]
+    # OpenROAD counts antenna diodes as fanout loads and sign-off does not, so a fanout miss counts only while
+    # the net has more than the kit's eight loads without its diodes. On the sign-off run, round 3 ran for 58
+    # such misses alone, took the diodes off and put them back, and the rerouted nets left one of learning lane
+    # 2 at 2.516 ns of slew against 2.507 ns, with no later round to see it.
     set electrical 0
-    tee -variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    foreach line [split $report \n] {
-        if {[string match *VIOLATED* $line] && ![string match */pad\ * $line] && ![string match */A_DOUT* $line]} {
+    set diode_fanout 0
+    foreach check {-max_slew -max_capacitance -max_fanout} {
+        tee -variable report -quiet [list report_check_types $check -violators -no_line_splits]
+        foreach line [split $report \n] {
+            if {![string match *VIOLATED* $line] || [string match */pad\ * $line] || [string match */A_DOUT* $line]} continue
+            if {$check eq "-max_fanout"} {
+                set pin [get_pins -quiet [lindex $line 0]]
+                set iterm [expr {[llength $pin] == 1 ? [sta::sta_to_db_pin $pin] : "NULL"}]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    set loads 0
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                            incr loads
+                        }
+                    }
+                    if {$loads <= 8} {
+                        incr diode_fanout
+                        continue
+                    }
+                }
+            }
             incr electrical
         }
     }
+    puts "eco: round $eco_round leaves out $diode_fanout fanout misses that only the antenna diodes make"
+
     set near [llength [pins_near_limit]]
     set setup [sta::worst_slack -max -corner slow]
     set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
