@@ -5,7 +5,8 @@ The specification holds the skew of the core clock to 0.6 ns. The project's ``sk
 arrival of ``clk`` at every register clock pin and at every macro clock pin, less the edge that caused it, on
 sign-off's own extraction, and reports the spread. It now runs at the slow, typical and fast corners (commit
 a3dd70a). This record compares the third routed chip (commit b290b02) with the release 1.0 build (run record Release
-1.0 sign-off, commit 08494e5) and the closure run (run record Closure run, commit 74e37de).
+1.0 sign-off, commit 08494e5), the closure run (run record Closure run, commit 74e37de) and the sign-off run (run
+record Sign-off run).
 
 First attempt
 -------------
@@ -176,5 +177,81 @@ sign-off's own extraction repeats, at every corner with the macro clock pins inc
 
 The balance also brought a new miss. Where it took out the ``sg13g2_buf_4`` that ended a padding chain, a
 ``dlygate4sd2_1`` now drives the clock pins: at the seven registers of ``u_err[1]``'s MBIST collar sign-off
-reads 171 ps of clock-pin slew at the typical corner against 150 ps (run record Closure run). The balance must
-keep a chain's last buffer; that fix was not run.
+reads 171 ps of clock-pin slew at the typical corner against 150 ps (run record Closure run).
+
+Third attempt
+-------------
+
+Commit 10966db keeps a padding cell unless what then drives its loads is fit to: a delay cell may drive only
+buffers and delay cells, an ``sg13g2_buf_1`` at most one other pin, and no driver more than eight loads
+(``can_take_out`` in ``flow/clock_cells.tcl``). A fresh clone of 10966db (empty build folder and home directory,
+``make signoff THREADS=6 ROUTE_THREADS=10 SIGNOFF_THREADS=8 RECORD=1 RELEASE=1 RELEASE_THREADS=8``) passed the
+clock-pin slew, but its routed skew missed, measured with the project's script on the flow's extraction of the
+final database::
+
+    FAIL skew slow: 0.627 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+    PASS skew typ: 0.414 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+    PASS skew fast: 0.309 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+
+The earliest pins were the clock pins of the ``u_coef0`` and ``u_coef1`` macros, at 3.691 and 3.721 ns, against
+3.895 and 4.015 ns on the closure run. The balance on the global routes had taken padding out above them
+(``clkpad21782`` above ``u_coef0``, ``clkpad21170`` above ``u_coef1``), although it was meant to keep every
+padding cell above a macro. The cause was ``is_register``, which matched the delay cells
+(``sg13g2_dlygate*``) as well as the latches (``sg13g2_dl[hl]*``): the walk that finds the macros below a padding
+cell stopped at the first delay cell, and so did ``fix_clock_cells``. Commit 51e4c31 fixes the match.
+
+With the macros found, a fresh clone of 51e4c31 showed the other side on its global routes: the cells above a
+macro also carry the registers beside it, and keeping them all left the ``u_coef0`` read registers and the
+``u_coef1`` MBIST collar 0.35 to 0.48 ns above the registers' median (latency 3.768 to 4.497 ns); it was stopped
+there. Commits b47ace6 and e06bb0f count each macro clock pin below a padding cell with its own latency and the
+band's lower end, so a cell above a macro may go while the macro stays inside the band and keeps its lead on the
+registers that share the cell, and they pad a macro that the global routes put below the band ahead of the
+buffer that drives its clock pins. A delay cell may now drive the tree's own buffers. On the global routes of
+that build, run as a separate test of the stage::
+
+    clock rebalance: 28 macro clock pins below padding cells
+    clock rebalance: 49 delay cells ahead of 49 register groups earlier than 3.7876000000000003 ns
+    clock rebalance: 2 macros earlier than 3.7876000000000003 ns padded
+    clock rebalance: 49 padding cells taken out above registers later than 4.187600000000001 ns
+    clock tree: 6602 clk sinks, latency 3.783 to 4.211 ns at the slow corner
+
+and every macro clock pin lay between 3.800 and 3.962 ns. The sign-off run (run record Sign-off run), a fresh
+build of these commits, measured on the flow's extraction of its final database::
+
+    skew slow: earliest 3.818 ns at u_core.u_ff[4].u_sram.g_macro.u_macro/A_CLK
+    skew slow: latest   4.290 ns at u_core.u_seq.g_lane[0].u_lane.g_row[1].g_column[5].value[15]$_DFFE_PP_/CLK
+    PASS skew slow: 0.473 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+    PASS skew typ: 0.311 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+    PASS skew fast: 0.240 ns between 6630 clock pins of clk in func, late arrivals (limit 0.6 ns)
+
+and sign-off's clock-pin slew passed at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run
+     - Fresh build of 10966db
+     - Sign-off run
+   * - skew, slow corner
+     - 0.497 ns
+     - 0.627 ns
+     - 0.473 ns
+   * - skew, typical corner
+     - 0.324 ns
+     - 0.414 ns
+     - 0.311 ns
+   * - skew, fast corner
+     - 0.279 ns
+     - 0.309 ns
+     - 0.240 ns
+   * - clock-pin slew, typical corner
+     - 171 ps, 7 pins over
+     - passed
+     - passed
+   * - hold buffers, share of cell area
+     - 3.27%
+     - not measured
+     - 3.22% (2,090 buffers)
+
+The class is closed on the sign-off run at 0.473 ns, inside the specification's 0.6 ns and the aim of 0.5 ns.

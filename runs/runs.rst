@@ -156,10 +156,20 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 0
      - 1,024,490
+   * - sign-off run: padding rule, macros in the clock band, ECO margin of 2%; one fresh clone, moved to
+       77225c3 before the ECO and to 1677f72 before ``signoff``
+     - ae07015, 1677f72
+     - ECO, GDS, sign-off
+     - 0.000
+     - 0.0
+     - 0.032
+     - 0
+     - 0
+     - 1,024,398
 
 The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
 placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip,
-Second routed chip, Clean-checkout sign-off, Third routed chip, Release 1.0 sign-off and Closure run, and the experiments
+Second routed chip, Clean-checkout sign-off, Third routed chip, Release 1.0 sign-off, Closure run and Sign-off run, and the experiments
 between them in the run record Routability of the three-lane placement. The release row's setup WNS of 0.000 ns
 is that of a lockup latch that borrows; its worst path into a flip-flop has 0.052 ns.
 

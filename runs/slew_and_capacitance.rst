@@ -191,3 +191,25 @@ pending row, which is now removed.
 The class is closed in every mode at every corner, and its pending row is gone. The two ``[[timing.macro_pin]]``
 entries stand as their reasons say: the output pads drive a board load above their Liberty limit but within their
 delay tables, and the SRAM views' ``A_DOUT`` limit lies below any cell's input.
+
+Fifth attempt
+-------------
+
+A fresh clone of commit 10966db (run record Core-domain skew, third attempt) failed sign-off's capacitance
+check at one pin, in every mode at the slow corner::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold24393/X 301.3 fF (at most 300)
+
+``hold24393`` is a ``dlygate4sd3_1`` that the ECO's hold repair put beside its driver, and it drives 435 um of wire
+to ``place14406``. The flow's extraction, on which the ECO judges the limits, read the same net just under
+300 fF, so no round buffered it. Commit 77225c3 makes the ECO buffer every pin that is over its slew or
+capacitance limit or within 2% of it (``pins_near_limit`` in ``flow/eco.tcl``), and run a round after the first
+while any such pin is left. On that build's final database the procedure lists six pins, ``hold24393/X`` among
+them, in 12 s.
+
+On the sign-off run (run record Sign-off run) no capacitance failed, but one net of learning lane 2 failed the
+slew limit at the slow corner (2.519 ns against 2.507 ns at ``cell_875/B2``). The second ECO round had left it
+within the limit; the third ran only for fanout misses that the antenna diodes make in OpenROAD's count, took the
+diodes off and put them back, and rerouted the net. Commit 3321f91 leaves such a round out. Rerun by hand on that
+build, the third round left the design as it was, and sign-off's ``electrical``, ``slack``, ``clocks`` and
+``parasitics`` passed on the resulting database; no full run of 3321f91 was made.

@@ -6,30 +6,31 @@ PID and two notch biquads per axis and a 6x6 decoupling matrix, adds the learned
 force commands on a forwarded output link. Between scans its learning lanes rewrite the feedforward traces as
 Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from JTAG.
 
-![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/closure_chip.png)
+![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/signoff_chip.png)
 
-The current build is commit 74e37de, with the RTL of commit ae07015 (run record Closure run). `make signoff` built
-the chip on the 3.04 x 2.64 mm die, ran `signoff` in all four modes at the three corners, ran both power
-workloads, wrote the hand-off views and the scan definition, ran the three netlist simulations and every one of
-the project's own measurements. The verdict was:
+The last full build is the sign-off run (run record Sign-off run): one fresh clone, with the RTL of commit
+ae07015, whose checkout was moved to commit 77225c3 before its ECO stage and to commit 1677f72 before `signoff`
+(the run record gives why and what each move changed). `make signoff` built the chip on the 3.04 x 2.64 mm die,
+ran `signoff` in all four modes at the three corners, ran both power workloads, wrote the hand-off views and the
+scan definition, ran the three netlist simulations and every one of the project's own measurements. The verdict
+was:
 
 ```
-make signoff THREADS=6 ROUTE_THREADS=10 SIGNOFF_THREADS=8 RECORD=1
-    SIGNOFF FAIL magway_ilc (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen,
+make signoff THREADS=6 ROUTE_THREADS=10 SIGNOFF_THREADS=8 RECORD=1 RELEASE=1 RELEASE_THREADS=8
+    SIGNOFF FAIL magway_ilc (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen,
         rebuilt, levels, faults, record
 ```
 
-The build is **not signed off**. Setup, hold, slew, capacitance and fanout pass in every mode at every corner,
-and LVS, DRC, antennas, equivalence, the proof against the RTL, crossings, power, IR, coverage and mutants pass.
-Two items fail. `clocks` fails on the clock-pin slew at the typical corner, 171 ps against 150 ps at 7 of
-6,847 clock pins in the MBIST collar of `u_err[1]`, where the clock balance on the routed parasitics took out
-the buffer at the end of a padding chain (`signoff/pending`). `electrical` fails only because its pending row
-still stood although nothing under it failed; the row is now gone. Every one of the project's own scripts and
-simulations passed, so `make signoff` failed on the sign-off verdict alone.
+The build is **not signed off**. One net failed: `electrical` found 2.519 ns of slew against 2.507 ns on one net
+of learning lane 2 at the slow corner, which the third ECO round had rerouted although it ran only for fanout
+misses that the antenna diodes make in OpenROAD's count. Every other check passed, the clock-pin slew and the
+timing in every mode at every corner among them, and so did every one of the project's own scripts and
+simulations, the core skew at 0.473 ns among them.
 
-That run reused the stages up to detailed routing from a fresh clone of commit 062cc0f, whose inputs to those
-stages are the same, and reran the ECO onward at 74e37de; the run record gives the steps. The release bars were
-not run on this build.
+Commit 3321f91 leaves such an ECO round out. On a copy of the run's build folder, the third round then left the
+design as it was, and `signoff --only parasitics,slack,clocks,electrical` passed on the resulting database. No
+full `make signoff` of commit 3321f91 has been made, so the current commit is not signed off either. The release
+bars were stopped after the main verdict failed.
 
 **Release 1.0** is commit 08494e5 and is not signed off. Its slew and capacitance (42 and 26 pins over at the
 slow corner), its core skew at the slow corner (0.711 ns against 0.6 ns) and its netlist shift simulation missed.
@@ -75,41 +76,41 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 
 ## Targets
 
-Figures of the routed chip come from the closure run (run record Closure run): `make signoff` at commit 74e37de,
-with the RTL of commit ae07015.
+Figures of the routed chip come from the sign-off run (run record Sign-off run): `make signoff` from a fresh clone,
+at commit 1677f72 from the ECO onward, with the RTL of commit ae07015.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sample latency | at most 88 cycles | 53 cycles | closure run, commit 74e37de (bench `test=workload`) |
-| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | closure run, commit 74e37de (bench `test=workload`) |
-| cells | about 31,000 | 49,234 after the flow's synthesis, three lanes | closure run, commit 74e37de |
-| coverage | 90% of lines and branches | 99.5% and 98.2% | closure run, commit 74e37de |
-| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | closure run, commit 74e37de |
-| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows, 0.04 ns into a flip-flop (the flow's timing) | closure run, commit 74e37de |
-| hold, every mode and corner | closed | 0.012 ns at the fast corner | closure run, commit 74e37de |
-| setup, `shift` and `capture` | closed | met at every corner | closure run, commit 74e37de |
-| slew, capacitance and fanout | the kit's limits | none over in any mode at any corner | closure run, commit 74e37de |
-| clock-pin slew, typical corner | at most 150 ps | 171 ps, 7 of 6,847 pins over (missed) | closure run, commit 74e37de |
-| core-domain skew | at most 0.6 ns | 0.497 ns slow, 0.324 ns typical, 0.279 ns fast | closure run, commit 74e37de |
-| hold buffers | at most 10% of cell area | 3.27% | closure run, commit 74e37de |
-| largest shift group | at most 30% of scan flops | 21.7% | closure run, commit 74e37de |
-| static IR drop, update pass | 1.6% at the workload power | VDD 0.52%, VSS 0.35% at 74.0 mW | closure run, commit 74e37de |
-| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.30%, VSS 0.23% at 72.5 mW | closure run, commit 74e37de |
-| utilization | 53% of the free core area, within 3 points | 52.9% on the 2200 um core | closure run, commit 74e37de |
-| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | closure run, commit 74e37de |
-| bond pads | one on each of the 89 pads | 89 of 89 | closure run, commit 74e37de |
-| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | closure run, commit 74e37de |
-| global-route overflow, router violations, antennas | none | 0, 0, 0 | closure run, commit 74e37de |
-| LVS | clean | pass | closure run, commit 74e37de |
-| DRC | clean | pass, no marker counted (see below) | closure run, commit 74e37de |
-| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,428,232 capture bits differ from the zero-delay run, all 5,778 scan flip-flops that can change see D change | closure run, commit 74e37de |
-| MBIST simulation, all 14 macros | pass | pass (18 checks) | closure run, commit 74e37de |
-| four-state reset simulation | no control output unknown | pass (16 checks) | closure run, commit 74e37de |
+| sample latency | at most 88 cycles | 53 cycles | sign-off run (bench `test=workload`) |
+| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | sign-off run (bench `test=workload`) |
+| cells | about 31,000 | 49,234 after the flow's synthesis, three lanes | sign-off run |
+| coverage | 90% of lines and branches | 99.5% and 98.2% | sign-off run |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | sign-off run |
+| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | sign-off run |
+| hold, every mode and corner | closed | 0.032 ns in `capture` at the slow corner, 0.080 ns at the fast corner | sign-off run |
+| setup, `shift` and `capture` | closed | met at every corner | sign-off run |
+| slew, capacitance and fanout | the kit's limits | 2 pins of one net over slew at the slow corner, 2.519 ns against 2.507 ns (missed); none over after the fix of commit 3321f91, checked on that build's database only | sign-off run |
+| clock-pin slew, typical corner | at most 150 ps | passed (59 ps at the worst register in the flow's extraction) | sign-off run |
+| core-domain skew | at most 0.6 ns | 0.473 ns slow, 0.311 ns typical, 0.240 ns fast | sign-off run |
+| hold buffers | at most 10% of cell area | 3.22% | sign-off run |
+| largest shift group | at most 30% of scan flops | 21.7% | sign-off run |
+| static IR drop, update pass | 1.6% at the workload power | VDD 0.51%, VSS 0.35% at 74.1 mW | sign-off run |
+| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.30%, VSS 0.22% at 72.5 mW | sign-off run |
+| utilization | 53% of the free core area, within 3 points | 52.9% on the 2200 um core | sign-off run |
+| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | sign-off run |
+| bond pads | one on each of the 89 pads | 89 of 89 | sign-off run |
+| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | sign-off run |
+| global-route overflow, router violations, antennas | none | 0, 0, 0 | sign-off run |
+| LVS | clean | pass | sign-off run |
+| DRC | clean | pass, no marker counted (see below) | sign-off run |
+| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,428,232 capture bits differ from the zero-delay run | sign-off run |
+| MBIST simulation, all 14 macros | pass | pass (18 checks) | sign-off run |
+| four-state reset simulation | no control output unknown | pass (16 checks) | sign-off run |
 
 The cell count of about 31,000 is the plan's estimate. Three lanes come nearest it in the first synthesis, which
 counts 36,700 cells (run record First synthesis and the lane count); the flow's synthesis maps for delay and counts
 49,234. Sign-off's DRC did not count 1,154 markers inside the kit's I/O cells, where a bond pad meets its pad cell
-(`Pad.fR_M2` to `Pad.fR_TM2`), since it reads those cells as black boxes, and the release-bars run, not made on this build, leaves
+(`Pad.fR_M2` to `Pad.fR_TM2`), since it reads those cells as black boxes, and the release-bars run, stopped on this build, leaves
 the kit's extra rules out above 10,000 cells. Equivalence and the proof against the RTL compare only with `test_mode`
 and `scan_en` at 0 and leave the `scan_out` outputs out.
 
@@ -124,18 +125,26 @@ Closed: the specification, the reference model, the Murphi models, the full RTL 
 with its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode
 constraints, and the flow from synthesis to GDS on the derived outline, with global-route repair, a second
 balance of the clock tree on the global routes, three ECO rounds, own fill, hand-off views, measurements and
-netlist simulations, run by one `make signoff`. In the closure run setup and hold are met in every mode at every corner, slew,
-capacitance and fanout pass everywhere, the core skew is 0.497 ns at the slow corner, the netlist shift
+netlist simulations, run by one `make signoff`. In the sign-off run setup and hold are met in every mode at
+every corner, the clock-pin slew passes, the core skew is 0.473 ns at the slow corner, the netlist shift
 simulation times every cell and passes, and LVS, DRC, antennas, equivalence, the proof against the RTL,
 crossings, power, IR, coverage and mutants pass.
 
-Open, in `signoff/pending` with its figure and cause (run record Closure run):
+Open (run record Sign-off run):
 
-- clock-pin slew at the typical corner: 171 ps against 150 ps at 7 clock pins of `u_err[1]`'s MBIST collar,
-  where the clock balance took out the buffer that ends a padding chain and left a delay cell driving the pins.
-  The balance must keep a chain's last buffer; the fix needs a new run from the ECO onward.
+- Slew at the slow corner on one net of learning lane 2, 2.519 ns against 2.507 ns, on the sign-off run. The fix
+  (commit 3321f91) passed sign-off's `electrical`, `slack`, `clocks` and `parasitics` on that build's database, so
+  `signoff/pending` lists nothing; a full `make signoff` of the current commit, which alone can give `SIGNOFF
+  PASS`, has not been made.
+- The release bars have not been run on a build of the closure fixes.
 
 Known weaknesses found by probes, reasoning or the runs:
+
+- The ECO judges the slew and capacitance limits on the flow's extraction, with a margin of 2%. Sign-off's own
+  extraction read one net 0.4% higher (301.3 fF against 300 fF, run record Slew and capacitance, fifth attempt).
+- The clock balance on the global routes and in the ECO keeps the registers and macro clock pins in a band from
+  0.25 ns below to 0.15 ns above the registers' median; detailed routing and the later ECO rounds move them again
+  by up to about 0.1 ns, which no later balance sees.
 
 - The netlist shift simulation times every cell with one slow-corner late delay per arc from the routed
   parasitics. It models no hold time of the cells, no on-chip variation and no pad output delay, so it shows a
