@@ -470,8 +470,8 @@ These hold for the last full build (the sign-off run, run record Sign-off run).
 
 - The design is not signed off. Setup and hold are met in every mode at every corner, the clock-pin slew passes
   and the core skew is 0.473 ns at the slow corner, but one net of learning lane 2 has 2.519 ns of slew against
-  2.507 ns at the slow corner. Its fix (commit 3321f91) has been checked on that build's database with four of
-  sign-off's checks only.
+  2.507 ns at the slow corner. Its fix (commit 3321f91) has been checked on that build's database by every
+  sign-off check but DRC and mutants.
 - ``tdo`` changes after the rising edge of ``tck``, a stated departure from IEEE 1149.1.
 - The chip has three learning lanes, so an update of 1,024 samples takes 142,554 ``clk`` cycles (1.19 ms at
   120 MHz) of the 2 ms between scans.

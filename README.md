@@ -28,7 +28,8 @@ timing in every mode at every corner among them, and so did every one of the pro
 simulations, the core skew at 0.473 ns among them.
 
 Commit 3321f91 leaves such an ECO round out. On a copy of the run's build folder, the third round then left the
-design as it was, and `signoff --only parasitics,slack,clocks,electrical` passed on the resulting database. No
+design as it was, and sign-off passed every check it ran on the resulting database and GDS, all but `drc` and
+`mutants` (`SIGNOFF PARTIAL`, 25 passed). No
 full `make signoff` of commit 3321f91 has been made, so the current commit is not signed off either. The release
 bars were stopped after the main verdict failed.
 
@@ -89,7 +90,7 @@ at commit 1677f72 from the ECO onward, with the RTL of commit ae07015.
 | setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | sign-off run |
 | hold, every mode and corner | closed | 0.032 ns in `capture` at the slow corner, 0.080 ns at the fast corner | sign-off run |
 | setup, `shift` and `capture` | closed | met at every corner | sign-off run |
-| slew, capacitance and fanout | the kit's limits | 2 pins of one net over slew at the slow corner, 2.519 ns against 2.507 ns (missed); none over after the fix of commit 3321f91, checked on that build's database only | sign-off run |
+| slew, capacitance and fanout | the kit's limits | 2 pins of one net over slew at the slow corner, 2.519 ns against 2.507 ns (missed); none over after the fix of commit 3321f91, checked on that build's database by every check but DRC and mutants | sign-off run |
 | clock-pin slew, typical corner | at most 150 ps | passed (59 ps at the worst register in the flow's extraction) | sign-off run |
 | core-domain skew | at most 0.6 ns | 0.473 ns slow, 0.311 ns typical, 0.240 ns fast | sign-off run |
 | hold buffers | at most 10% of cell area | 3.22% | sign-off run |
@@ -133,8 +134,8 @@ crossings, power, IR, coverage and mutants pass.
 Open (run record Sign-off run):
 
 - Slew at the slow corner on one net of learning lane 2, 2.519 ns against 2.507 ns, on the sign-off run. The fix
-  (commit 3321f91) passed sign-off's `electrical`, `slack`, `clocks` and `parasitics` on that build's database, so
-  `signoff/pending` lists nothing; a full `make signoff` of the current commit, which alone can give `SIGNOFF
+  (commit 3321f91) passed every sign-off check but `drc` and `mutants`, which were not run, on that build's
+  database, so `signoff/pending` lists nothing; a full `make signoff` of the current commit, which alone can give `SIGNOFF
   PASS`, has not been made.
 - The release bars have not been run on a build of the closure fixes.
 
