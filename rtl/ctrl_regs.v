@@ -44,7 +44,7 @@ module ctrl_regs #(
     input             update_done,
     input             scan_aborted,
     input             frame_drop,
-    input             frame_good,
+    input             frame_done,
     input             mbist_active,
     input             mbist_finished
 );
@@ -78,7 +78,7 @@ module ctrl_regs #(
     wire state_refused = state_region && !halt;
     wire write_refused = host_write && in_range && (coef_refused || taps_refused || state_refused);
     wire trace_refused = is_trace && (scan_armed || scan_running || learn_busy);
-    wire refused = is_memory && (mbist_active || trace_refused || write_refused);
+    wire refused = is_memory && in_range && (mbist_active || trace_refused || write_refused);
     wire access_refused_set = request && refused;
     wire memory_access = request && is_memory && in_range && !refused;
 
@@ -157,14 +157,15 @@ module ctrl_regs #(
     wire [10:0] length = write_word[10:0];
     wire scan_busy = scan_armed || scan_running || learn_busy;
     wire scan_refused_set = scan_write && (length == 11'd0 || length > 11'd1024 || scan_busy);
+    wire scan_taken = scan_write && !scan_refused_set && !halt;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_arm <= 1'b0;
             scan_length <= 11'd0;
         end else begin
-            scan_arm <= scan_write && !scan_refused_set;
-            if (scan_write && !scan_refused_set) begin
+            scan_arm <= scan_taken;
+            if (scan_taken) begin
                 scan_length <= length;
             end
         end
@@ -225,7 +226,7 @@ module ctrl_regs #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_count <= 32'd0;
-        end else if (frame_good) begin
+        end else if (frame_done) begin
             frame_count <= frame_count + 32'd1;
         end
     end

@@ -78,29 +78,30 @@ module jtag_tap (
         end
     end
 
-    // Reset the test logic at the edge that enters Test-Logic-Reset, so
-    // that the fifth TMS-high edge already stops MBIST even if TCK stops.
-    wire enter_reset = (next_state == TEST_LOGIC_RESET);
-
-    // shift and update the instruction
+    // shift the instruction
     reg [3:0] ir_shift;
     reg [3:0] instruction;
 
     always @(posedge tck or negedge tap_rst_n) begin
         if (!tap_rst_n) begin
-            ir_shift    <= 4'b0001;
+            ir_shift <= 4'b0001;
+        end else if (state == CAPTURE_IR) begin
+            ir_shift <= 4'b0001;
+        end else if (state == SHIFT_IR) begin
+            ir_shift <= {tdi, ir_shift[3:1]};
+        end
+    end
+
+    // Update the instruction at the falling edge in Update-IR, and reset it
+    // at the falling edge in Test-Logic-Reset, as IEEE 1149.1 does. TCK may
+    // stop low after either, and the new value must already stand.
+    always @(negedge tck or negedge tap_rst_n) begin
+        if (!tap_rst_n) begin
             instruction <= IR_IDCODE;
-        end else begin
-            if (enter_reset) begin
-                instruction <= IR_IDCODE;
-            end else if (state == UPDATE_IR) begin
-                instruction <= ir_shift;
-            end
-            if (state == CAPTURE_IR) begin
-                ir_shift <= 4'b0001;
-            end else if (state == SHIFT_IR) begin
-                ir_shift <= {tdi, ir_shift[3:1]};
-            end
+        end else if (state == TEST_LOGIC_RESET) begin
+            instruction <= IR_IDCODE;
+        end else if (state == UPDATE_IR) begin
+            instruction <= ir_shift;
         end
     end
 
@@ -158,11 +159,11 @@ module jtag_tap (
         end
     end
 
-    // hold the MBIST start bit
-    always @(posedge tck or negedge tap_rst_n) begin
+    // update the MBIST start bit at the falling edge in Update-DR
+    always @(negedge tck or negedge tap_rst_n) begin
         if (!tap_rst_n) begin
             start_bit <= 1'b0;
-        end else if (enter_reset) begin
+        end else if (state == TEST_LOGIC_RESET) begin
             start_bit <= 1'b0;
         end else if (state == UPDATE_DR && select_ctrl) begin
             start_bit <= dr_shift[0];

@@ -319,7 +319,7 @@ module magway_core #(
         .update_done     (update_done),
         .scan_aborted    (scan_aborted),
         .frame_drop      (frame_drop),
-        .frame_good      (frame_good),
+        .frame_done      (force_valid),
         .mbist_active    (mbist_active),
         .mbist_finished  (mbist_finished),
         .mem_req         (mem_req),

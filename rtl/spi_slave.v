@@ -17,21 +17,31 @@ module spi_slave (
     input      [63:0] host_rdata
 );
 
-    // Synchronize the pins. The select is inverted ahead of its synchronizer
-    // so that the reset value reads as deselected, and a transaction that
-    // starts in the first cycle after reset is still seen to start.
-    wire select;
+    // Synchronize the pins. The synchronizer has no reset and samples
+    // through rst_n, so the slave leaves reset knowing whether spi_cs_n was
+    // high. A transaction that rst_n cuts must not resume as a new one, so
+    // the slave takes bits only once it has seen spi_cs_n high.
+    wire selected;
     wire sclk;
     wire mosi;
 
     sync2 #(
-        .WIDTH (3)
+        .WIDTH (3),
+        .RESET (0)
     ) u_pin_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     ({spi_mosi, spi_sclk, !spi_cs_n}),
-        .q     ({mosi, sclk, select})
+        .q     ({mosi, sclk, selected})
     );
+
+    // wait for a deselect, seen in reset or after it
+    reg  deselect_seen;
+    wire select = selected && deselect_seen;
+
+    always @(posedge clk) begin
+        deselect_seen <= !selected || (deselect_seen && rst_n);
+    end
 
     // find sclk edges
     reg  sclk_last;
