@@ -138,7 +138,9 @@ if {$test_mode_on} {
 }
 
 # JTAG
-# TDO changes after the rising edge of TCK, so the 45 ns output delay leaves 55 ns.
+# TDO changes after the rising edge of TCK, so the 45 ns output delay leaves 55 ns. The TAP's instruction and
+# MBIST start bit update at the falling edge, so the paths between them and the rising-edge registers are timed
+# over half the TCK period. The start bit's crossing into clk is bounded below like the rising-edge ones.
 set_input_delay -clock tck -max 40.0 $jtag_inputs
 set_input_delay -clock tck -min 0.0 $jtag_inputs
 set_output_delay -clock tck -max 45.0 [get_ports tdo]
