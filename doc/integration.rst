@@ -193,7 +193,8 @@ run record Release 1.0 sign-off), setup at the slow corner and hold at the fast 
      - mode 0, ``spi_sclk`` period at least 100 ns with high and low times of at least 45 ns, ``spi_mosi``
        stable from 10 ns before to 20 ns after each rising edge, ``spi_cs_n`` low at least 50 ns before the first
        rising edge and high at least 200 ns between transactions. ``spi_miso`` is valid 40 ns after each falling
-       edge and released within 20 ns after ``spi_cs_n`` rises.
+       edge, and driven from at most 40 ns after ``spi_cs_n`` falls until at most 40 ns after it rises. These
+       times hold for ``clk`` at 120 MHz and scale with its period.
      - 5 pF on ``spi_miso``
      - the inputs pass through two-register synchronizers on ``clk``
    * - JTAG
@@ -208,7 +209,7 @@ run record Release 1.0 sign-off), setup at the slow corner and hold at the fast 
      - change 3.0 ns (fast corner) to 10.0 ns (slow corner) after the ``clk`` edge
    * - resets
      - ``rst_n`` and ``trst_n`` are asynchronous and must stay low for at least 100 ns, ``rst_n`` with ``clk``
-       running
+       running. Keep ``tms`` high, or ``tck`` stopped, while ``trst_n`` rises.
      - inputs only
      - ``rst_n`` is released through two-register synchronizers
 
@@ -269,9 +270,10 @@ high. Change ``tms`` and ``tdi`` at the falling edge of ``tck`` and sample ``tdo
 #. Make sure the servo is halted and no scan or update runs. After ``rst_n`` the chip is halted. Otherwise write
    ``CTRL.halt`` to 1 and wait until ``STATUS.learn_busy`` is 0.
 #. Reset the TAP with ``trst_n`` low for at least 100 ns, or with five rising ``tck`` edges with ``tms`` high, then
-   one edge with ``tms`` low to reach Run-Test/Idle. ``IDCODE`` is selected and reads 0x1A1C0001.
+   one edge with ``tms`` low to reach Run-Test/Idle. Keep ``tms`` high, or ``tck`` stopped, while ``trst_n`` rises. ``IDCODE`` is selected and reads 0x1A1C0001.
 #. Load the instruction 1000 (``MBIST_CTRL``). The IR shifts least significant bit first, and it captures 0001.
-#. Shift the 1-bit data register with ``tdi`` 1 and pass through Update-DR. MBIST starts on this rising start bit.
+#. Shift the 1-bit data register with ``tdi`` 1 and pass through Update-DR. MBIST starts on this rising start bit,
+   which the TAP updates at the falling edge of ``tck`` in Update-DR.
 #. Load the instruction 1001 (``MBIST_STATUS``) and shift its 16 bits every 10 us or so until ``done`` (bit 14)
    reads 1. The fail bits read as zero until then.
 #. Read the result. ``done`` with bit 15 (``refused``) at 0 and all fail bits 0 is a pass. A set fail bit names its

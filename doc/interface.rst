@@ -157,7 +157,7 @@ counter and sets the sticky status bit ``frame_dropped`` when
 
 - the frame has more or fewer than 24 beats,
 - its first beat arrives while the previous sample is still being processed (from the first beat of a frame until
-  the last beat of its output frame is in the output register), or
+  the last beat of its output frame is in the output register, or until the frame is dropped), or
 - a link reset (see Resets) cuts it after its first beat has reached the core, about 6 ``clk`` cycles after the
   beat's ``ilink_clk`` edge. A frame that starts less than that before the link reset is lost without a count.
 
@@ -168,8 +168,11 @@ recorded error trace would otherwise hold a stale sample or be shifted by one. A
 armed but has not yet taken its first sample leaves the scan armed.
 
 While the servo is halted (``CTRL.halt``), frames are received and checked but not processed. They send nothing
-and are not counted as dropped, unless they are malformed or cut by a link reset. Setting ``halt`` during a frame
-abandons that frame at once.
+and are not counted as dropped, unless they are malformed or cut by a link reset. A frame whose first beat arrives
+while the servo is halted is not processed, even if ``halt`` is cleared before its end. Setting ``halt`` during a
+frame, or after its end until its output frame starts, abandons the frame: it sends nothing, writes no state and is
+not counted in ``FRAME_COUNT``, and a running scan may count its sample in ``SCAN`` bits 26:16. An output frame
+already started is sent in full.
 
 A frame belongs to a scan only if its first beat arrived while the scan was armed or running. A scan armed during
 a frame therefore takes its first sample from the next good frame.
@@ -199,7 +202,8 @@ The states then become ``e1 = e``, ``i1 = i``, ``u2 = u1``, ``u1 = u``, ``v2 = v
 ``g_r`` is the feedforward sample f[r][n] during sample n of a scan, and zero at every other time.
 
 States are held in two banks. A frame reads the active state bank and writes the other, and the state banks switch
-only when the frame was good, so a dropped frame leaves the states as they were. The first good frame processed
+only when the frame was good, so a dropped frame leaves the states as they were. A dropped or abandoned frame may
+have written part of the inactive state bank. The first good frame processed
 after the servo leaves the halted state reads every state as zero, whatever the memory holds. If that frame is
 dropped, the next one reads zero states too.
 
@@ -245,8 +249,9 @@ rises.
      - write data from the host, or read data from the chip
 
 A write takes effect after its 64th data bit. A transaction that ends earlier writes nothing. Bits after the data
-are ignored. A read is requested after the 24th bit. ``spi_miso`` is driven while ``spi_cs_n`` is low and released
-within 20 ns after it rises.
+are ignored. A read is requested after the 24th bit. ``spi_miso`` is driven from at most 40 ns after ``spi_cs_n``
+falls until at most 40 ns after it rises. That bound is the input pad path of one ``clk`` period, two periods in the
+synchronizer, and the two-period output path less the 20% port share.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +278,9 @@ within 20 ns after it rises.
 Timing at the pins: ``spi_sclk`` period at least 100 ns with high and low times of at least 45 ns, ``spi_cs_n`` low
 at least 50 ns before the first rising edge of ``spi_sclk`` and high at least 200 ns between transactions,
 ``spi_mosi`` stable from 10 ns before to 20 ns after each rising edge, and ``spi_miso`` valid 40 ns after each
-falling edge.
+falling edge. These times hold for ``clk`` at 120 MHz. The pins are sampled on ``clk``, so every SPI time scales
+with the ``clk`` period. At 25 MHz ``spi_sclk`` must be high and low for at least 216 ns, ``spi_mosi`` stable from
+48 ns before to 96 ns after each rising edge, and ``spi_miso`` is valid 192 ns after each falling edge.
 
 A request that the rules below refuse has no effect, returns zero data and sets ``access_refused``:
 
@@ -286,10 +293,19 @@ A request that the rules below refuse has no effect, returns zero data and sets 
 SPI requests meet the servo and the update on ``u_coef0`` and ``u_coef1``. The servo always goes first, then SPI,
 then the update, which waits. The 16 dummy bits cover the longest servo burst, so a read never misses its data.
 
+A request takes effect 3 to 5 ``clk`` cycles after the rising ``spi_sclk`` edge of its last bit (the 24th bit of a
+read, the 64th data bit of a write). Against the ``ilink_clk`` edge of a frame's first or last beat, the rise of
+``olink_valid``, the fall of ``stat_learn_busy`` or the start of MBIST, the order is free when the two are up to 8
+``clk`` cycles apart. This holds for commits, arms, halts, ``learn_en``, tap writes, trace reads and MBIST starts.
+A good frame's effects on the registers (``FRAME_COUNT``, ``SCAN`` bits 26:16, ``scan_armed``, ``scan_running``,
+``state_bank`` and the end of a pending commit) appear in a free order from its last beat until 4 ``clk`` cycles
+after the last beat of its output frame.
+
 Registers
 ---------
 
 Registers are 32 bits wide and sit in bits 31:0 of the data field. Bits 63:32 read as zero and are ignored on write.
+Bits that the table does not name read as zero and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +412,7 @@ to ``DROP_COUNT`` clears it. ``UPDATE_CYCLES`` counts up while an update runs.
      - ``state_bank``
      - the active servo state bank
 
-Writing 1 to a sticky bit clears it. Writing 1 to bit 13 is ignored. A sticky bit that is set in the same cycle as
+After ``rst_n``, ``STATUS`` reads 0x0001. Writing 1 to a sticky bit clears it. Writing 1 to bit 13 is ignored. A sticky bit that is set in the same cycle as
 it is cleared stays set.
 
 Memory map
@@ -451,11 +467,11 @@ Coefficient banks
 
 The filter coefficients and the decoupling matrix switch banks together. You write the inactive bank and then
 write ``COMMAND.commit``. While the servo runs, the banks switch at the first beat of the next frame that the servo
-processes, so a frame never runs with a mixed set. From the commit until the switch, ``commit_pending`` is set and
-coefficient writes to either bank are refused. A commit written while one is pending is ignored. While the servo is
-halted, the banks switch at once, and a pending commit switches when ``halt`` is set. A commit that arrives in the
-cycle of a frame's first beat applies to that frame. If the frame that first uses the new set is dropped, the
-banks switch back and the commit stays pending until a frame using the new set is good. A commit sets
+processes, so a frame never runs with a mixed set. From the commit until a frame using the new set is good, or the
+switch while halted, ``commit_pending`` is set and coefficient writes to either bank are refused. ``coef_bank`` shows
+the new bank from that frame's first beat and the old one again if the frame is dropped. A commit written while one
+is pending is ignored. While the servo is halted, the banks switch at once, and a pending commit switches when
+``halt`` is set. A commit that arrives in the cycle of a frame's first beat applies to that frame. A commit sets
 ``coef_valid`` and clears ``reload_required``.
 
 Halt
@@ -470,8 +486,8 @@ Scans and learning
 ------------------
 
 You arm a scan by writing its length N (1 to 1,024) to ``SCAN``. A length of 0 or above 1,024, or an arm while a
-scan is armed or running or an update runs, is refused with ``scan_refused`` and changes nothing. An arm while the
-servo is halted is ignored. Setting ``halt`` disarms an armed scan without setting ``scan_aborted``. ``SCAN`` bits
+scan is armed or running or an update runs, is refused with ``scan_refused`` and changes nothing. An arm that passes
+these checks while the servo is halted is ignored and changes nothing. Setting ``halt`` disarms an armed scan without setting ``scan_aborted``. ``SCAN`` bits
 26:16 keep the count of recorded samples after the scan ends or aborts, until the next arm. An armed scan
 takes its first sample from the next good frame. Sample n (0 to N - 1) adds f[a][n] to each axis's force and records
 e[a][n]. When sample N - 1 is recorded the scan ends. If ``learn_en`` is set when that sample is recorded, the update starts at once,
@@ -490,7 +506,8 @@ The update computes, for every axis a and sample n from 0 to N - 1:
 
 ``w`` and ``v`` are taken as zero outside samples 0 to N - 1, so the FIR windows never reach past the scan's
 ends. The new trace f' replaces f for samples 0 to N - 1. Samples N and above keep their values, also in the upper
-half of the last word when N is odd. After an update the error traces hold f' and no longer the errors. The update
+half of the last word when N is odd. After an update the error traces hold f' for samples 0 to N - 1 and keep
+samples N and above. The update
 reads the taps and L only from its own start, so writes to them are refused while it runs. A tap write accepted
 before the update starts is in the memory before the update's first tap read. An ``rst_n`` during an update leaves
 the traces partly updated.
@@ -508,7 +525,7 @@ checkerboard mask onto zeros), March C- on a checkerboard background, and a pass
 per word or 11,776 cycles. MBIST then clears ``coef_valid`` and sets ``reload_required``, since the coefficients are
 gone. Writing ``MBIST_CTRL`` to 0 during a run stops it. A stopped run skips the zero pass and never sets ``done``,
 but still sets ``reload_required``. Start edges in the first 3 cycles after ``rst_n`` ends are ignored. While MBIST
-runs, SPI memory accesses are refused.
+runs, SPI memory accesses are refused. ``rst_n`` clears ``done``, ``refused`` and the fail bits.
 
 JTAG
 ----
@@ -568,10 +585,12 @@ Resets
      - the input link's pad registers, its FIFO and its frame check
 
 ``rst_n`` is asserted asynchronously and released to ``clk`` and ``ilink_clk`` through two-register synchronizers.
-The first SPI transaction may start in the first ``clk`` cycle after ``rst_n`` rises. The input link takes frames
-from the third ``ilink_clk`` edge after ``rst_n`` rises, and ignores a frame that is already under way then, so it
-never receives part of a frame. The link reset drops a frame that is under way (see Input link), and the link then
-takes the next frame that starts after the reset ends. ``trst_n`` puts the TAP in Test-Logic-Reset, which lowers
+The first SPI transaction may start in the first ``clk`` cycle after ``rst_n`` rises. A transaction that ``rst_n``
+cuts has no effect, and the bits that follow while ``spi_cs_n`` stays low are ignored until it rises. The input link
+takes frames from the third ``ilink_clk`` edge after ``rst_n`` rises, and ignores a frame that is already under way
+then, so it never receives part of a frame. The link reset's 24 cycles start 3 to 5 ``clk`` cycles after the rising
+``spi_sclk`` edge of the ``COMMAND`` write's 64th data bit. It drops a frame that is under way (see Input link), and
+the link then takes frames from the third ``ilink_clk`` edge after the 24 cycles end, as after ``rst_n``. ``trst_n`` puts the TAP in Test-Logic-Reset, which lowers
 the MBIST start bit, so an MBIST run stops. ``rst_n`` leaves the TAP as it is. All three can be applied together in
 any order.
 
@@ -579,8 +598,8 @@ Test modes
 ----------
 
 With ``test_mode`` high the clock gates are open, the resets of the core and link domains follow ``rst_n``
-directly, the input link flip-flops and the output link's beat registers are clocked from ``clk``, and the TAP is
-held in reset. With ``scan_en`` low the chip then works as in operation, so a tester can run frames in capture
+directly, the input link flip-flops and the output link's beat registers are clocked from ``clk``, and each output
+link beat lasts two ``clk`` cycles, as in operation. The TAP is held in reset. With ``scan_en`` low the chip then works as in operation, so a tester can run frames in capture
 configuration, with ``ilink_valid`` and ``ilink_data`` sampled at the rising edge of ``clk``. ``scan_en`` high shifts
 the eight chains from ``scan_in`` to ``scan_out``. In shift the flip-flops are split into six groups whose clocks
 are staggered on chip, so no edge clocks more than 30% of the scan flip-flops at once.

@@ -149,7 +149,7 @@ reason = "the input link's reset command, released through the link domain's res
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's asynchronous reset, as IEEE 1149.1 asks; TCK is stopped while it is asserted and released"
+reason = "the TAP's asynchronous reset, as IEEE 1149.1 asks; the board keeps tms high, or tck stopped, while trst_n rises (Integration notes, Board timing and MBIST over JTAG), so the TAP stays in Test-Logic-Reset whichever tck edge its registers leave reset on"
 
 [[crossing]]
 scheme = "other"
