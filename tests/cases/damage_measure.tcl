@@ -17,15 +17,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Add 7,000 delay cells named as hold repair names them, 13% of the cell area
+# Add 7,000 delay cells off the clock network, about 12% of the cell area, under a name that no hold step gives, so
+# that only their role marks them as hold cells
 set delay [$db findMaster sg13g2_dlygate4sd3_1]
 set core [$block getCoreArea]
 for {set index 1} {$index <= 7000} {incr index} {
-    set inst [odb::dbInst_create $block $delay hold$index]
+    set inst [odb::dbInst_create $block $delay late_delay$index]
     $inst setLocation [$core xMin] [$core yMin]
     $inst setPlacementStatus PLACED
 }
-puts "damage: 7000 hold buffers added"
+puts "damage: 7000 delay cells added, named late_delay"
 
 # Clock ten scan flip-flops from the TAP clock, outside every shift group
 set tck_net ""
