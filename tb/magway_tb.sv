@@ -1385,6 +1385,214 @@ module magway_tb;
         expect_register("frame count after the slow link", REG_FRAME_COUNT, 32'hFFFFFFFF, 32'd19);
     endtask
 
+    // Halts that take effect 10 and 30 cycles into a frame, and 80 cycles after its first beat, which is past its
+    // end but before its output frame. A register write takes effect three to four clk cycles after its last bit.
+    localparam int HALT_POINTS = 3;
+    localparam int WRITE_EFFECT_CYCLES = 3;
+
+    task automatic check_halt_abandons_frame();
+        int halt_cycles [HALT_POINTS] = '{10, 30, 80};
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        int outputs_before;
+        reg_write(REG_STATUS, 32'(bits(FRAME_DROPPED)));
+        for (int point = 0; point < HALT_POINTS; point++) begin
+            string label = $sformatf("halt %0d cycles after the first beat", halt_cycles[point]);
+
+            // Halt against a good frame, the last one with a scan armed
+            if (point == HALT_POINTS - 1) begin
+                label = {label, " with a scan armed"};
+                reg_write(REG_SCAN, 32'd3);
+            end
+            reg_read(REG_FRAME_COUNT, count_before);
+            outputs_before = outputs_seen;
+            write_against_frame(label, SPACE_REGISTERS, REG_CTRL, 64'h1, 20 + point,
+                                real'(halt_cycles[point] - WRITE_EFFECT_CYCLES) * period_ns, 1'b0);
+
+            // Wait past the output frame's time, then check that nothing was sent or counted
+            wait_cycles(300);
+            if (outputs_seen != outputs_before)
+                fail($sformatf("%s: output frame sent for the abandoned frame", label));
+            reg_read(REG_FRAME_COUNT, count_after);
+            if (count_after !== count_before)
+                fail($sformatf("%s: FRAME_COUNT %0d, %0d before the frame", label, count_after, count_before));
+            expect_status(label, bits(HALTED, SCAN_ARMED, SCAN_RUNNING, FRAME_DROPPED), bits(HALTED));
+            $display("[%0.3f ns] %s: FRAME_COUNT %0d, %0d before the frame, STATUS %04h", $realtime, label,
+                     count_after, count_before, last_status[15:0]);
+
+            // Restart the servo
+            reg_write(REG_STATUS, 32'(bits(SCAN_ABORTED)));
+            reg_write(REG_CTRL, 32'h0);
+            expect_status($sformatf("restart after the %s", label), bits(HALTED, UNHALT_REFUSED), 16'h0);
+        end
+    endtask
+
+    // An unmapped read returns zero, and no unmapped access sets access_refused, in a state that refuses mapped ones.
+    task automatic expect_unmapped(input string state, input logic [15:0] state_mask, input logic [15:0] state_value,
+                                   input int space, input int address, input bit write);
+        string label = $sformatf("read of space %0d address %04h %s", space, address, state);
+        logic [63:0] data;
+        if (write)
+            label = $sformatf("write of space %0d address %04h %s", space, address, state);
+        reg_write(REG_STATUS, 32'(bits(ACCESS_REFUSED)));
+        if (write) begin
+            spi_write(space, address, 64'hFFFF_FFFF_FFFF_FFFF);
+        end else begin
+            spi_read(space, address, data);
+            if (data !== 64'h0)
+                fail($sformatf("%s returns %016h", label, data));
+        end
+        expect_status(label, state_mask | bits(ACCESS_REFUSED), state_value);
+        $display("[%0.3f ns] %s: STATUS %04h", $realtime, label, last_status[15:0]);
+    endtask
+
+    task automatic expect_mapped_refused(input string state, input int space, input int address);
+        string label = $sformatf("read of space %0d address %04h %s", space, address, state);
+        logic [63:0] data;
+        reg_write(REG_STATUS, 32'(bits(ACCESS_REFUSED)));
+        spi_read(space, address, data);
+        if (data !== 64'h0)
+            fail($sformatf("%s returns %016h", label, data));
+        expect_refused(label);
+        $display("[%0.3f ns] %s: refused", $realtime, label);
+    endtask
+
+    // MBIST is restarted before each access, because a run is shorter than three SPI transactions.
+    task automatic check_unmapped_addresses();
+        string armed = "with a scan armed";
+        string testing = "during MBIST";
+        logic [15:0] armed_mask = bits(HALTED, SCAN_ARMED);
+        logic [15:0] testing_mask = bits(HALTED, MBIST_ACTIVE);
+
+        // Scan armed under the running servo
+        reg_write(REG_SCAN, 32'd3);
+        expect_unmapped(armed, armed_mask, bits(SCAN_ARMED), SPACE_FF, 16'h0C00, 1'b0);
+        expect_unmapped(armed, armed_mask, bits(SCAN_ARMED), SPACE_ERR, 16'h0E03, 1'b0);
+        expect_unmapped(armed, armed_mask, bits(SCAN_ARMED), SPACE_FF, 16'h1000, 1'b0);
+        expect_unmapped(armed, armed_mask, bits(SCAN_ARMED), SPACE_ERR, 16'h8005, 1'b0);
+        expect_unmapped(armed, armed_mask, bits(SCAN_ARMED), SPACE_FF, 16'h0C09, 1'b1);
+        expect_unmapped(armed, armed_mask, bits(SCAN_ARMED), SPACE_ERR, 16'h2000, 1'b1);
+        expect_mapped_refused(armed, SPACE_FF, 16'h0000);
+
+        // Halted with MBIST running
+        reg_write(REG_CTRL, 32'h1);
+        for (int access = 0; access < 6; access++) begin
+            mbist_write(1'b0);
+            mbist_write(1'b1);
+            case (access)
+                0: expect_unmapped(testing, testing_mask, testing_mask, SPACE_COEF0, 16'h0100, 1'b0);
+                1: expect_unmapped(testing, testing_mask, testing_mask, SPACE_FF, 16'h0C00, 1'b0);
+                2: expect_unmapped(testing, testing_mask, testing_mask, SPACE_COEF0, 16'h8000, 1'b0);
+                3: expect_unmapped(testing, testing_mask, testing_mask, SPACE_COEF1, 16'h01FF, 1'b1);
+                4: expect_unmapped(testing, testing_mask, testing_mask, SPACE_ERR, 16'h1000, 1'b1);
+                default: expect_mapped_refused(testing, SPACE_COEF0, 16'h0000);
+            endcase
+        end
+        mbist_write(1'b0);
+    endtask
+
+    // The start bit is updated at the falling tck edge in Update-DR, so MBIST starts while tck is stopped low. The
+    // instruction's update at the falling edge in Update-IR is not checked, because the pins show nothing of it
+    // before the next rising edge.
+    localparam int TCK_STOP_CYCLES = 2000;
+
+    task automatic check_update_at_falling_tck();
+        logic unused;
+        longint stop_cycle;
+        mbist_write(1'b0);
+        wait_cycles(20);
+        expect_status("before the data scan", bits(HALTED, MBIST_ACTIVE, SCAN_ARMED), bits(HALTED));
+
+        // Shift a 1 into MBIST_CTRL and enter Update-DR
+        jtag_move(1'b1);
+        jtag_move(1'b0);
+        jtag_move(1'b0);
+        jtag_cycle(1'b1, 1'b1, unused);
+        jtag_move(1'b1);
+        stop_cycle = clk_cycles;
+        $display("[%0.3f ns] tck stopped low in Update-DR for %0d clk cycles", $realtime, TCK_STOP_CYCLES);
+
+        // Check MBIST while tck is stopped
+        wait_cycles(100);
+        expect_status("tck stopped low in Update-DR", bits(MBIST_ACTIVE), bits(MBIST_ACTIVE));
+        $display("[%0.3f ns] STATUS %04h %0d clk cycles after tck stopped", $realtime, last_status[15:0],
+                 clk_cycles - stop_cycle);
+        while (clk_cycles < stop_cycle + TCK_STOP_CYCLES)
+            @(posedge clk);
+
+        // Resume tck into Run-Test/Idle, then stop MBIST
+        jtag_move(1'b0);
+        expect_status("tck resumed", bits(MBIST_ACTIVE), bits(MBIST_ACTIVE));
+        mbist_write(1'b0);
+    endtask
+
+    task automatic check_arm_while_halted();
+        logic [31:0] value;
+
+        // Reset, then arm while halted
+        pulse_rst_n();
+        first_cycle_after_reset();
+        expect_register("SCAN after rst_n", REG_SCAN, 32'h7FF, 32'h0);
+        reg_write(REG_SCAN, 32'd10);
+        reg_read(REG_SCAN, value);
+        if (value[10:0] !== 11'h0)
+            fail($sformatf("arm while halted: SCAN reads %03h in bits 10:0, expected 000", value[10:0]));
+        expect_status("arm while halted", bits(HALTED, SCAN_ARMED, SCAN_RUNNING, SCAN_REFUSED), bits(HALTED));
+        if (stat_scan_active !== 1'b0)
+            fail("stat_scan_active high after an arm while halted");
+        $display("[%0.3f ns] arm while halted: SCAN %08h, STATUS %04h", $realtime, value, last_status[15:0]);
+    endtask
+
+    // A read of space 4 address 0BF0 that rst_n cuts in its address, clocked to its end with data on spi_mosi
+    localparam logic [63:0] TRACE_PATTERN = 64'h1234_5678_7654_3210;
+    localparam logic [103:0] CUT_READ = {8'h40, 16'h0BF0, 16'h0000, 64'hA5A5_A5A5_A5A5_A5A5};
+    localparam int CUT_AFTER_RISES = 11;
+    localparam int CUT_DELAY_CYCLES = 4;
+
+    task automatic check_cut_transfer();
+        logic [63:0] data;
+        spi_write(SPACE_FF, 0, TRACE_PATTERN);
+
+        // Drive the pins here, because the SPI driver cannot pause for the reset
+        spi_cs_n = 1'b0;
+        for (int bit_index = 0; bit_index < 104; bit_index++) begin
+            spi_mosi = CUT_READ[103 - bit_index];
+            #50.0;
+            spi_sclk = 1'b1;
+            if (bit_index == CUT_AFTER_RISES - 1) begin
+                fork
+                    begin
+                        wait_cycles(CUT_DELAY_CYCLES);
+                        $display("[%0.3f ns] rst_n cuts the read after %0d sclk edges", $realtime, CUT_AFTER_RISES);
+                        pulse_rst_n();
+                    end
+                join_none
+            end
+            #50.0;
+            spi_sclk = 1'b0;
+        end
+        #50.0;
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+        #200.0;
+
+        // Check that the cut read wrote nothing
+        spi_read(SPACE_FF, 0, data);
+        if (data !== TRACE_PATTERN)
+            fail($sformatf("transaction cut by rst_n: feedforward word 0 of axis 0 reads %016h, expected %016h",
+                           data, TRACE_PATTERN));
+        $display("[%0.3f ns] after the cut transaction: feedforward word 0 of axis 0 reads %016h", $realtime, data);
+    endtask
+
+    // Interface rules checked after the link errors
+    task automatic run_interface_rules();
+        check_halt_abandons_frame();
+        check_unmapped_addresses();
+        check_update_at_falling_tck();
+        check_arm_while_halted();
+        check_cut_transfer();
+    endtask
+
     task automatic run_saturation();
         start_servo(1'b0);
         reg_write(REG_SCAN, 32'd4);
@@ -1829,7 +2037,8 @@ module magway_tb;
     localparam real FRAME_NS = 480.0;
 
     task automatic write_against_frame(input string label, input int space, input int address,
-                                       input logic [63:0] data, input int index, input real last_bit_ns);
+                                       input logic [63:0] data, input int index, input real last_bit_ns,
+                                       input bit expect_output = 1'b1);
         int first_beat_ns = 20 * int'($ceil((SPI_WRITE_NS - last_bit_ns) / 20.0));
         real delay_ns = real'(first_beat_ns) + last_bit_ns - SPI_WRITE_NS;
         wait (!spi_requested && !frame_requested && !link_busy);
@@ -1841,7 +2050,7 @@ module magway_tb;
             end
             begin
                 #(real'(first_beat_ns) - 15.0);
-                start_frame(index, 24, 1'b1, 1'b1);
+                start_frame(index, 24, expect_output, 1'b1);
             end
         join
         wait (!frame_requested);
@@ -2331,7 +2540,7 @@ module magway_tb;
     initial begin wait (run_started); if (test_name == "mbist") begin run_mbist_refusal(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "drop_scan") begin run_drop_scan(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "coef_switch") begin run_coef_switch(); run_done = 1'b1; end end
-    initial begin wait (run_started); if (test_name == "link_errors") begin run_link_errors(); run_done = 1'b1; end end
+    initial begin wait (run_started); if (test_name == "link_errors") begin run_link_errors(); run_interface_rules(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "saturation") begin run_saturation(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "resets") begin run_resets(); run_done = 1'b1; end end
     initial begin wait (run_started); if (test_name == "halt_restart") begin run_halt_restart(); run_done = 1'b1; end end
