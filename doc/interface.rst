@@ -524,7 +524,7 @@ When MBIST ends, ``done`` is set and the result bits hold stable until you write
 checkerboard mask onto zeros), March C- on a checkerboard background, and a pass that writes zero, 23 operations
 per word or 11,776 cycles. MBIST then clears ``coef_valid`` and sets ``reload_required``, since the coefficients are
 gone. Writing ``MBIST_CTRL`` to 0 during a run stops it. A stopped run skips the zero pass and never sets ``done``,
-but still sets ``reload_required``. Start edges in the first 3 cycles after ``rst_n`` ends are ignored. While MBIST
+but still clears ``coef_valid`` and sets ``reload_required``. Start edges in the first 3 cycles after ``rst_n`` ends are ignored. While MBIST
 runs, SPI memory accesses are refused. ``rst_n`` clears ``done``, ``refused`` and the fail bits.
 
 JTAG
