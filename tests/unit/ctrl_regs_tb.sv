@@ -47,7 +47,7 @@ module ctrl_regs_tb;
     reg         update_done = 1'b0;
     reg         scan_aborted = 1'b0;
     reg         frame_drop = 1'b0;
-    reg         frame_good = 1'b0;
+    reg         frame_done = 1'b0;
     reg         mbist_active = 1'b0;
     reg         mbist_finished = 1'b0;
 
@@ -89,7 +89,7 @@ module ctrl_regs_tb;
         .update_done      (update_done),
         .scan_aborted     (scan_aborted),
         .frame_drop       (frame_drop),
-        .frame_good       (frame_good),
+        .frame_done       (frame_done),
         .mbist_active     (mbist_active),
         .mbist_finished   (mbist_finished)
     );
@@ -298,6 +298,8 @@ module ctrl_regs_tb;
             expect_register(5, 32'h0000_0403, $sformatf("scan_refused after length %0d", bad_lengths[i]));
             write_register(5, 32'h0000_0400);
         end
+        write_register(2, 32'd0);
+        check(!halt, "servo running for the arms");
         write_register(4, 32'hFFFF_F800 | 32'd1024);
         check(arms == 1 && scan_length == 11'd1024, "length 1024 armed");
         scan_armed = 1'b1;
@@ -311,13 +313,27 @@ module ctrl_regs_tb;
         write_register(4, 32'd5);
         learn_busy = 1'b0;
         check(arms == 1, "no arm while running or updating");
-        expect_register(5, 32'h0000_0403, "scan_refused");
+        expect_register(5, 32'h0000_0402, "scan_refused while running");
         write_register(5, 32'h0000_0400);
         write_register(4, 32'd1);
         check(arms == 2 && scan_length == 11'd1, "length 1 armed");
         scan_count = 11'd1023;
         expect_register(4, {5'd0, 11'd1023, 5'd0, 11'd1}, "SCAN");
         scan_count = 11'd0;
+
+        $display("ctrl_regs_tb: an arm while halted is ignored");
+        write_register(2, 32'd1);
+        write_register(4, 32'd300);
+        check(arms == 2, "no scan_arm pulse while halted");
+        check(scan_length == 11'd1, "scan_length kept while halted");
+        expect_register(4, 32'd1, "SCAN keeps the last length armed");
+        expect_register(5, 32'h0000_0003, "no scan_refused for an arm while halted");
+        learn_busy = 1'b1;
+        write_register(4, 32'd300);
+        learn_busy = 1'b0;
+        check(arms == 2 && scan_length == 11'd1, "no arm while halted and updating");
+        expect_register(5, 32'h0000_0403, "scan_refused for an arm while halted and updating");
+        write_register(5, 32'h0000_0400);
 
         $display("ctrl_regs_tb: sticky bits");
         pulse(frame_drop);
@@ -376,7 +392,7 @@ module ctrl_regs_tb;
         check(!stat_scan_active, "stat_scan_active low");
 
         $display("ctrl_regs_tb: counters");
-        for (int frame = 0; frame < 5; frame++) pulse(frame_good);
+        for (int frame = 0; frame < 5; frame++) pulse(frame_done);
         expect_register(7, 32'd5, "FRAME_COUNT");
         write_register(7, 32'd0);
         expect_register(7, 32'd5, "FRAME_COUNT is read only");
@@ -479,6 +495,22 @@ module ctrl_regs_tb;
         memory_case(0, 3'd3, 16'd200, 0, 1, "trace read during MBIST");
         expect_register(0, 32'h4D574C43, "ID during MBIST");
         mbist_active = 1'b0;
+
+        $display("ctrl_regs_tb: unmapped addresses are never refused");
+        mbist_active = 1'b1;
+        memory_case(0, 3'd1, 16'h0100, 0, 0, "coef0 word 256 read during MBIST");
+        memory_case(1, 3'd2, 16'h8000, 0, 0, "coef1 address 0x8000 write during MBIST");
+        memory_case(0, 3'd4, 16'h0E00, 0, 0, "trace axis 7 read during MBIST");
+        mbist_active = 1'b0;
+        scan_armed = 1'b1;
+        memory_case(0, 3'd3, 16'h0C00, 0, 0, "trace axis 6 read while a scan is armed");
+        scan_armed = 1'b0;
+        scan_running = 1'b1;
+        memory_case(1, 3'd4, 16'h1000, 0, 0, "trace address 0x1000 write while a scan runs");
+        scan_running = 1'b0;
+        learn_busy = 1'b1;
+        memory_case(1, 3'd3, 16'hF1FF, 0, 0, "trace address 0xF1FF write during an update");
+        learn_busy = 1'b0;
 
         $display("ctrl_regs_tb: %0d passed, %0d failed", passed, failed);
         $finish;

@@ -31,8 +31,10 @@ module jtag_tap_tb;
         .mbist_fail    (mbist_fail)
     );
 
-    // 10 MHz TCK
-    always #50 tck = ~tck;
+    // 10 MHz TCK, which can be stopped low
+    logic tck_run = 1'b1;
+
+    always #50 if (tck_run || tck) tck = ~tck;
 
     // sample TDO at the rising edge, as the probe does
     logic tdo_at_edge;
@@ -87,8 +89,8 @@ module jtag_tap_tb;
         check("tdo_oe outside a shift state", {31'd0, oe_value}, 32'd0);
     endtask
 
-    // shift from Shift-xR, leave through Exit1 and Update to Run-Test/Idle
-    task automatic shift(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    // shift from Shift-xR into Exit1
+    task automatic shift_to_exit(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
         logic tdo_value;
         logic oe_value;
         data_out = 32'd0;
@@ -97,8 +99,28 @@ module jtag_tap_tb;
             data_out[i] = tdo_value;
             check("tdo_oe in a shift state", {31'd0, oe_value}, 32'd1);
         end
+    endtask
+
+    // shift from Shift-xR, leave through Exit1 and Update to Run-Test/Idle
+    task automatic shift(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+        shift_to_exit(length, data_in, data_out);
         move(1'b1);
         move(1'b0);
+    endtask
+
+    // stop TCK at its next falling edge and hold it low
+    task automatic stop_tck(input time length);
+        tck_run = 1'b0;
+        @(negedge tck);
+        #(length);
+    endtask
+
+    // start TCK again with TMS set for its first rising edge
+    task automatic start_tck(input logic tms_value);
+        tms = tms_value;
+        tck_run = 1'b1;
+        @(posedge tck);
+        #2;
     endtask
 
     task automatic ir_scan(input logic [3:0] instruction, output logic [3:0] captured);
@@ -166,6 +188,8 @@ module jtag_tap_tb;
         move(1'b1);
         move(1'b1);
         move(1'b1);
+        @(negedge tck);
+        #2;
         check("start bit lowered by Test-Logic-Reset", {31'd0, mbist_start}, 32'd0);
         move(1'b0);
 
@@ -181,6 +205,42 @@ module jtag_tap_tb;
         check("status after done", dr_out, 32'h6A55);
         dr_scan(20, 32'h000A5, dr_out);
         check("status register length", dr_out >> 16, 32'h5);
+
+        $display("jtag_tap_tb: instruction updated at the falling edge in Update-IR");
+        move(1'b1);
+        move(1'b1);
+        move(1'b0);
+        move(1'b0);
+        shift_to_exit(4, 32'b1000, dr_out);
+        move(1'b1);
+        check("instruction held at the rising edge into Update-IR", {28'd0, dut.instruction}, 32'b1001);
+        stop_tck(1000);
+        check("instruction updated with TCK stopped low in Update-IR", {28'd0, dut.instruction}, 32'b1000);
+        start_tck(1'b0);
+
+        $display("jtag_tap_tb: start bit updated at the falling edge in Update-DR");
+        move(1'b1);
+        move(1'b0);
+        move(1'b0);
+        shift_to_exit(1, 32'd1, dr_out);
+        move(1'b1);
+        check("start bit held at the rising edge into Update-DR", {31'd0, mbist_start}, 32'd0);
+        stop_tck(1000);
+        check("start bit set with TCK stopped low in Update-DR", {31'd0, mbist_start}, 32'd1);
+        start_tck(1'b0);
+
+        $display("jtag_tap_tb: Test-Logic-Reset acts at its falling edge");
+        move(1'b1);
+        move(1'b1);
+        move(1'b1);
+        check("start bit held at the rising edge into Test-Logic-Reset", {31'd0, mbist_start}, 32'd1);
+        check("instruction held at the rising edge into Test-Logic-Reset", {28'd0, dut.instruction}, 32'b1000);
+        stop_tck(1000);
+        check("start bit lowered with TCK stopped low in Test-Logic-Reset", {31'd0, mbist_start}, 32'd0);
+        check("IDCODE selected with TCK stopped low in Test-Logic-Reset", {28'd0, dut.instruction}, 32'b0001);
+        start_tck(1'b0);
+        dr_scan(32, 32'd0, dr_out);
+        check("IDCODE after Test-Logic-Reset", dr_out, 32'h1A1C0001);
 
         $display("jtag_tap_tb: trst_n in Shift-DR");
         ir_scan(4'b1000, ir_out);

@@ -99,7 +99,7 @@ module spi_slave_tb;
         .update_done      (1'b0),
         .scan_aborted     (1'b0),
         .frame_drop       (1'b0),
-        .frame_good       (1'b0),
+        .frame_done       (1'b0),
         .mbist_active     (1'b0),
         .mbist_finished   (1'b0)
     );
@@ -198,6 +198,18 @@ module spi_slave_tb;
         #(170.0 + $urandom_range(3000) / 1000.0);
     endtask
 
+    // clock bits with spi_cs_n left as it is
+    task automatic clock_bits(input [103:0] frame, input integer bits);
+        for (int bit_number = 0; bit_number < bits; bit_number++) begin
+            #(low_time - 10.0);
+            spi_mosi = frame[103 - bit_number];
+            #10.0;
+            spi_sclk = 1'b1;
+            #(high_time);
+            spi_sclk = 1'b0;
+        end
+    endtask
+
     task automatic expect_read(input [2:0] space, input [15:0] addr, input [63:0] value, input string name);
         transfer(1'b0, space, addr, 64'd0, 104);
         check(read_data == value, $sformatf("%s reads %h, expected %h", name, read_data, value));
@@ -225,12 +237,15 @@ module spi_slave_tb;
         expect_read(3'd0, 16'd0, 64'h0000_0000_4D57_4C43, "ID");
 
         $display("spi_slave_tb: register writes and reads");
+        transfer(1'b1, 3'd0, 16'd3, 64'h0000_0000_0000_0001, 88);
+        transfer(1'b1, 3'd0, 16'd2, 64'h0000_0000_0000_0000, 88);
+        check(!halt, "halt released after a commit");
         transfer(1'b1, 3'd0, 16'd4, 64'hFFFF_FFFF_0000_0200, 88);
         check(scan_length == 11'd512, "SCAN written");
         expect_read(3'd0, 16'd4, 64'h0000_0000_0000_0200, "SCAN");
-        transfer(1'b1, 3'd0, 16'd2, 64'h0000_0000_0000_0003, 100);
-        check(halt && learn_en, "CTRL written with extra bits");
-        expect_read(3'd0, 16'd2, 64'd3, "CTRL");
+        transfer(1'b1, 3'd0, 16'd2, 64'h0000_0000_0000_0002, 100);
+        check(!halt && learn_en, "CTRL written with extra bits");
+        expect_read(3'd0, 16'd2, 64'd2, "CTRL");
 
         $display("spi_slave_tb: memory writes and reads with slow answers");
         for (int word = 0; word < 12; word++) begin
@@ -272,6 +287,59 @@ module spi_slave_tb;
         join
         check(scan_length == 11'd0, "no write across a reset");
         expect_read(3'd0, 16'd0, 64'h0000_0000_4D57_4C43, "ID after reset");
+
+        $display("spi_slave_tb: reset cuts a transaction, bits ignored until spi_cs_n rises");
+        writes_before = memory_writes;
+        spi_cs_n = 1'b0;
+        #60.0;
+        clock_bits({8'h90, 16'd212, 64'd0, 16'd0}, 12);
+        pin_rst_n = 1'b0;
+        #100.0;
+        pin_rst_n = 1'b1;
+        #100.0;
+        clock_bits({8'h90, 16'd213, 64'h0123_4567_89AB_CDEF, 16'd0}, 88);
+        #100.0;
+        wait (!mem_req);
+        #100.0;
+        check(memory_writes == writes_before, "no write with spi_cs_n held low through a reset");
+        spi_cs_n = 1'b1;
+        #200.0;
+
+        $display("spi_slave_tb: spi_cs_n falls in reset, bits ignored until spi_cs_n rises");
+        pin_rst_n = 1'b0;
+        #50.0;
+        spi_cs_n = 1'b0;
+        #50.0;
+        pin_rst_n = 1'b1;
+        #100.0;
+        clock_bits({8'h90, 16'd214, 64'h0123_4567_89AB_CDEF, 16'd0}, 88);
+        #100.0;
+        wait (!mem_req);
+        #100.0;
+        check(memory_writes == writes_before, "no write for a transaction started in reset");
+        spi_cs_n = 1'b1;
+        #200.0;
+
+        $display("spi_slave_tb: first transaction after the deselect");
+        expect_read(3'd1, 16'd213, 64'd0, "word 213 never written");
+        expect_read(3'd1, 16'd214, 64'd0, "word 214 never written");
+        value = {$urandom, $urandom};
+        transfer(1'b1, 3'd1, 16'd213, value, 88);
+        expect_read(3'd1, 16'd213, value, "word 213 after the deselect");
+
+        $display("spi_slave_tb: deselect in reset, first transaction in the first cycle after it");
+        spi_cs_n = 1'b0;
+        #60.0;
+        clock_bits({8'h10, 16'd213, 64'd0, 16'd0}, 12);
+        pin_rst_n = 1'b0;
+        #50.0;
+        spi_cs_n = 1'b1;
+        #200.0;
+        @(posedge clk);
+        #1;
+        pin_rst_n = 1'b1;
+        #2;
+        expect_read(3'd1, 16'd213, value, "word 213 read in the first cycle after reset");
 
         check(miso_errors == 0, $sformatf("%0d spi_miso bits changed after falling edge + 40 ns", miso_errors));
         check(enable_errors == 0, $sformatf("spi_miso still driven 30 ns after spi_cs_n rose %0d times", enable_errors));
