@@ -531,7 +531,9 @@ JTAG
 ----
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001. ``trst_n`` resets it
-asynchronously, as do five rising ``tck`` edges with ``tms`` high.
+asynchronously, as do five rising ``tck`` edges with ``tms`` high. The instruction and the MBIST start bit are
+updated at the falling edge of ``tck`` in Update-IR and Update-DR, and reset at the falling edge in
+Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +588,8 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released to ``clk`` and ``ilink_clk`` through two-register synchronizers.
 The first SPI transaction may start in the first ``clk`` cycle after ``rst_n`` rises. A transaction that ``rst_n``
-cuts has no effect, and the bits that follow while ``spi_cs_n`` stays low are ignored until it rises. The input link
+cuts has no effect, and the bits that follow while ``spi_cs_n`` stays low are ignored, with ``spi_miso``
+released, until it rises. The input link
 takes frames from the third ``ilink_clk`` edge after ``rst_n`` rises, and ignores a frame that is already under way
 then, so it never receives part of a frame. The link reset's 24 cycles start 3 to 5 ``clk`` cycles after the rising
 ``spi_sclk`` edge of the ``COMMAND`` write's 64th data bit. It drops a frame that is under way (see Input link), and
