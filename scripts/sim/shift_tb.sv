@@ -335,6 +335,7 @@ module shift_tb;
                                 input bit mosi);
         set_register("u_core.u_spi.u_pin_sync.q", 3, {mosi, 2'b11});
         set_register("u_core.u_spi.u_pin_sync.sync_stage1", 3, {mosi, 2'b11});
+        set_register("u_core.u_spi.deselect_seen", 1, 1);
         set_register("u_core.u_spi.sclk_last", 1, 0);
         set_register("u_core.u_spi.bit_count", 7, 87);
         set_register("u_core.u_spi.host_write", 1, 1);
@@ -393,6 +394,7 @@ module shift_tb;
                 6: begin
                     set_register("u_core.u_spi.u_pin_sync.q", 3, 3'b001);
                     set_register("u_core.u_spi.u_pin_sync.sync_stage1", 3, 3'b011);
+                    set_register("u_core.u_spi.deselect_seen", 1, 1);
                     set_register("u_core.u_spi.bit_count", 7, 12);
                     set_register("u_core.u_spi.host_addr", 16, 16'h5555);
                 end
