@@ -802,14 +802,19 @@ proc rebalance_on_routes {block muxes low high} {
     }
     puts "clock rebalance: $macros_padded macros earlier than $low ns padded"
 
-    # Take the chosen padding cells out
+    # Take the chosen padding cells out. A macro's tap buffer below one is kept from the resizer: free it for the
+    # edit (the first build of the mended TAP stopped here with ODB-0370 on u_coef1's tap).
     foreach inst [dict keys $removed] {
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm X] getNet]
         foreach iterm [$output getITerms] {
             if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+                set kept [$load isDoNotTouch]
+                $load setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $input
+                $load setDoNotTouch $kept
             }
         }
         odb::dbInst_destroy $inst
