@@ -270,7 +270,8 @@ high. Change ``tms`` and ``tdi`` at the falling edge of ``tck`` and sample ``tdo
 #. Make sure the servo is halted and no scan or update runs. After ``rst_n`` the chip is halted. Otherwise write
    ``CTRL.halt`` to 1 and wait until ``STATUS.learn_busy`` is 0.
 #. Reset the TAP with ``trst_n`` low for at least 100 ns, or with five rising ``tck`` edges with ``tms`` high, then
-   one edge with ``tms`` low to reach Run-Test/Idle. Keep ``tms`` high, or ``tck`` stopped, while ``trst_n`` rises. ``IDCODE`` is selected and reads 0x1A1C0001.
+   one edge with ``tms`` low to reach Run-Test/Idle. Keep ``tms`` high, or ``tck`` stopped, while ``trst_n``
+   rises. ``IDCODE`` is selected and reads 0x1A1C0001.
 #. Load the instruction 1000 (``MBIST_CTRL``). The IR shifts least significant bit first, and it captures 0001.
 #. Shift the 1-bit data register with ``tdi`` 1 and pass through Update-DR. MBIST starts on this rising start bit,
    which the TAP updates at the falling edge of ``tck`` in Update-DR.

@@ -412,8 +412,8 @@ to ``DROP_COUNT`` clears it. ``UPDATE_CYCLES`` counts up while an update runs.
      - ``state_bank``
      - the active servo state bank
 
-After ``rst_n``, ``STATUS`` reads 0x0001. Writing 1 to a sticky bit clears it. Writing 1 to bit 13 is ignored. A sticky bit that is set in the same cycle as
-it is cleared stays set.
+After ``rst_n``, ``STATUS`` reads 0x0001. Writing 1 to a sticky bit clears it. Writing 1 to bit 13 is ignored. A
+sticky bit that is set in the same cycle as it is cleared stays set.
 
 Memory map
 ----------
@@ -477,24 +477,25 @@ is pending is ignored. While the servo is halted, the banks switch at once, and 
 Halt
 ----
 
-``CTRL.halt`` is 1 after ``rst_n``. While it is set the servo sends nothing, a running scan ends without an
-update (``scan_aborted``), and an armed scan is disarmed. An update already running completes. Writing ``halt`` to
-0 is refused with ``unhalt_refused`` until ``coef_valid`` is set, so no force is sent before coefficients have been
-loaded and committed. It is also refused while MBIST runs. The first frame after the halt ends reads all servo states as zero.
+``CTRL.halt`` is 1 after ``rst_n``. While it is set the servo sends nothing, a running scan ends without an update
+(``scan_aborted``), and an armed scan is disarmed. An update already running completes. Writing ``halt`` to 0 is
+refused with ``unhalt_refused`` until ``coef_valid`` is set, so no force is sent before coefficients have been loaded
+and committed. It is also refused while MBIST runs. The first frame after the halt ends reads all servo states as
+zero.
 
 Scans and learning
 ------------------
 
-You arm a scan by writing its length N (1 to 1,024) to ``SCAN``. A length of 0 or above 1,024, or an arm while a
-scan is armed or running or an update runs, is refused with ``scan_refused`` and changes nothing. An arm that passes
-these checks while the servo is halted is ignored and changes nothing. Setting ``halt`` disarms an armed scan without setting ``scan_aborted``. ``SCAN`` bits
-26:16 keep the count of recorded samples after the scan ends or aborts, until the next arm. An armed scan
-takes its first sample from the next good frame. Sample n (0 to N - 1) adds f[a][n] to each axis's force and records
-e[a][n]. When sample N - 1 is recorded the scan ends. If ``learn_en`` is set when that sample is recorded, the update starts at once,
-``stat_learn_busy`` rises, and at its end ``stat_learn_busy`` falls, ``update_done`` is set, ``UPDATE_CYCLES`` holds
-its length and ``stat_irq`` is high for 12 ``clk`` cycles. If ``learn_en`` is clear, the traces keep the recorded
-errors and nothing else happens. The servo keeps running through the update, and an update takes at most 80,000
-cycles for 1,024 samples at six lanes with frames every 6,000 cycles.
+You arm a scan by writing its length N (1 to 1,024) to ``SCAN``. A length of 0 or above 1,024, or an arm while a scan
+is armed or running or an update runs, is refused with ``scan_refused`` and changes nothing. An arm that passes these
+checks while the servo is halted is ignored and changes nothing. Setting ``halt`` disarms an armed scan without
+setting ``scan_aborted``. ``SCAN`` bits 26:16 keep the count of recorded samples after the scan ends or aborts, until
+the next arm. An armed scan takes its first sample from the next good frame. Sample n (0 to N - 1) adds f[a][n] to
+each axis's force and records e[a][n]. When sample N - 1 is recorded the scan ends. If ``learn_en`` is set when that
+sample is recorded, the update starts at once, ``stat_learn_busy`` rises, and at its end ``stat_learn_busy`` falls,
+``update_done`` is set, ``UPDATE_CYCLES`` holds its length and ``stat_irq`` is high for 12 ``clk`` cycles. If
+``learn_en`` is clear, the traces keep the recorded errors and nothing else happens. The servo keeps running through
+the update, and an update takes at most 80,000 cycles for 1,024 samples at six lanes with frames every 6,000 cycles.
 
 The update computes, for every axis a and sample n from 0 to N - 1:
 
@@ -518,14 +519,14 @@ MBIST
 MBIST runs March C- with solid and checkerboard backgrounds and a bit-mask test on all 14 memories in parallel, in
 about 12,000 ``clk`` cycles. You start it over JTAG by writing 1 to the ``MBIST_CTRL`` register. It starts only on a
 change of that bit from 0 to 1, and only while ``halt`` is set, no scan is armed or running and no update runs.
-Otherwise ``refused`` is set and nothing runs. A start bit that is already 1 when ``rst_n`` ends starts nothing.
-When MBIST ends, ``done`` is set and the result bits hold stable until you write ``MBIST_CTRL`` to 0, which clears
-``done`` and ``refused``. The run is March C- on a solid background, the bit-mask test (ones written through a
-checkerboard mask onto zeros), March C- on a checkerboard background, and a pass that writes zero, 23 operations
-per word or 11,776 cycles. MBIST then clears ``coef_valid`` and sets ``reload_required``, since the coefficients are
-gone. Writing ``MBIST_CTRL`` to 0 during a run stops it. A stopped run skips the zero pass and never sets ``done``,
-but still clears ``coef_valid`` and sets ``reload_required``. Start edges in the first 3 cycles after ``rst_n`` ends are ignored. While MBIST
-runs, SPI memory accesses are refused. ``rst_n`` clears ``done``, ``refused`` and the fail bits.
+Otherwise ``refused`` is set and nothing runs. A start bit that is already 1 when ``rst_n`` ends starts nothing. When
+MBIST ends, ``done`` is set and the result bits hold stable until you write ``MBIST_CTRL`` to 0, which clears ``done``
+and ``refused``. The run is March C- on a solid background, the bit-mask test (ones written through a checkerboard
+mask onto zeros), March C- on a checkerboard background, and a pass that writes zero, 23 operations per word or 11,776
+cycles. MBIST then clears ``coef_valid`` and sets ``reload_required``, since the coefficients are gone. Writing
+``MBIST_CTRL`` to 0 during a run stops it. A stopped run skips the zero pass and never sets ``done``, but still clears
+``coef_valid`` and sets ``reload_required``. Start edges in the first 3 cycles after ``rst_n`` ends are ignored. While
+MBIST runs, SPI memory accesses are refused. ``rst_n`` clears ``done``, ``refused`` and the fail bits.
 
 JTAG
 ----
@@ -586,26 +587,26 @@ Resets
      - 24 ``clk`` cycles, timed by the chip
      - the input link's pad registers, its FIFO and its frame check
 
-``rst_n`` is asserted asynchronously and released to ``clk`` and ``ilink_clk`` through two-register synchronizers.
-The first SPI transaction may start in the first ``clk`` cycle after ``rst_n`` rises. A transaction that ``rst_n``
-cuts has no effect, and the bits that follow while ``spi_cs_n`` stays low are ignored, with ``spi_miso``
-released, until it rises. The input link
-takes frames from the third ``ilink_clk`` edge after ``rst_n`` rises, and ignores a frame that is already under way
-then, so it never receives part of a frame. The link reset's 24 cycles start 3 to 5 ``clk`` cycles after the rising
-``spi_sclk`` edge of the ``COMMAND`` write's 64th data bit. It drops a frame that is under way (see Input link), and
-the link then takes frames from the third ``ilink_clk`` edge after the 24 cycles end, as after ``rst_n``. ``trst_n`` puts the TAP in Test-Logic-Reset, which lowers
-the MBIST start bit, so an MBIST run stops. ``rst_n`` leaves the TAP as it is. All three can be applied together in
-any order.
+``rst_n`` is asserted asynchronously and released to ``clk`` and ``ilink_clk`` through two-register synchronizers. The
+first SPI transaction may start in the first ``clk`` cycle after ``rst_n`` rises. A transaction that ``rst_n`` cuts
+has no effect, and the bits that follow while ``spi_cs_n`` stays low are ignored, with ``spi_miso`` released, until it
+rises. The input link takes frames from the third ``ilink_clk`` edge after ``rst_n`` rises, and ignores a frame that
+is already under way then, so it never receives part of a frame. The link reset's 24 cycles start 3 to 5 ``clk``
+cycles after the rising ``spi_sclk`` edge of the ``COMMAND`` write's 64th data bit. It drops a frame that is under way
+(see Input link), and the link then takes frames from the third ``ilink_clk`` edge after the 24 cycles end, as after
+``rst_n``. ``trst_n`` puts the TAP in Test-Logic-Reset, which lowers the MBIST start bit, so an MBIST run stops.
+``rst_n`` leaves the TAP as it is. All three can be applied together in any order.
 
 Test modes
 ----------
 
-With ``test_mode`` high the clock gates are open, the resets of the core and link domains follow ``rst_n``
-directly, the input link flip-flops and the output link's beat registers are clocked from ``clk``, and each output
-link beat lasts two ``clk`` cycles, as in operation. The TAP is held in reset. With ``scan_en`` low the chip then works as in operation, so a tester can run frames in capture
-configuration, with ``ilink_valid`` and ``ilink_data`` sampled at the rising edge of ``clk``. ``scan_en`` high shifts
-the eight chains from ``scan_in`` to ``scan_out``. In shift the flip-flops are split into six groups whose clocks
-are staggered on chip, so no edge clocks more than 30% of the scan flip-flops at once.
+With ``test_mode`` high the clock gates are open, the resets of the core and link domains follow ``rst_n`` directly,
+the input link flip-flops and the output link's beat registers are clocked from ``clk``, and each output link beat
+lasts two ``clk`` cycles, as in operation. The TAP is held in reset. With ``scan_en`` low the chip then works as in
+operation, so a tester can run frames in capture configuration, with ``ilink_valid`` and ``ilink_data`` sampled at the
+rising edge of ``clk``. ``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out``. In shift the
+flip-flops are split into six groups whose clocks are staggered on chip, so no edge clocks more than 30% of the scan
+flip-flops at once.
 
 The test clock is 25 MHz (40 ns). It is high only in the first quarter of the cycle (0 to 10 ns). Test inputs
 change 5 ns after the rising edge, ``scan_en`` changes only at 30 ns, and outputs are strobed at 35 ns. The six
