@@ -360,7 +360,7 @@ module shift_tb;
 
     // Directed loads start from the reset state and set up an enable that random fills rarely reach, with the
     // register behind it holding the complement of its next value
-    localparam int DIRECTED_LOADS = 20;
+    localparam int DIRECTED_LOADS = 21;
 
     logic [0:SCAN_FLOPS-1] directed_fills [DIRECTED_LOADS];
 
@@ -451,6 +451,12 @@ module shift_tb;
                 19: begin
                     link_word(17'h04000, 1);
                     set_register("u_core.u_servo.position_low", 16, 16'hBFFF);
+                end
+                // last address of the last March element, so that the run completes
+                20: begin
+                    set_register("u_core.u_mbist.state", 6, 6'b000100);
+                    set_register("u_core.u_mbist.element", 4, 4'd13);
+                    set_register("u_core.u_mbist.address_count", 9, 9'h1FF);
                 end
             endcase
             directed_fills[load] = fill;
