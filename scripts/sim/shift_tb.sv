@@ -452,11 +452,11 @@ module shift_tb;
                     link_word(17'h04000, 1);
                     set_register("u_core.u_servo.position_low", 16, 16'hBFFF);
                 end
-                // last address of the last March element, so that the run completes
+                // last March element one address before its last, so that the run completes after one edge
                 20: begin
                     set_register("u_core.u_mbist.state", 6, 6'b000100);
                     set_register("u_core.u_mbist.element", 4, 4'd13);
-                    set_register("u_core.u_mbist.address_count", 9, 9'h1FF);
+                    set_register("u_core.u_mbist.address_count", 9, 9'h1FE);
                 end
             endcase
             directed_fills[load] = fill;
