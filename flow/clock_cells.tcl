@@ -680,19 +680,6 @@ proc fix_clock_cells {} {
 # while the global routes read within 0.1 ns of the routed latency at most registers. Each register later
 # than `high` loses padding cells above it, the lowest first, as long as no register or macro below the cell
 # comes out earlier than `low`. Registers still earlier than `low` are then padded up to it.
-# The band of the clock balance on routes runs from 0.25 ns below the registers' median latency to 0.15 ns above
-# it. A late register with no padding cell above it cannot be brought down, so the low end rises to 0.45 ns
-# below the latest register, up to 0.1 ns below the median. (The first build of the mended RTL put the capture
-# registers of u_ff[5] at 4.522 ns on the global routes, 0.59 ns above the band's low end, behind a capture
-# gate whose tree spans 500 um.)
-proc balance_band {} {
-    set latencies [lsort -real [dict values [sink_latencies]]]
-    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
-    set latest [lindex $latencies end]
-    set low [expr {max($median - 0.25, min($latest - 0.45, $median - 0.10))}]
-    return [list $low [expr {$median + 0.15}]]
-}
-
 proc rebalance_on_routes {block muxes low high} {
     set latencies [sink_latencies]
 

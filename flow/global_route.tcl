@@ -61,14 +61,16 @@ if {$::env(ALLOW_OVERFLOW)} {
 }
 
 # Balance the clk tree again on the global routes, in two rounds, since each cell taken out or added changes
-# the routes around it, and once more after the repairs, in the band of balance_band. The routed registers came
-# out 0.05 ns later than on the global routes, with a spread of 0.085 ns, on the release 1.0 build, so this band
-# keeps the routed skew inside the specification's 0.6 ns with the macros' clock lead.
+# the routes around it, and once more after the repairs. The band runs from 0.25 ns below the registers' median latency to 0.15 ns above it.
+# The routed registers came out 0.05 ns later than on the global routes, with a spread of 0.085 ns, on the
+# release 1.0 build, so this band keeps the routed skew inside the specification's 0.6 ns with the macros'
+# clock lead.
 proc balance_on_routes {stagger name} {
     estimate_parasitics -global_routing
-    set band [balance_band]
+    set latencies [lsort -real [dict values [sink_latencies]]]
+    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
     global_route -start_incremental
-    rebalance_on_routes [ord::get_db_block] $stagger {*}$band
+    rebalance_on_routes [ord::get_db_block] $stagger [expr {$median - 0.25}] [expr {$median + 0.15}]
     detailed_placement
     global_route -end_incremental -congestion_report_file $::out_dir/grt_congestion_clock_$name.rpt
     fix_clock_cells
