@@ -105,7 +105,9 @@ marked "open" has not been run yet.
        First routed chip); on the third routed chip macros 0.24 to 0.36 ns ahead, hold met in every mode, hold
        buffers 2.21%, core skew 0.696 ns at the slow corner, missed (run record Third routed chip); on release
        1.0 macros 0.15 to 0.26 ns ahead, hold met in every mode, hold buffers 3.24%, core skew 0.711 ns at the
-       slow corner, missed (run record Release 1.0 sign-off); on the sign-off run hold met in every mode, hold buffers 3.22%, core skew 0.473 ns at the slow corner, met (run record Sign-off run)
+       slow corner, missed (run record Release 1.0 sign-off); on the sign-off run hold met in every mode, hold buffers 3.22% (``holdN`` cells only), core skew 0.473 ns
+       at the slow corner, met (run record Sign-off run); on the mends run hold met in every mode, hold buffers
+       3.74% counted by role, core skew 0.653 ns at the slow corner, missed (run record Interface mends)
    * - R15
      - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
      - medium

@@ -469,12 +469,11 @@ comes from a simulation without cell delays, so glitch power is not included.
 Known limits
 ------------
 
-These hold for the last full build (the sign-off run, run record Sign-off run).
+These hold for the last full build (the mends run, run record Interface mends).
 
-- The design is not signed off. Setup and hold are met in every mode at every corner, the clock-pin slew passes
-  and the core skew is 0.473 ns at the slow corner, but one net of learning lane 2 has 2.519 ns of slew against
-  2.507 ns at the slow corner. Its fix (commit 3321f91) has been checked on that build's database by every
-  sign-off check but DRC and mutants.
+- ``signoff`` passes every check, setup and hold in every mode at every corner among them, but the core-domain
+  skew at the slow corner is 0.653 ns against the specification's 0.6 ns. Allow for it in any timing that you
+  derive from the chip's clock tree. The release bars have not been run on this build.
 - ``tdo`` changes after the rising edge of ``tck``, a stated departure from IEEE 1149.1.
 - The chip has three learning lanes, so an update of 1,024 samples takes 142,554 ``clk`` cycles (1.19 ms at
   120 MHz) of the 2 ms between scans.

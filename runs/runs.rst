@@ -166,11 +166,31 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 0
      - 1,024,398
+   * - interface mends, first sign-off run: one fresh clone of b9e5289 to GDS, ``make signoff`` in a fresh clone
+       of 13bc159 with its build folder
+     - 90403b6, 13bc159
+     - GDS, sign-off
+     - 0.000
+     - 0.0
+     - -0.050
+     - 0
+     - 0
+     - 1,020,130
+   * - interface mends, second sign-off run: test-hold delay cells counted at 0.50 ns, ECO onward in a fresh
+       clone of d734074 with the build folder of b9e5289
+     - 90403b6, d734074
+     - ECO, GDS, sign-off
+     - 0.000
+     - 0.0
+     - 0.055
+     - 0
+     - 0
+     - 1,020,232
 
 The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
 placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip,
-Second routed chip, Clean-checkout sign-off, Third routed chip, Release 1.0 sign-off, Closure run and Sign-off run, and the experiments
-between them in the run record Routability of the three-lane placement. The release row's setup WNS of 0.000 ns
+Second routed chip, Clean-checkout sign-off, Third routed chip, Release 1.0 sign-off, Closure run, Sign-off run and Interface
+mends, and the experiments between them in the run record Routability of the three-lane placement. The release row's setup WNS of 0.000 ns
 is that of a lockup latch that borrows; its worst path into a flip-flop has 0.052 ns.
 
 The closure of the third routed chip's misses, class by class, is in the run records Setup at the slow corner,

@@ -6,39 +6,34 @@ PID and two notch biquads per axis and a 6x6 decoupling matrix, adds the learned
 force commands on a forwarded output link. Between scans its learning lanes rewrite the feedforward traces as
 Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from JTAG.
 
-![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/signoff_chip.png)
+![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/mended_chip.png)
 
-The last full build is the sign-off run (run record Sign-off run): one fresh clone, with the RTL of commit
-ae07015, whose checkout was moved to commit 77225c3 before its ECO stage and to commit 1677f72 before `signoff`
-(the run record gives why and what each move changed). `make signoff` built the chip on the 3.04 x 2.64 mm die,
-ran `signoff` in all four modes at the three corners, ran both power workloads, wrote the hand-off views and the
-scan definition, ran the three netlist simulations and every one of the project's own measurements. The verdict
-was:
+The last full build is the sign-off run of the interface mends (run record Interface mends). A fresh clone of
+commit b9e5289 built the chip to GDS. A fresh clone of commit d734074, whose one change to the layout's inputs
+counts each of the ECO's test-hold delay cells at 0.50 ns instead of 0.55 ns, took that build folder and ran `make signoff`, which redid the ECO
+and everything after it, ran `signoff` in all four modes at the three corners, ran both power workloads, wrote
+the hand-off views and the scan definition, ran the three netlist simulations and every one of the project's own
+measurements. The verdict was:
 
 ```
-make signoff THREADS=6 ROUTE_THREADS=10 SIGNOFF_THREADS=8 RECORD=1 RELEASE=1 RELEASE_THREADS=8
-    SIGNOFF FAIL magway_ilc (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen,
-        rebuilt, levels, faults, record
+make signoff THREADS=6 ROUTE_THREADS=8 SIGNOFF_THREADS=8 RECORD=1
+    SIGNOFF PASS magway_ilc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    signoff: measure        failed (2) 7 passed, 1 failed
 ```
 
-The build is **not signed off**. One net failed: `electrical` found 2.519 ns of slew against 2.507 ns on one net
-of learning lane 2 at the slow corner, which the third ECO round had rerouted although it ran only for fanout
-misses that the antenna diodes make in OpenROAD's count. Every other check passed, the clock-pin slew and the
-timing in every mode at every corner among them, and so did every one of the project's own scripts and
-simulations, the core skew at 0.473 ns among them.
-
-Commit 3321f91 leaves such an ECO round out. On a copy of the run's build folder, the third round then left the
-design as it was, and sign-off passed every check it ran on the resulting database and GDS, all but `drc` and
-`mutants` (`SIGNOFF PARTIAL`, 25 passed). No
-full `make signoff` of commit 3321f91 has been made, so the current commit is not signed off either. The release
-bars were stopped after the main verdict failed.
+`signoff` signed the build off: every check passed, setup and hold in every mode at every corner among them.
+`make signoff` still failed, on one of the project's own measurements: the core-domain skew at the slow corner
+is 0.653 ns against 0.6 ns. Everything else passed, the netlist simulations among them. The release bars were
+not run. The first sign-off run of the same layout, before the ECO's test-hold count changed, failed `slack` by
+0.050 ns of hold in `capture` on one scan input (run record Interface mends).
 
 **Release 1.0** is commit 08494e5 and is not signed off. Its slew and capacitance (42 and 26 pins over at the
 slow corner), its core skew at the slow corner (0.711 ns against 0.6 ns) and its netlist shift simulation missed.
 The release note (Magway-ILC 1.0 release notes) lists its delivered views, verdicts and pending rows. The RTL was
 frozen at commit 8703646. It changed after the freeze at commits 28cf1e7 and ae07015, which give each strip its
-own copies of the sequencer's source selects, byte masks and address registers; the reason is the slow-corner
-setup miss of the third routed chip (run record Setup at the slow corner).
+own copies of the sequencer's source selects, byte masks and address registers, for the slow-corner setup miss of
+the third routed chip (run record Setup at the slow corner), and at commit 90403b6, which mends five faults
+against the interface and IEEE 1149.1 (run record Interface mends).
 
 ## Documents
 
@@ -77,43 +72,43 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 
 ## Targets
 
-Figures of the routed chip come from the sign-off run (run record Sign-off run): `make signoff` from a fresh clone,
-at commit 1677f72 from the ECO onward, with the RTL of commit ae07015.
+Figures of the routed chip come from the second sign-off run of the interface mends (run record Interface
+mends): the layout of a fresh clone of commit b9e5289, with the ECO onward and `make signoff` in a fresh clone of
+commit d734074, RTL of commit 90403b6. "Mends run" below names it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sample latency | at most 88 cycles | 53 cycles | sign-off run (bench `test=workload`) |
-| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | sign-off run (bench `test=workload`) |
-| cells | about 31,000 | 49,234 after the flow's synthesis, three lanes | sign-off run |
-| coverage | 90% of lines and branches | 99.5% and 98.2% | sign-off run |
-| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | sign-off run |
-| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | sign-off run |
-| hold, every mode and corner | closed | 0.032 ns in `capture` at the slow corner, 0.080 ns at the fast corner | sign-off run |
-| setup, `shift` and `capture` | closed | met at every corner | sign-off run |
-| slew, capacitance and fanout | the kit's limits | 2 pins of one net over slew at the slow corner, 2.519 ns against 2.507 ns (missed); none over after the fix of commit 3321f91, checked on that build's database by every check but DRC and mutants | sign-off run |
-| clock-pin slew, typical corner | at most 150 ps | passed (59 ps at the worst register in the flow's extraction) | sign-off run |
-| core-domain skew | at most 0.6 ns | 0.473 ns slow, 0.311 ns typical, 0.240 ns fast | sign-off run |
-| hold buffers | at most 10% of cell area | 3.22% | sign-off run |
-| largest shift group | at most 30% of scan flops | 21.7% | sign-off run |
-| static IR drop, update pass | 1.6% at the workload power | VDD 0.51%, VSS 0.35% at 74.1 mW | sign-off run |
-| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.30%, VSS 0.22% at 72.5 mW | sign-off run |
-| utilization | 53% of the free core area, within 3 points | 52.9% on the 2200 um core | sign-off run |
-| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | sign-off run |
-| bond pads | one on each of the 89 pads | 89 of 89 | sign-off run |
-| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | sign-off run |
-| global-route overflow, router violations, antennas | none | 0, 0, 0 | sign-off run |
-| LVS | clean | pass | sign-off run |
-| DRC | clean | pass, no marker counted (see below) | sign-off run |
-| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,428,232 capture bits differ from the zero-delay run | sign-off run |
-| MBIST simulation, all 14 macros | pass | pass (18 checks) | sign-off run |
-| four-state reset simulation | no control output unknown | pass (16 checks) | sign-off run |
+| sample latency | at most 88 cycles | 53 cycles | mends run (bench `test=workload`) |
+| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | mends run (bench `test=workload`) |
+| cells | about 31,000 | 49,237 after the flow's synthesis, three lanes | mends run |
+| coverage | 90% of lines and branches | 99.5% and 98.2% | mends run |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | mends run |
+| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | mends run |
+| hold, every mode and corner | closed | 0.055 ns in `capture` at the slow corner, 0.065 ns at the fast corner | mends run |
+| setup, `shift` and `capture` | closed | met at every corner | mends run |
+| slew, capacitance and fanout | the kit's limits | none over | mends run |
+| clock-pin slew, typical corner | at most 150 ps | passed (55 ps at the worst register) | mends run |
+| core-domain skew | at most 0.6 ns | 0.653 ns slow (missed), 0.400 ns typical, 0.259 ns fast | mends run |
+| hold buffers, every delay cell off the clock network and every buffer of `repair_timing -hold` | at most 10% of cell area | 3.74% (2,413 cells) | mends run |
+| largest shift group | at most 30% of scan flops | 21.7% | mends run |
+| static IR drop, update pass | 1.6% at the workload power | VDD 0.41%, VSS 0.34% at 73.8 mW | mends run |
+| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.28%, VSS 0.22% at 72.4 mW | mends run |
+| utilization | 53% of the free core area, within 3 points | 52.7% on the 2200 um core | mends run |
+| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | mends run |
+| bond pads | one on each of the 89 pads | 89 of 89 | mends run |
+| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | mends run |
+| global-route overflow, router violations, antennas | none | 0, 0, 0 | mends run |
+| LVS | clean | pass | mends run |
+| DRC | clean | pass, no marker counted (see below) | mends run |
+| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,457,473 capture bits differ from the zero-delay run | mends run |
+| MBIST simulation, all 14 macros | pass | pass (18 checks) | mends run |
+| four-state reset simulation | no control output unknown | pass (16 checks) | mends run |
 
 The cell count of about 31,000 is the plan's estimate. Three lanes come nearest it in the first synthesis, which
 counts 36,700 cells (run record First synthesis and the lane count); the flow's synthesis maps for delay and counts
-49,234. Sign-off's DRC did not count 1,154 markers inside the kit's I/O cells, where a bond pad meets its pad cell
-(`Pad.fR_M2` to `Pad.fR_TM2`), since it reads those cells as black boxes, and the release-bars run, stopped on this build, leaves
-the kit's extra rules out above 10,000 cells. Equivalence and the proof against the RTL compare only with `test_mode`
-and `scan_en` at 0 and leave the `scan_out` outputs out.
+49,237. Sign-off's DRC did not count 1,154 markers inside the kit's I/O cells, where a bond pad meets its pad cell
+(`Pad.fR_M2` to `Pad.fR_TM2`), since it reads those cells as black boxes. Equivalence and the proof against the RTL compare only with `test_mode` and `scan_en`
+at 0 and leave the `scan_out` outputs out.
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's `signal_layers`
 script alone. It reads the final DEF and fails on any routed signal or clock wire or via above Metal5. Sign-off
@@ -126,18 +121,23 @@ Closed: the specification, the reference model, the Murphi models, the full RTL 
 with its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode
 constraints, and the flow from synthesis to GDS on the derived outline, with global-route repair, a second
 balance of the clock tree on the global routes, three ECO rounds, own fill, hand-off views, measurements and
-netlist simulations, run by one `make signoff`. In the sign-off run setup and hold are met in every mode at
-every corner, the clock-pin slew passes, the core skew is 0.473 ns at the slow corner, the netlist shift
-simulation times every cell and passes, and LVS, DRC, antennas, equivalence, the proof against the RTL,
-crossings, power, IR, coverage and mutants pass.
+netlist simulations, run by one `make signoff`. The five interface faults of an SPI transaction cut by `rst_n`,
+`FRAME_COUNT` under a halt, an arm while halted, unmapped addresses under a scan or MBIST and the TAP's update
+edge are mended (commit 90403b6), each with a bench check that fails on the RTL before the mend. The hold buffer
+measurement counts hold cells by their role. In the mends run `signoff` passes every check: setup and hold are met in every mode at every
+corner, and LVS, DRC, antennas, equivalence, the proof against the RTL, crossings, power, IR, coverage and
+mutants pass. The netlist simulations and every measurement but the core skew pass.
 
-Open (run record Sign-off run):
+Open (run record Interface mends):
 
-- Slew at the slow corner on one net of learning lane 2, 2.519 ns against 2.507 ns, on the sign-off run. The fix
-  (commit 3321f91) passed every sign-off check but `drc` and `mutants`, which were not run, on that build's
-  database, so `signoff/pending` lists nothing; a full `make signoff` of the current commit, which alone can give `SIGNOFF
-  PASS`, has not been made.
-- The release bars have not been run on a build of the closure fixes.
+- Core-domain skew at the slow corner: 0.653 ns on the mends run against 0.6 ns. The global routes put the capture registers
+  of `u_ff[5]` 0.59 ns above the band's low end with no padding cell above them to take out, and the detailed
+  routing after the ECO's balance moves registers by up to about 0.1 ns. Raising the band's low end towards the
+  latest register (commit c6efab7) made it worse on its build (0.721 ns) and was reverted.
+- The release bars have not been run on a build of the mends: the first run's were stopped to free the machine,
+  and the second run left them out for time.
+- The ECO's third round was not run again from a fresh clone of d734074 to GDS: the layout before the ECO comes
+  from the fresh clone of b9e5289, whose layout inputs differ from d734074's only in the ECO's test-hold count.
 
 Known weaknesses found by probes, reasoning or the runs:
 
@@ -151,12 +151,20 @@ Known weaknesses found by probes, reasoning or the runs:
   parasitics. It models no hold time of the cells, no on-chip variation and no pad output delay, so it shows a
   race only where the delays alone make one. It finds a hold miss at capture only where its patterns change the
   data at the capture edge.
-- The directed capture load that reaches the MBIST element count relies on synthesis encoding the MBIST state
-  one-hot with RUN on bit 2. If a later synthesis changes that encoding, the data-change check fails and names
-  `u_mbist.element[3]`.
+- The directed capture loads that reach the MBIST element count and the end of a run rely on synthesis encoding
+  the MBIST state one-hot with RUN on bit 2. If a later synthesis changes that encoding, the data-change check
+  fails and names `u_mbist.element[3]` or `u_mbist.completed`.
+- The instruction register's update at the falling edge of `tck` in Update-IR shows at no pin before the next
+  rising edge, so only the unit bench of the TAP checks it, on the register. The start bit's update is checked at
+  the pins by the bench run `test=link_errors`.
+- An ECO round that leaves the design as it is copies its input database with the input's time stamp, so a later
+  `make` in the same build folder runs the third round again. The round then takes the same decision and the final
+  database is not rebuilt (run record Interface mends).
 - The shift simulation captures a serial pattern, 512 weighted random loads with the link and SPI pins moving
-  and 20 directed loads, all put straight into the flip-flops and run for four capture cycles, and compares the
-  2,129 responses with its zero-delay run. The directed loads set up the enables that random loads rarely reach.
+  and 21 directed loads, all put straight into the flip-flops and run for four capture cycles, and compares the
+  2,133 responses with its zero-delay run. The directed loads set up the enables that random loads rarely reach.
+  Which registers the random loads reach changes with the netlist: on the mended RTL they no longer reached the end
+  of an MBIST run, which directed load 20 now covers.
 - Sign-off times the stagger selects in `capture` as held by case analysis, so the path from `scan_en` to the
   stagger multiplexers' selects is not timed in any mode; the shift simulation checks that no select switches
   while a group clock is high (R6).
@@ -174,4 +182,5 @@ Known weaknesses found by probes, reasoning or the runs:
   but block 1 restarts every row from its feedforward and reloads the hold register before each use, and the
   previous sample's forces have left the ring by then. The `scan_en` pad and stagger path mutants are caught by
   the bench run `test_access`, which times the output pins against the stagger in shift.
-- The RTL changed after its freeze at commit 8703646, at commits 28cf1e7 and ae07015, for the reason given above.
+- The RTL changed after its freeze at commit 8703646, at commits 28cf1e7, ae07015 and 90403b6, for the reasons
+  given above.
