@@ -117,27 +117,28 @@ drawn up to TopMetal2. The script runs in every `make signoff` and fails the run
 
 ## Status
 
-Closed: the specification, the reference model, the Murphi models, the full RTL at three lanes, the testbench
-with its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode
-constraints, and the flow from synthesis to GDS on the derived outline, with global-route repair, a second
-balance of the clock tree on the global routes, three ECO rounds, own fill, hand-off views, measurements and
-netlist simulations, run by one `make signoff`. The five interface faults of an SPI transaction cut by `rst_n`,
-`FRAME_COUNT` under a halt, an arm while halted, unmapped addresses under a scan or MBIST and the TAP's update
-edge are mended (commit 90403b6), each with a bench check that fails on the RTL before the mend. The hold buffer
-measurement counts hold cells by their role. In the mends run `signoff` passes every check: setup and hold are met in every mode at every
-corner, and LVS, DRC, antennas, equivalence, the proof against the RTL, crossings, power, IR, coverage and
-mutants pass. The netlist simulations and every measurement but the core skew pass.
+Closed: the specification, the reference model, the Murphi models, the full RTL at three lanes, the testbench with
+its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode constraints,
+and the flow from synthesis to GDS on the derived outline, with global-route repair, a second balance of the clock
+tree on the global routes, three ECO rounds, own fill, hand-off views, measurements and netlist simulations, run by
+one `make signoff`. The five interface faults of an SPI transaction cut by `rst_n`, `FRAME_COUNT` under a halt, an
+arm while halted, unmapped addresses under a scan or MBIST and the TAP's update edge are mended (commit 90403b6),
+each with a bench check that fails on the RTL before the mend. The hold buffer measurement counts hold cells by
+their role. In the mends run `signoff` passes every check: setup and hold are met in every mode at every corner, and
+LVS, DRC, antennas, equivalence, the proof against the RTL, crossings, power, IR, coverage and mutants pass. The
+netlist simulations and every measurement but the core skew pass.
 
 Open (run record Interface mends):
 
-- Core-domain skew at the slow corner: 0.653 ns on the mends run against 0.6 ns. The global routes put the capture registers
-  of `u_ff[5]` 0.59 ns above the band's low end with no padding cell above them to take out, and the detailed
-  routing after the ECO's balance moves registers by up to about 0.1 ns. Raising the band's low end towards the
-  latest register (commit c6efab7) made it worse on its build (0.721 ns) and was reverted.
+- Core-domain skew at the slow corner: 0.653 ns on the mends run against 0.6 ns. On the global routes the capture
+  registers of `u_ff[5]` sat 0.59 ns above the band's low end with no padding cell above them to take out. On the
+  routed chip the earliest pin is an MBIST collar register of `u_err[4]` at 3.840 ns and the latest the accumulator of
+  learning lane 0 at 4.493 ns, since the detailed routing after the ECO's balance moves registers again. Raising the
+  band's low end towards the latest register (commit c6efab7) made it worse on its build (0.721 ns) and was reverted.
 - The release bars have not been run on a build of the mends: the first run's were stopped to free the machine,
   and the second run left them out for time.
-- The ECO's third round was not run again from a fresh clone of d734074 to GDS: the layout before the ECO comes
-  from the fresh clone of b9e5289, whose layout inputs differ from d734074's only in the ECO's test-hold count.
+- No single fresh clone of d734074 has built the chip from synthesis. The layout up to the ECO comes from the fresh
+  clone of b9e5289, whose inputs to those stages are the same as d734074's.
 
 Known weaknesses found by probes, reasoning or the runs:
 
