@@ -170,9 +170,9 @@ armed but has not yet taken its first sample leaves the scan armed.
 While the servo is halted (``CTRL.halt``), frames are received and checked but not processed. They send nothing
 and are not counted as dropped, unless they are malformed or cut by a link reset. A frame whose first beat arrives
 while the servo is halted is not processed, even if ``halt`` is cleared before its end. Setting ``halt`` during a
-frame, or after its end until its output frame starts, abandons the frame: it sends nothing, writes no state and is
-not counted in ``FRAME_COUNT``, and a running scan may count its sample in ``SCAN`` bits 26:16. An output frame
-already started is sent in full.
+frame, or after its end until its output frame starts, abandons the frame: it sends nothing, leaves the states as
+they were and is not counted in ``FRAME_COUNT``, and a running scan may count its sample in ``SCAN`` bits 26:16. An
+output frame already started is sent in full.
 
 A frame belongs to a scan only if its first beat arrived while the scan was armed or running. A scan armed during
 a frame therefore takes its first sample from the next good frame.
@@ -296,7 +296,8 @@ then the update, which waits. The 16 dummy bits cover the longest servo burst, s
 A request takes effect 3 to 5 ``clk`` cycles after the rising ``spi_sclk`` edge of its last bit (the 24th bit of a
 read, the 64th data bit of a write). Against the ``ilink_clk`` edge of a frame's first or last beat, the rise of
 ``olink_valid``, the fall of ``stat_learn_busy`` or the start of MBIST, the order is free when the two are up to 8
-``clk`` cycles apart. This holds for commits, arms, halts, ``learn_en``, tap writes, trace reads and MBIST starts.
+``clk`` cycles apart. This holds for commits, arms, halts, ``learn_en``, tap writes, trace reads, sticky-bit clears,
+``DROP_COUNT`` writes and MBIST starts.
 A good frame's effects on the registers (``FRAME_COUNT``, ``SCAN`` bits 26:16, ``scan_armed``, ``scan_running``,
 ``state_bank`` and the end of a pending commit) appear in a free order from its last beat until 4 ``clk`` cycles
 after the last beat of its output frame.
