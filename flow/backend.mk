@@ -16,6 +16,11 @@ SETUP_REPAIR_TNS ?= 100
 # Setup margin of the repair on global-route parasitics, ahead of detailed routing
 GRT_SETUP_MARGIN ?= 0.1
 
+# The later ECO rounds balance the clock tree again while the core skew at the slow corner, on the extracted
+# routes, is above ECO_SKEW_LIMIT ns. The specification's limit is 0.6 ns; the margin is for the reroute of the
+# round's own edits.
+ECO_SKEW_LIMIT ?= 0.55
+
 # Routing. ALLOW_OVERFLOW=1 routes through global overflow and ROUTE_ITERATIONS stops the detailed router
 # early. Both serve trials on a placement that congests, never a run to sign off.
 ROUTE_THREADS ?= 10
@@ -25,11 +30,11 @@ ROUTE_ITERATIONS ?=
 SIGNOFF_OUT ?= build/signoff/magway_ilc
 
 export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_LEAD HOLD_MARGIN SETUP_REPAIR_TNS GRT_SETUP_MARGIN ALLOW_OVERFLOW \
-	ROUTE_ITERATIONS
+	ROUTE_ITERATIONS ECO_SKEW_LIMIT
 
 BACKEND_COMMON := flow/load.tcl flow/checks.tcl flow/clock_cells.tcl $(SDC_FILES)
 
-.PHONY: cts global_route route eco eco2 eco3 finish gds backend_image handoff signoff
+.PHONY: cts global_route route eco eco2 eco3 eco4 finish gds backend_image handoff signoff
 
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
@@ -37,6 +42,7 @@ route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco2: $(FLOW_OUT)/5_4_eco.odb
 eco3: $(FLOW_OUT)/5_5_eco.odb
+eco4: $(FLOW_OUT)/5_6_eco.odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 backend_image: $(FLOW_OUT)/routed.png $(FLOW_OUT)/chip.png
@@ -61,7 +67,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp
 
 $(FLOW_OUT)/eco.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/test_hold.tcl flow/link_hold.tcl flow/route_steps.tcl flow/shift_groups.tcl $(wildcard eco/*.tcl) $(BACKEND_COMMON) \
 		$(FLOW_OUT)/5_2_route.odb FORCE
-	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SKEW_LIMIT))
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract.log 2>&1 || (tail -20 $(FLOW_OUT)/extract.log; exit 1)
 	$(OPENROAD) flow/test_hold.tcl > $(FLOW_OUT)/test_hold.log 2>&1 || (tail -20 $(FLOW_OUT)/test_hold.log; exit 1)
@@ -71,9 +77,9 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 
 # Second ECO round on the extracted result of the first
-$(FLOW_OUT)/eco2.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl eco/repair.tcl $(BACKEND_COMMON) \
-		$(FLOW_OUT)/5_3_eco.odb FORCE
-	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+$(FLOW_OUT)/eco2.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
+		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SKEW_LIMIT))
 $(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco2.stamp
 	EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract2.log 2>&1 || (tail -20 $(FLOW_OUT)/extract2.log; exit 1)
 	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco2.log 2>&1 || (tail -20 $(FLOW_OUT)/eco2.log; exit 1)
@@ -81,15 +87,26 @@ $(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco2.stamp
 
 # Third ECO round on the extracted result of the second. On the closure run the second round's routed result
 # missed setup by 0.103 ns at one register that the second round had seen met.
-$(FLOW_OUT)/eco3.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl eco/repair.tcl $(BACKEND_COMMON) \
-		$(FLOW_OUT)/5_4_eco.odb FORCE
-	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+$(FLOW_OUT)/eco3.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
+		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_4_eco.odb FORCE
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SKEW_LIMIT))
 $(FLOW_OUT)/5_5_eco.odb: $(FLOW_OUT)/eco3.stamp
 	EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract3.log 2>&1 || (tail -20 $(FLOW_OUT)/extract3.log; exit 1)
 	ECO_ROUND=3 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco3.log 2>&1 || (tail -20 $(FLOW_OUT)/eco3.log; exit 1)
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco3.log
 
-$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_5_eco.odb FORCE
+# Fourth ECO round on the extracted result of the third, which checks the routes of the third round's edits.
+# The core skew is set by the reroutes of the clock nets that a balance edits: on the mends run the first round's
+# balance left learning lane 0's accumulator 0.195 ns later than before it, once its clock net was rerouted.
+$(FLOW_OUT)/eco4.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
+		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_5_eco.odb FORCE
+	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SKEW_LIMIT))
+$(FLOW_OUT)/5_6_eco.odb: $(FLOW_OUT)/eco4.stamp
+	EXTRACT_STAGE=5_5_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract4.log 2>&1 || (tail -20 $(FLOW_OUT)/extract4.log; exit 1)
+	ECO_ROUND=4 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco4.log 2>&1 || (tail -20 $(FLOW_OUT)/eco4.log; exit 1)
+	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco4.log
+
+$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_6_eco.odb FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || (tail -20 $(FLOW_OUT)/finish.log; exit 1)

@@ -679,8 +679,11 @@ proc fix_clock_cells {} {
 # estimates, and on the release 1.0 build the routed registers spread 0.45 ns wider than those estimates,
 # while the global routes read within 0.1 ns of the routed latency at most registers. Each register later
 # than `high` loses padding cells above it, the lowest first, as long as no register or macro below the cell
-# comes out earlier than `low`. Registers still earlier than `low` are then padded up to it.
-proc rebalance_on_routes {block muxes low high} {
+# comes out earlier than `low`. Registers still earlier than `low` are then padded up to it. With a `reach`,
+# they are padded up to `reach` ns below the latest register or macro that the removals leave, where that is
+# above `low`: a register later than `high` with no padding above it sets the skew, and the early end is
+# raised to it.
+proc rebalance_on_routes {block muxes low high {reach ""}} {
     set latencies [sink_latencies]
 
     # Find the padding cells above each register, and the registers and macro clock pins below each one. A macro
@@ -754,6 +757,14 @@ proc rebalance_on_routes {block muxes low high} {
             }
             dict set removed $inst $delay
         }
+    }
+
+    # Raise the early end to `reach` below the latest pin that the removals leave
+    if {$reach ne ""} {
+        set latest [tcl::mathfunc::max {*}[dict values $current]]
+        puts [format "clock rebalance: latest pin %.3f ns once %d padding cells are out, early end %.3f ns" \
+            $latest [dict size $removed] [expr {max($low, $latest - $reach)}]]
+        set low [expr {max($low, $latest - $reach)}]
     }
 
     # Pad the registers that are still early, in steps of 50 ps. No register below a cell that is taken out

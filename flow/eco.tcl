@@ -2,9 +2,11 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/route_steps.tcl
+source [file dirname [info script]]/clock_cells.tcl
 
 # The first round applies every edit in eco/ to the routed design. Each later round repairs again what the
-# round before breaks once its new nets are routed and extracted, and changes nothing where nothing is broken.
+# round before breaks once its new nets are routed and extracted, balances the clock tree again where the
+# reroute has moved the core skew past ECO_SKEW_LIMIT, and changes nothing where nothing is broken.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_dir [file join [file dirname [info script]] .. eco]
 if {$eco_round == 1} {
@@ -16,6 +18,7 @@ if {$eco_round == 1} {
     set stage_out 5_[expr {$eco_round + 2}]_eco
     set edits [list [file join $eco_dir repair.tcl]]
 }
+set skew_limit $::env(ECO_SKEW_LIMIT)
 read_db $out_dir/$stage_in.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
@@ -61,6 +64,27 @@ proc pins_near_limit {} {
     return [dict keys $pins]
 }
 
+# Core-domain clock skew at the slow corner: the late arrivals at the registers of clk, less half a period at the
+# falling-edge ones, and at the macros' clock pins, as the project's skew measurement takes them. Returns the
+# skew and its two ends.
+proc core_skew {} {
+    set latencies {}
+    dict for {sink latency} [sink_latencies] {
+        lappend latencies [list $latency [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm A_CLK] eq "NULL"} continue
+        set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+            lappend latencies [list $arrival [$inst getName]/A_CLK]
+        }
+    }
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [lindex $latencies 0] early early_pin
+    lassign [lindex $latencies end] late late_pin
+    return [list [expr {$late - $early}] [format "%.3f ns at %s" $early $early_pin] [format "%.3f ns at %s" $late $late_pin]]
+}
+
 # Leave a clean design as it is in a later round. Pad pins with their board loads and the macros' A_DOUT
 # limit are left out, as sign-off's [[timing.macro_pin]] entries leave them out.
 if {$eco_round >= 2} {
@@ -101,12 +125,19 @@ if {$eco_round >= 2} {
     set near [llength [pins_near_limit]]
     set setup [sta::worst_slack -max -corner slow]
     set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    lassign [core_skew] skew earliest latest
     puts [format "eco: round %d finds %d pins over a limit, %d over or within 2%% of a slew or capacitance limit,\
-        setup WNS %.3f ns, hold WNS %.3f ns" $eco_round $electrical $near $setup $hold]
-    if {$electrical == 0 && $near == 0 && $setup >= 0 && $hold >= 0} {
+        setup WNS %.3f ns, hold WNS %.3f ns, core skew %.3f ns at the slow corner (%s to %s)" $eco_round \
+        $electrical $near $setup $hold $skew $earliest $latest]
+    if {$electrical == 0 && $near == 0 && $setup >= 0 && $hold >= 0 && $skew <= $skew_limit} {
         puts "eco: round $eco_round leaves the design as it is"
+        # A copy keeps the old file's time, which would leave the round out of date for make
         file copy -force $out_dir/$stage_in.odb $out_dir/$stage_out.odb
+        file mtime $out_dir/$stage_out.odb [clock seconds]
         exit
+    }
+    if {$skew > $skew_limit} {
+        set edits [linsert $edits 0 [file join $eco_dir clock_balance.tcl]]
     }
 }
 
