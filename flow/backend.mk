@@ -21,6 +21,10 @@ GRT_SETUP_MARGIN ?= 0.1
 # round's own edits.
 ECO_SKEW_LIMIT ?= 0.55
 
+# ECO rounds: the first and up to five more, the last writing ECO_FINAL
+ECO_LAST_ROUND := 6
+ECO_FINAL := 5_8_eco
+
 # Routing. ALLOW_OVERFLOW=1 routes through global overflow and ROUTE_ITERATIONS stops the detailed router
 # early. Both serve trials on a placement that congests, never a run to sign off.
 ROUTE_THREADS ?= 10
@@ -30,19 +34,17 @@ ROUTE_ITERATIONS ?=
 SIGNOFF_OUT ?= build/signoff/magway_ilc
 
 export PLACED_DB MODE ROUTE_THREADS CTS_BUF_DISTANCE STAGGER_CELLS MACRO_CLOCK_LEAD HOLD_MARGIN SETUP_REPAIR_TNS GRT_SETUP_MARGIN ALLOW_OVERFLOW \
-	ROUTE_ITERATIONS ECO_SKEW_LIMIT
+	ROUTE_ITERATIONS ECO_SKEW_LIMIT ECO_LAST_ROUND ECO_FINAL
 
 BACKEND_COMMON := flow/load.tcl flow/checks.tcl flow/clock_cells.tcl $(SDC_FILES)
 
-.PHONY: cts global_route route eco eco2 eco3 eco4 finish gds backend_image handoff signoff
+.PHONY: cts global_route route eco eco_final finish gds backend_image handoff signoff
 
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
-eco2: $(FLOW_OUT)/5_4_eco.odb
-eco3: $(FLOW_OUT)/5_5_eco.odb
-eco4: $(FLOW_OUT)/5_6_eco.odb
+eco_final: $(FLOW_OUT)/$(ECO_FINAL).odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 backend_image: $(FLOW_OUT)/routed.png $(FLOW_OUT)/chip.png
@@ -76,37 +78,38 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || (tail -20 $(FLOW_OUT)/eco.log; exit 1)
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 
-# Second ECO round on the extracted result of the first
-$(FLOW_OUT)/eco2.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
-		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_3_eco.odb FORCE
-	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SKEW_LIMIT))
-$(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco2.stamp
-	EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract2.log 2>&1 || (tail -20 $(FLOW_OUT)/extract2.log; exit 1)
-	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco2.log 2>&1 || (tail -20 $(FLOW_OUT)/eco2.log; exit 1)
-	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco2.log
+# Later ECO rounds, each on the extracted result of the round before. A round repairs what the reroute of the
+# round before broke, balances the clock tree again while the core skew is over ECO_SKEW_LIMIT, and leaves a
+# clean design as it is; the rounds after such a round copy it on without extracting it again. On the closure
+# run the second round's routed result missed setup by 0.103 ns at one register that the second round had seen
+# met, and on a copy of the mends run's routed database, its first round's band raised, the third round's repair
+# left a hold miss of 0.295 ns that the fourth round found. The core skew is set by the reroutes of the clock
+# nets that a balance edits: on the mends run the first round's balance left learning lane 0's accumulator
+# 0.195 ns later than before it, once its clock net was rerouted. Arguments: round, input stage, output stage,
+# the round before's input stage.
+define eco_round
+$(FLOW_OUT)/eco$(1).stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
+		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/$(2).odb FORCE
+	$$(call stamp,$$(ROUTE_THREADS) $$(ROUTE_ITERATIONS) $$(ECO_SKEW_LIMIT))
+$(FLOW_OUT)/$(3).odb: $(FLOW_OUT)/eco$(1).stamp
+	@if [ -n "$(4)" ] && cmp -s $(FLOW_OUT)/$(2).odb $(FLOW_OUT)/$(4).odb; then \
+		echo "eco: round $(1) follows a round that left the design as it is" | tee $(FLOW_OUT)/eco$(1).log; \
+		cp $(FLOW_OUT)/$(2).odb $(FLOW_OUT)/$(3).odb; \
+	else \
+		echo "eco: round $(1)"; \
+		EXTRACT_STAGE=$(2) $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract$(1).log 2>&1 || \
+			{ tail -20 $(FLOW_OUT)/extract$(1).log; exit 1; }; \
+		ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/eco$(1).log; exit 1; }; \
+		grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco$(1).log; \
+	fi
+endef
+$(eval $(call eco_round,2,5_3_eco,5_4_eco,))
+$(eval $(call eco_round,3,5_4_eco,5_5_eco,5_3_eco))
+$(eval $(call eco_round,4,5_5_eco,5_6_eco,5_4_eco))
+$(eval $(call eco_round,5,5_6_eco,5_7_eco,5_5_eco))
+$(eval $(call eco_round,6,5_7_eco,5_8_eco,5_6_eco))
 
-# Third ECO round on the extracted result of the second. On the closure run the second round's routed result
-# missed setup by 0.103 ns at one register that the second round had seen met.
-$(FLOW_OUT)/eco3.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
-		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_4_eco.odb FORCE
-	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SKEW_LIMIT))
-$(FLOW_OUT)/5_5_eco.odb: $(FLOW_OUT)/eco3.stamp
-	EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract3.log 2>&1 || (tail -20 $(FLOW_OUT)/extract3.log; exit 1)
-	ECO_ROUND=3 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco3.log 2>&1 || (tail -20 $(FLOW_OUT)/eco3.log; exit 1)
-	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco3.log
-
-# Fourth ECO round on the extracted result of the third, which checks the routes of the third round's edits.
-# The core skew is set by the reroutes of the clock nets that a balance edits: on the mends run the first round's
-# balance left learning lane 0's accumulator 0.195 ns later than before it, once its clock net was rerouted.
-$(FLOW_OUT)/eco4.stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
-		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_5_eco.odb FORCE
-	$(call stamp,$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SKEW_LIMIT))
-$(FLOW_OUT)/5_6_eco.odb: $(FLOW_OUT)/eco4.stamp
-	EXTRACT_STAGE=5_5_eco $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract4.log 2>&1 || (tail -20 $(FLOW_OUT)/extract4.log; exit 1)
-	ECO_ROUND=4 $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco4.log 2>&1 || (tail -20 $(FLOW_OUT)/eco4.log; exit 1)
-	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco4.log
-
-$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/5_6_eco.odb FORCE
+$(FLOW_OUT)/finish.stamp: flow/finish.tcl flow/final_views.tcl flow/parasitics.tcl $(BACKEND_COMMON) $(FLOW_OUT)/$(ECO_FINAL).odb FORCE
 	$(call stamp,$(THREADS))
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || (tail -20 $(FLOW_OUT)/finish.log; exit 1)

@@ -139,6 +139,9 @@ if {$eco_round >= 2} {
     if {$skew > $skew_limit} {
         set edits [linsert $edits 0 [file join $eco_dir clock_balance.tcl]]
     }
+    if {$eco_round == $::env(ECO_LAST_ROUND)} {
+        puts "eco: round $eco_round is the last and changes the design: no round checks its routes"
+    }
 }
 
 # Note every cell's master and every net's pins before the edits, so that only new and changed cells move and

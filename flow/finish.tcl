@@ -1,7 +1,7 @@
 # Filled database, parasitics and final timing
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/checks.tcl
-read_db $out_dir/5_6_eco.odb
+read_db $out_dir/$::env(ECO_FINAL).odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/$::env(MODE).sdc
 set block [ord::get_db_block]
