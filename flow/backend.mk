@@ -79,8 +79,8 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 	@grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco.log
 
 # Later ECO rounds, each on the extracted result of the round before. A round repairs what the reroute of the
-# round before broke, balances the clock tree again while the core skew is over ECO_SKEW_LIMIT, and leaves a
-# clean design as it is; the rounds after such a round copy it on without extracting it again. On the closure
+# round before broke, balances the clock tree again while the core skew is over ECO_SKEW_LIMIT, puts more delay
+# cells behind a test-mode input whose hold in capture a repair has broken, and leaves a clean design as it is; the rounds after such a round copy it on without extracting it again. On the closure
 # run the second round's routed result missed setup by 0.103 ns at one register that the second round had seen
 # met, and on a copy of the mends run's routed database, its first round's band raised, the third round's repair
 # left a hold miss of 0.295 ns that the fourth round found. The core skew is set by the reroutes of the clock
@@ -89,7 +89,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp
 # the round before's input stage.
 define eco_round
 $(FLOW_OUT)/eco$(1).stamp: flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/route_steps.tcl flow/shift_groups.tcl eco/repair.tcl \
-		eco/clock_balance.tcl $(BACKEND_COMMON) $(FLOW_OUT)/$(2).odb FORCE
+		eco/clock_balance.tcl flow/test_hold.tcl eco/test_hold.tcl $(BACKEND_COMMON) $(FLOW_OUT)/$(2).odb FORCE
 	$$(call stamp,$$(ROUTE_THREADS) $$(ROUTE_ITERATIONS) $$(ECO_SKEW_LIMIT))
 $(FLOW_OUT)/$(3).odb: $(FLOW_OUT)/eco$(1).stamp
 	@if [ -n "$(4)" ] && cmp -s $(FLOW_OUT)/$(2).odb $(FLOW_OUT)/$(4).odb; then \
@@ -99,6 +99,8 @@ $(FLOW_OUT)/$(3).odb: $(FLOW_OUT)/eco$(1).stamp
 		echo "eco: round $(1)"; \
 		EXTRACT_STAGE=$(2) $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/extract$(1).log 2>&1 || \
 			{ tail -20 $(FLOW_OUT)/extract$(1).log; exit 1; }; \
+		TEST_HOLD_STAGE=$(2) $(OPENROAD) flow/test_hold.tcl > $(FLOW_OUT)/test_hold$(1).log 2>&1 || \
+			{ tail -20 $(FLOW_OUT)/test_hold$(1).log; exit 1; }; \
 		ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/eco$(1).log; exit 1; }; \
 		grep "^eco\|^router\|^antennas" $(FLOW_OUT)/eco$(1).log; \
 	fi

@@ -85,6 +85,27 @@ proc core_skew {} {
     return [list [expr {$late - $early}] [format "%.3f ns at %s" $early $early_pin] [format "%.3f ns at %s" $late $late_pin]]
 }
 
+# Worst hold slack of the test-mode inputs in capture, at either corner, from flow/test_hold.tcl on this round's
+# input, and its port. Only these sessions time capture, and a later round's repair can speed up such an input:
+# on the skew balance run's third round a buffer beside the scan_in[7] pad, for a pin within 2% of a limit, left
+# its hold in capture 0.217 ns short at the slow corner on sign-off's extraction.
+proc test_hold_slack {} {
+    set worst ""
+    set slack_file [open $::out_dir/test_hold.txt]
+    foreach line [split [string trim [read $slack_file]] \n] {
+        lassign $line port slow fast
+        if {$worst eq "" || min($slow, $fast) < $worst} {
+            set worst [expr {min($slow, $fast)}]
+            set worst_port $port
+        }
+    }
+    close $slack_file
+    if {$worst eq ""} {
+        error "eco: no test-mode input in $::out_dir/test_hold.txt"
+    }
+    return [list $worst $worst_port]
+}
+
 # Leave a clean design as it is in a later round. Pad pins with their board loads and the macros' A_DOUT
 # limit are left out, as sign-off's [[timing.macro_pin]] entries leave them out.
 if {$eco_round >= 2} {
@@ -126,10 +147,11 @@ if {$eco_round >= 2} {
     set setup [sta::worst_slack -max -corner slow]
     set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
     lassign [core_skew] skew earliest latest
+    lassign [test_hold_slack] test_hold test_port
     puts [format "eco: round %d finds %d pins over a limit, %d over or within 2%% of a slew or capacitance limit,\
-        setup WNS %.3f ns, hold WNS %.3f ns, core skew %.3f ns at the slow corner (%s to %s)" $eco_round \
-        $electrical $near $setup $hold $skew $earliest $latest]
-    if {$electrical == 0 && $near == 0 && $setup >= 0 && $hold >= 0 && $skew <= $skew_limit} {
+        setup WNS %.3f ns, hold WNS %.3f ns, core skew %.3f ns at the slow corner (%s to %s), test-mode input hold\
+        %.3f ns at %s" $eco_round $electrical $near $setup $hold $skew $earliest $latest $test_hold $test_port]
+    if {$electrical == 0 && $near == 0 && $setup >= 0 && $hold >= 0 && $skew <= $skew_limit && $test_hold >= 0} {
         puts "eco: round $eco_round leaves the design as it is"
         # A copy keeps the old file's time, which would leave the round out of date for make
         file copy -force $out_dir/$stage_in.odb $out_dir/$stage_out.odb
@@ -138,6 +160,9 @@ if {$eco_round >= 2} {
     }
     if {$skew > $skew_limit} {
         set edits [linsert $edits 0 [file join $eco_dir clock_balance.tcl]]
+    }
+    if {$test_hold < 0} {
+        lappend edits [file join $eco_dir test_hold.tcl]
     }
     if {$eco_round == $::env(ECO_LAST_ROUND)} {
         puts "eco: round $eco_round is the last and changes the design: no round checks its routes"

@@ -1,8 +1,10 @@
-# Hold of the test-mode inputs on the routed design
+# Hold of the test-mode inputs on the routed design, before the first ECO round or, with TEST_HOLD_STAGE, on the
+# input of a later one
 source [file dirname [info script]]/load.tcl
-read_db $out_dir/5_2_route.odb
+set stage [expr {[info exists ::env(TEST_HOLD_STAGE)] ? $::env(TEST_HOLD_STAGE) : "5_2_route"}]
+read_db $out_dir/$stage.odb
 foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/5_2_route_$corner.spef
+    read_spef -corner $corner $out_dir/${stage}_$corner.spef
 }
 
 # Time the capture mode, where the input link, scan_en and the scan inputs reach registers on clk with no hold
