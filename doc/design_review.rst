@@ -100,14 +100,9 @@ marked "open" has not been run yet.
      - Macro input hold at the slow corner needs about 3,800 delay cells
      - medium
      - macro clock pins about 0.4 ns early, ``A_BM`` one net per half
-     - macros 0.17 to 0.36 ns ahead after the tree; hold buffers 3.75% of the cell area; ``signoff`` hold in
-       ``func`` misses at one endpoint, not a macro's; core skew 1.63 ns at the slow corner, missed (run record
-       First routed chip); on the third routed chip macros 0.24 to 0.36 ns ahead, hold met in every mode, hold
-       buffers 2.21%, core skew 0.696 ns at the slow corner, missed (run record Third routed chip); on release
-       1.0 macros 0.15 to 0.26 ns ahead, hold met in every mode, hold buffers 3.24%, core skew 0.711 ns at the
-       slow corner, missed (run record Release 1.0 sign-off); on the sign-off run hold met in every mode, hold buffers 3.22% (``holdN`` cells only), core skew 0.473 ns
-       at the slow corner, met (run record Sign-off run); on the mends run hold met in every mode, hold buffers
-       3.74% counted by role, core skew 0.653 ns at the slow corner, missed (run record Interface mends)
+     - on the skew run the macros' hold is met in every mode at every corner, hold buffers 3.79% of the cell area
+       counted by role, core skew 0.515 ns at the slow corner, met; hold misses in ``capture`` at one scan input,
+       not a macro's (run record Skew balance)
    * - R15
      - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
      - medium

@@ -469,11 +469,13 @@ comes from a simulation without cell delays, so glitch power is not included.
 Known limits
 ------------
 
-These hold for the last full build (the mends run, run record Interface mends).
+These hold for the last full build (the skew run, run record Skew balance).
 
-- ``signoff`` passes every check, setup and hold in every mode at every corner among them, but the core-domain
-  skew at the slow corner is 0.653 ns against the specification's 0.6 ns. Allow for it in any timing that you
-  derive from the chip's clock tree. The release bars have not been run on this build.
+- ``signoff`` does not sign that build off: hold in the ``capture`` test mode misses by 0.217 ns at the slow
+  corner and 0.066 ns at the typical corner from ``scan_in[7]`` to its first scan flip-flop, so in capture a
+  tester must hold ``scan_in[7]`` for 0.22 ns after the ``clk`` edge at the pins. Every other check, setup and hold in
+  ``func``, ``mbist`` and ``shift`` at every corner among them, passes, and the core-domain skew is 0.515 ns at
+  the slow corner against the specification's 0.6 ns. The release bars have not been run to the end on it.
 - ``tdo`` changes after the rising edge of ``tck``, a stated departure from IEEE 1149.1.
 - The chip has three learning lanes, so an update of 1,024 samples takes 142,554 ``clk`` cycles (1.19 ms at
   120 MHz) of the 2 ms between scans.

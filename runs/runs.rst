@@ -186,11 +186,20 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 0
      - 1,020,232
+   * - skew run: later ECO rounds balance the clock tree again, up to six rounds; one fresh clone from synthesis
+     - 90403b6, ee48139
+     - GDS, sign-off
+     - 0.000
+     - 0.0
+     - -0.217
+     - 0
+     - 0
+     - 1,021,195
 
 The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
 placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip,
-Second routed chip, Clean-checkout sign-off, Third routed chip, Release 1.0 sign-off, Closure run, Sign-off run and Interface
-mends, and the experiments between them in the run record Routability of the three-lane placement. The release row's setup WNS of 0.000 ns
+Second routed chip, Clean-checkout sign-off, Third routed chip, Release 1.0 sign-off, Closure run, Sign-off run, Interface
+mends and Skew balance, and the experiments between them in the run record Routability of the three-lane placement. The release row's setup WNS of 0.000 ns
 is that of a lockup latch that borrows; its worst path into a flip-flop has 0.052 ns.
 
 The closure of the third routed chip's misses, class by class, is in the run records Setup at the slow corner,

@@ -6,26 +6,32 @@ PID and two notch biquads per axis and a 6x6 decoupling matrix, adds the learned
 force commands on a forwarded output link. Between scans its learning lanes rewrite the feedforward traces as
 Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from JTAG.
 
-![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/mended_chip.png)
+![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/skew_chip.png)
 
-The last full build is the sign-off run of the interface mends (run record Interface mends). A fresh clone of
-commit b9e5289 built the chip to GDS. A fresh clone of commit d734074, whose one change to the layout's inputs
-counts each of the ECO's test-hold delay cells at 0.50 ns instead of 0.55 ns, took that build folder and ran `make signoff`, which redid the ECO
-and everything after it, ran `signoff` in all four modes at the three corners, ran both power workloads, wrote
-the hand-off views and the scan definition, ran the three netlist simulations and every one of the project's own
-measurements. The verdict was:
+The last full build is the skew balance run (run record Skew balance). One fresh clone of commit ee48139, with an
+empty build folder, built the chip from synthesis to GDS and ran `make signoff`, which ran `signoff` in all four
+modes at the three corners, both power workloads, the hand-off views, the scan definition, the three netlist
+simulations and every one of the project's own measurements. The verdict was:
 
 ```
-make signoff THREADS=6 ROUTE_THREADS=8 SIGNOFF_THREADS=8 RECORD=1
-    SIGNOFF PASS magway_ilc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    signoff: measure        failed (2) 7 passed, 1 failed
+make signoff THREADS=6 ROUTE_THREADS=8 SIGNOFF_THREADS=8 RECORD=1 RELEASE=1
+    SIGNOFF FAIL magway_ilc (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt,
+        levels, faults, record
+    fail hold/capture/slow_1p08V_125C: -0.21702 ns (at least 0), scan_in[7] to
+        u_core.u_ilink.u_fifo.storage[0][4]$_DFFE_PP_/SCD; 1 of 24124 endpoints miss, by 0.217 ns in all
+    fail hold/capture/typ_1p20V_25C: -0.065743 ns (at least 0), scan_in[7] to
+        u_core.u_ilink.u_fifo.storage[0][4]$_DFFE_PP_/SCD; 1 of 24124 endpoints miss, by 0.06574 ns in all
+    signoff: measure        passed   8 passed, 0 failed
 ```
 
-`signoff` signed the build off: every check passed, setup and hold in every mode at every corner among them.
-`make signoff` still failed, on one of the project's own measurements: the core-domain skew at the slow corner
-is 0.653 ns against 0.6 ns. Everything else passed, the netlist simulations among them. The release bars were
-not run. The first sign-off run of the same layout, before the ECO's test-hold count changed, failed `slack` by
-0.050 ns of hold in `capture` on one scan input (run record Interface mends).
+The core-domain skew is met: 0.515 ns at the slow corner against 0.6 ns. Every other check of `signoff` passed,
+and so did every measurement and netlist simulation, but the build is not signed off: one hold path in
+`capture` misses at the slow and typical corners. A later ECO round's repair had put a buffer beside the
+`scan_in[7]` pad, and only the first round timed the test-mode inputs in `capture`. Commit bbe1ba0 times them again
+in every later round. Its build, from the first ECO round on, ended its last round with the input short again and
+was stopped before GDS and sign-off (run record Skew balance). The release bars were started on the skew balance
+run and stopped unfinished, to give the machine to that build. `runs/signoff.csv` still holds the figures of the
+mends run, the last build that `signoff` passed (run record Interface mends).
 
 **Release 1.0** is commit 08494e5 and is not signed off. Its slew and capacitance (42 and 26 pins over at the
 slow corner), its core skew at the slow corner (0.711 ns against 0.6 ns) and its netlist shift simulation missed.
@@ -60,7 +66,7 @@ Verilog for the netlist simulations and Debian's `rumur` for the Murphi models, 
 | `make ci` | the test command: model self-test, unit benches, `signoff` lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, the floorplan check, and the bad inputs of the floorplan, scan and flow checks |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, macros, scan flops, grid, global placement, scan chains, timing repair, detailed placement |
-| `make gds` | the clock tree, global routing with its repair and a second balance of the tree on the global routes, detailed routing, three ECO rounds, fill, the final views and the GDS with seal ring and metal fill |
+| `make gds` | the clock tree, global routing with its repair and a second balance of the tree on the global routes, detailed routing, ECO rounds until one leaves the design as it is (at most six), fill, the final views and the GDS with seal ring and metal fill |
 | `make signoff` | everything above from the checkout, then `signoff` on both power workloads with their IR summaries, the hand-off views, the scan definition, the measurements and the netlist simulations; `RECORD=1` writes `runs/signoff.csv`, and `RELEASE=1` adds a run at the release bars, which compares its figures with that record and so follows the main run when both are given |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final and the simulation netlist, each mode's constraints and the scan definition, in `build/flow/handoff` |
 | `make measure` | the project's own measurements (utilization, skew, hold buffers, shift groups, TopMetal2 spacing, clock slew) |
@@ -72,37 +78,36 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 
 ## Targets
 
-Figures of the routed chip come from the second sign-off run of the interface mends (run record Interface
-mends): the layout of a fresh clone of commit b9e5289, with the ECO onward and `make signoff` in a fresh clone of
-commit d734074, RTL of commit 90403b6. "Mends run" below names it.
+Figures of the routed chip come from the skew balance run (run record Skew balance): one fresh clone of commit
+ee48139, RTL of commit 90403b6, from synthesis to `make signoff`. "Skew run" below names it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sample latency | at most 88 cycles | 53 cycles | mends run (bench `test=workload`) |
-| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | mends run (bench `test=workload`) |
-| cells | about 31,000 | 49,237 after the flow's synthesis, three lanes | mends run |
-| coverage | 90% of lines and branches | 99.5% and 98.2% | mends run |
-| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | mends run |
-| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | mends run |
-| hold, every mode and corner | closed | 0.055 ns in `capture` at the slow corner, 0.065 ns at the fast corner | mends run |
-| setup, `shift` and `capture` | closed | met at every corner | mends run |
-| slew, capacitance and fanout | the kit's limits | none over | mends run |
-| clock-pin slew, typical corner | at most 150 ps | passed (55 ps at the worst register) | mends run |
-| core-domain skew | at most 0.6 ns | 0.653 ns slow (missed), 0.400 ns typical, 0.259 ns fast | mends run |
-| hold buffers, every delay cell off the clock network and every buffer of `repair_timing -hold` | at most 10% of cell area | 3.74% (2,413 cells) | mends run |
-| largest shift group | at most 30% of scan flops | 21.7% | mends run |
-| static IR drop, update pass | 1.6% at the workload power | VDD 0.41%, VSS 0.34% at 73.8 mW | mends run |
-| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.28%, VSS 0.22% at 72.4 mW | mends run |
-| utilization | 53% of the free core area, within 3 points | 52.7% on the 2200 um core | mends run |
-| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | mends run |
-| bond pads | one on each of the 89 pads | 89 of 89 | mends run |
-| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | mends run |
-| global-route overflow, router violations, antennas | none | 0, 0, 0 | mends run |
-| LVS | clean | pass | mends run |
-| DRC | clean | pass, no marker counted (see below) | mends run |
-| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,457,473 capture bits differ from the zero-delay run | mends run |
-| MBIST simulation, all 14 macros | pass | pass (18 checks) | mends run |
-| four-state reset simulation | no control output unknown | pass (16 checks) | mends run |
+| sample latency | at most 88 cycles | 53 cycles | skew run (bench `test=workload`) |
+| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | skew run (bench `test=workload`) |
+| cells | about 31,000 | 49,237 after the flow's synthesis, three lanes | skew run |
+| coverage | 90% of lines and branches | 99.5% and 98.2% | skew run |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | skew run |
+| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | skew run |
+| hold, every mode and corner | closed | missed in `capture`: -0.217 ns at the slow corner and -0.066 ns at the typical corner, one endpoint from `scan_in[7]`; met in `func`, `mbist` and `shift` (0.078 ns at the worst) and in `capture` at the fast corner | skew run |
+| setup, `shift` and `capture` | closed | met at every corner | skew run |
+| slew, capacitance and fanout | the kit's limits | none over | skew run |
+| clock-pin slew, typical corner | at most 150 ps | passed (64 ps at the worst register) | skew run |
+| core-domain skew | at most 0.6 ns | 0.515 ns slow, 0.344 ns typical, 0.255 ns fast | skew run |
+| hold buffers, every delay cell off the clock network and every buffer of `repair_timing -hold` | at most 10% of cell area | 3.79% (2,444 cells) | skew run |
+| largest shift group | at most 30% of scan flops | 21.7% | skew run |
+| static IR drop, update pass | 1.6% at the workload power | VDD 0.41%, VSS 0.34% at 73.8 mW | skew run |
+| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.28%, VSS 0.22% at 72.4 mW | skew run |
+| utilization | 53% of the free core area, within 3 points | 52.8% on the 2200 um core | skew run |
+| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | skew run |
+| bond pads | one on each of the 89 pads | 89 of 89 | skew run |
+| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | skew run |
+| global-route overflow, router violations, antennas | none | 0, 0, 0 | skew run |
+| LVS | clean | pass | skew run |
+| DRC | clean | pass, no marker counted (see below) | skew run |
+| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,457,473 capture bits differ from the zero-delay run | skew run |
+| MBIST simulation, all 14 macros | pass | pass (18 checks) | skew run |
+| four-state reset simulation | no control output unknown | pass (16 checks) | skew run |
 
 The cell count of about 31,000 is the plan's estimate. Three lanes come nearest it in the first synthesis, which
 counts 36,700 cells (run record First synthesis and the lane count); the flow's synthesis maps for delay and counts
@@ -120,33 +125,39 @@ drawn up to TopMetal2. The script runs in every `make signoff` and fails the run
 Closed: the specification, the reference model, the Murphi models, the full RTL at three lanes, the testbench with
 its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode constraints,
 and the flow from synthesis to GDS on the derived outline, with global-route repair, a second balance of the clock
-tree on the global routes, three ECO rounds, own fill, hand-off views, measurements and netlist simulations, run by
-one `make signoff`. The five interface faults of an SPI transaction cut by `rst_n`, `FRAME_COUNT` under a halt, an
-arm while halted, unmapped addresses under a scan or MBIST and the TAP's update edge are mended (commit 90403b6),
-each with a bench check that fails on the RTL before the mend. The hold buffer measurement counts hold cells by
-their role. In the mends run `signoff` passes every check: setup and hold are met in every mode at every corner, and
-LVS, DRC, antennas, equivalence, the proof against the RTL, crossings, power, IR, coverage and mutants pass. The
-netlist simulations and every measurement but the core skew pass.
+tree on the global routes, ECO rounds that repair, balance the tree again and time the test-mode inputs until one
+leaves the design as it is, own fill, hand-off views, measurements and netlist simulations, run by one `make
+signoff`. The five interface faults of an SPI transaction cut by `rst_n`, `FRAME_COUNT` under a halt, an arm while
+halted, unmapped addresses under a scan or MBIST and the TAP's update edge are mended (commit 90403b6), each with a
+bench check that fails on the RTL before the mend. The hold buffer measurement counts hold cells by their role. On
+the skew run the core-domain skew is met at every corner (0.515 ns at the slow corner), and every measurement and
+netlist simulation passes, as do all of `signoff`'s checks but `slack`.
 
-Open (run record Interface mends):
+Open (run record Skew balance):
 
-- Core-domain skew at the slow corner: 0.653 ns on the mends run against 0.6 ns. On the global routes the capture
-  registers of `u_ff[5]` sat 0.59 ns above the band's low end with no padding cell above them to take out. On the
-  routed chip the earliest pin is an MBIST collar register of `u_err[4]` at 3.840 ns and the latest the accumulator of
-  learning lane 0 at 4.493 ns, since the detailed routing after the ECO's balance moves registers again. Raising the
-  band's low end towards the latest register (commit c6efab7) made it worse on its build (0.721 ns) and was reverted.
-- The release bars have not been run on a build of the mends: the first run's were stopped to free the machine,
-  and the second run left them out for time.
-- No single fresh clone of d734074 has built the chip from synthesis. The layout up to the ECO comes from the fresh
-  clone of b9e5289, whose inputs to those stages are the same as d734074's.
+- The skew run is not signed off: `signoff` fails hold in `capture` at one endpoint, from `scan_in[7]`, by 0.217 ns
+  at the slow corner and 0.066 ns at the typical corner. Commit bbe1ba0 times the test-mode inputs again in every
+  later ECO round. Its build, from the first ECO round on, found the miss in the fourth round and put a delay cell
+  behind the input, but the fifth round's repair resized that cell into a buffer, and the sixth round, the last,
+  found -0.163 ns on the flow's timing and put a cell in again with no round to check it. That build was stopped
+  before GDS and sign-off. The ECO's repairs must be kept from resizing the hold delay cells.
+- The release bars have not been run to the end on the skew run: they were stopped to give the machine to the
+  build of commit bbe1ba0.
+- The build of commit bbe1ba0 took the skew run's build folder, so its stages up to detailed routing, whose inputs
+  are the same, come from the fresh clone of ee48139.
 
 Known weaknesses found by probes, reasoning or the runs:
 
 - The ECO judges the slew and capacitance limits on the flow's extraction, with a margin of 2%. Sign-off's own
   extraction read one net 0.4% higher (301.3 fF against 300 fF, run record Slew and capacitance, fifth attempt).
-- The clock balance on the global routes and in the ECO keeps the registers and macro clock pins in a band from
-  0.25 ns below to 0.15 ns above the registers' median; detailed routing and the later ECO rounds move them again
-  by up to about 0.1 ns, which no later balance sees.
+- The clock balance counts a padding cell that it takes out by that cell's own delay. The load that the cell's
+  fanout then puts on the net above it, and the delay this adds to the net's other branches, show only once the
+  net is rerouted and extracted, so the ECO corrects them in its later rounds (run record Skew balance). Should a
+  sixth ECO round still change the design, no round checks its routes, and its log says so.
+
+- The ECO's repairs resize delay cells into buffers of the same function: on the skew run two of the seven cells
+  behind `scan_in[7]`, and on the build of commit bbe1ba0 the cell that the fourth round added there (run record
+  Skew balance). `set_dont_use` keeps the repairs from choosing delay cells, not from resizing one away.
 
 - The netlist shift simulation times every cell with one slow-corner late delay per arc from the routed
   parasitics. It models no hold time of the cells, no on-chip variation and no pad output delay, so it shows a
@@ -158,9 +169,6 @@ Known weaknesses found by probes, reasoning or the runs:
 - The instruction register's update at the falling edge of `tck` in Update-IR shows at no pin before the next
   rising edge, so only the unit bench of the TAP checks it, on the register. The start bit's update is checked at
   the pins by the bench run `test=link_errors`.
-- An ECO round that leaves the design as it is copies its input database with the input's time stamp, so a later
-  `make` in the same build folder runs the third round again. The round then takes the same decision and the final
-  database is not rebuilt (run record Interface mends).
 - The shift simulation captures a serial pattern, 512 weighted random loads with the link and SPI pins moving
   and 21 directed loads, all put straight into the flip-flops and run for four capture cycles, and compares the
   2,133 responses with its zero-delay run. The directed loads set up the enables that random loads rarely reach.
