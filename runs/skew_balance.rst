@@ -106,7 +106,7 @@ One fresh clone of commit ee48139, with an empty build folder, home directory an
 
 It built the chip from synthesis to GDS, then ran ``signoff`` in all four modes at the three corners, both power
 workloads, the hand-off views, the scan definition, the three netlist simulations, every one of the project's
-own measurements, and ``signoff`` at the release bars. Other runs shared the machine during the flow.
+own measurements, and started ``signoff`` at the release bars. Other runs shared the machine during the flow.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ repair, for its setup miss, resized that cell to an ``sg13g2_buf_4`` and the pad
 input, resized to ``sg13g2_buf_8`` and ``sg13g2_buf_4`` in the second round (on the mends run too). The repairs
 take a delay cell for a buffer of the same function; ``set_dont_use`` keeps them from choosing delay cells but
 not from resizing one away. The sixth round, the last, put a cell behind the input again and ended with no round
-to check its routes. The build was stopped at the end of the session, before GDS and sign-off.
+to check its routes. The build was stopped there for time, before GDS and sign-off.
 
 The next step is to keep the ECO's repairs from resizing the hold delay cells (the test-mode and output link
 cells), for example by setting them dont_touch when they are inserted, and to put a later round's cells beside
