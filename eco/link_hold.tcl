@@ -24,4 +24,11 @@ dict for {pin slack} $slacks {
         incr cells
     }
 }
+# Mark them dont_touch, so that no later repair sizes them up into buffers, as the setup repair of the skew
+# balance run's later rounds did with delay cells behind a test-mode input (eco/test_hold.tcl)
+foreach inst [$block getInsts] {
+    if {[string match eco_link_hold* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 puts "eco: $cells delay cells ahead of [dict size $slacks] output link endpoints"

@@ -85,17 +85,32 @@ proc core_skew {} {
     return [list [expr {$late - $early}] [format "%.3f ns at %s" $early $early_pin] [format "%.3f ns at %s" $late $late_pin]]
 }
 
-# Worst hold slack of the test-mode inputs in capture, at either corner, from flow/test_hold.tcl on this round's
-# input, and its port. Only these sessions time capture, and a later round's repair can speed up such an input:
-# on the skew balance run's third round a buffer beside the scan_in[7] pad, for a pin within 2% of a limit, left
-# its hold in capture 0.217 ns short at the slow corner on sign-off's extraction.
+# Setup slack of the paths from a test-mode input in this session's mode, at either corner, or 1e9 where none is
+# timed. The chain of delay cells behind such an input must keep it (eco/test_hold.tcl).
+proc test_port_setup_slack {port} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        set path [find_timing_paths -from [get_ports $port] -path_delay max -corner $corner -group_path_count 1]
+        if {[llength $path]} {
+            set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+        }
+    }
+    return $worst
+}
+
+# Worst slack of the test-mode inputs, and its port: their hold in capture at either corner, from
+# flow/test_hold.tcl on this round's input, and the setup of their paths in this session. Only those sessions
+# time capture, and a later round's repair can speed up such an input: on the skew balance run's third round a
+# buffer beside the scan_in[7] pad, for a pin within 2% of a limit, left its hold in capture 0.217 ns short at
+# the slow corner on sign-off's extraction.
 proc test_hold_slack {} {
     set worst ""
     set slack_file [open $::out_dir/test_hold.txt]
     foreach line [split [string trim [read $slack_file]] \n] {
         lassign $line port slow fast
-        if {$worst eq "" || min($slow, $fast) < $worst} {
-            set worst [expr {min($slow, $fast)}]
+        set slack [expr {min($slow, $fast, [test_port_setup_slack $port])}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
             set worst_port $port
         }
     }
@@ -150,7 +165,7 @@ if {$eco_round >= 2} {
     lassign [test_hold_slack] test_hold test_port
     puts [format "eco: round %d finds %d pins over a limit, %d over or within 2%% of a slew or capacitance limit,\
         setup WNS %.3f ns, hold WNS %.3f ns, core skew %.3f ns at the slow corner (%s to %s), test-mode input hold\
-        %.3f ns at %s" $eco_round $electrical $near $setup $hold $skew $earliest $latest $test_hold $test_port]
+        or setup %.3f ns at %s" $eco_round $electrical $near $setup $hold $skew $earliest $latest $test_hold $test_port]
     if {$electrical == 0 && $near == 0 && $setup >= 0 && $hold >= 0 && $skew <= $skew_limit && $test_hold >= 0} {
         puts "eco: round $eco_round leaves the design as it is"
         # A copy keeps the old file's time, which would leave the round out of date for make
