@@ -317,7 +317,16 @@ dict for {name net} $::touched_nets {
 }
 global_route -end_incremental -congestion_report_file $out_dir/eco${eco_round}_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# global_connect leaves out a dont_touch cell, such as the delay cells of eco/test_hold.tcl and
+# eco/link_hold.tcl, so the mark is lifted while it runs
+set marked [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $marked {
+    $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $marked {
+    $inst setDoNotTouch 1
+}
 
 # Route the touched nets, and protect the gates that the rerouted wires reach
 route_and_protect eco$eco_round
