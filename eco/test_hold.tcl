@@ -68,14 +68,20 @@ foreach line [split [string trim [read $slack_file]] \n] {
     if {$hold_slow >= 0 && $hold_fast >= 0 && $setup >= 0} continue
 
     # Choose the change with the fewest cells that leaves every side its margin, or else the one that leaves
-    # the smallest side the most: added dlygate4sd3 and dlygate4sd1 cells, or chain cells swapped from
+    # the smallest side the most: added dlygate4sd3 and dlygate4sd1 cells, and chain cells swapped from
     # dlygate4sd3 to dlygate4sd1
     lassign [dict get $delays sg13g2_dlygate4sd3_1] early3 late3 fast3
     lassign [dict get $delays sg13g2_dlygate4sd1_1] early1 late1 fast1
     set best ""
-    foreach {add3 add1 swap} [concat \
-        [join [lmap add3 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} {join [lmap add1 {0 1 2 3} {list $add3 $add1 0}]}]] \
-        [join [lmap swap [lrange {1 2 3 4 5 6} 0 [expr {[llength $sd3] - 1}]] {list 0 0 $swap}]]] {
+    set choices {}
+    foreach add3 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} {
+        foreach add1 {0 1 2 3} {
+            foreach swap [lrange {0 1 2 3 4 5 6} 0 [llength $sd3]] {
+                lappend choices $add3 $add1 $swap
+            }
+        }
+    }
+    foreach {add3 add1 swap} $choices {
         set early [expr {$add3 * $early3 + $add1 * $early1 - $swap * ($early3 - $early1)}]
         set late [expr {$add3 * $late3 + $add1 * $late1 - $swap * ($late3 - $late1)}]
         set fast [expr {$add3 * $fast3 + $add1 * $fast1 - $swap * ($fast3 - $fast1)}]
