@@ -100,9 +100,8 @@ marked "open" has not been run yet.
      - Macro input hold at the slow corner needs about 3,800 delay cells
      - medium
      - macro clock pins about 0.4 ns early, ``A_BM`` one net per half
-     - on the skew run the macros' hold is met in every mode at every corner, hold buffers 3.79% of the cell area
-       counted by role, core skew 0.515 ns at the slow corner, met; hold misses in ``capture`` at one scan input,
-       not a macro's (run record Skew balance)
+     - on the chain run (commit 32ff14b, signed off) hold is met in every mode at every corner, hold buffers 3.76%
+       of the cell area counted by role, core skew 0.518 ns at the slow corner, met (run record Skew balance)
    * - R15
      - The launch edge is a quarter period after ``olink_clk``, not midway, and the clock pad is slower falling
      - medium

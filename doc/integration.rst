@@ -469,13 +469,13 @@ comes from a simulation without cell delays, so glitch power is not included.
 Known limits
 ------------
 
-These hold for the last full build (the skew run, run record Skew balance).
+These hold for the last full build (the chain run, commit 32ff14b, run record Skew balance), which ``signoff``
+signs off.
 
-- ``signoff`` does not sign that build off: hold in the ``capture`` test mode misses by 0.217 ns at the slow
-  corner and 0.066 ns at the typical corner from ``scan_in[7]`` to its first scan flip-flop, so in capture a
-  tester must hold ``scan_in[7]`` for 0.22 ns after the ``clk`` edge at the pins. Every other check, setup and hold in
-  ``func``, ``mbist`` and ``shift`` at every corner among them, passes, and the core-domain skew is 0.515 ns at
-  the slow corner against the specification's 0.6 ns. The release bars have not been run to the end on it.
+- In ``capture`` the tester may change ``scan_in[7]`` at the ``clk`` edge at the pins, but with only 0.070 ns of
+  hold margin at the slow corner on sign-off's timing (at least 0.088 ns typical and 0.063 ns fast). Its first scan
+  flip-flop is a register of the input link's clock, so the delay behind its pad also has a functional bound.
+  The core-domain skew is 0.518 ns at the slow corner against the specification's 0.6 ns.
 - ``tdo`` changes after the rising edge of ``tck``, a stated departure from IEEE 1149.1.
 - The chip has three learning lanes, so an update of 1,024 samples takes 142,554 ``clk`` cycles (1.19 ms at
   120 MHz) of the 2 ms between scans.

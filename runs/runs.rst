@@ -195,6 +195,16 @@ commits ran the RTL of the first with the flow of the second, changed as the row
      - 0
      - 0
      - 1,021,195
+   * - chain run: test-mode delay chains sized for setup and hold and marked dont_touch; synthesis to detailed
+       route in a fresh clone of 0e3b259, ECO onward in a fresh clone of 32ff14b with that build folder
+     - 90403b6, 32ff14b
+     - GDS, sign-off
+     - 0.000
+     - 0.0
+     - 0.063
+     - 0
+     - 0
+     - 1,021,101
 
 The row "flow defaults, 2100 x 1890 um core" is the placement record's run (Placement with timing repair). On
 placement parasitics its setup slack is 0.000 ns, met before the global route. The routed rows are in the run records First routed chip,

@@ -197,7 +197,8 @@ lines and 98.2% of branches, mutants 28 of 30 and 20 of 20 in control. The proje
 
 The release bars (``signoff --release``) started after the main run and were stopped unfinished (status 143), to
 give the machine to the build below. ``runs/signoff.csv`` was written by this run and not committed: it keeps the
-figures of the mends run, the last build that ``signoff`` passed.
+figures of the mends run, the last build that ``signoff`` passed. The skew run's layout pictures are
+``runs/skew_chip.png`` and ``runs/skew_routed.png``.
 
 The hold miss in ``capture``
 ----------------------------
@@ -238,7 +239,154 @@ take a delay cell for a buffer of the same function; ``set_dont_use`` keeps them
 not from resizing one away. The sixth round, the last, put a cell behind the input again and ended with no round
 to check its routes. The build was stopped there for time, before GDS and sign-off.
 
-The next step is to keep the ECO's repairs from resizing the hold delay cells (the test-mode and output link
-cells), for example by setting them dont_touch when they are inserted, and to put a later round's cells beside
-the loads rather than beside the pad, then build again from one fresh clone and run ``make signoff`` with the
-release bars.
+The repairs resized these cells because the chain behind ``scan_in[7]`` was too long for a second bound, which
+the next section gives.
+
+The delay window of ``scan_in[7]``
+----------------------------------
+
+The head of ``scan_in[7]``'s chain, ``u_ilink.u_fifo.storage[0][4]``, is a register of the input link's clock. In
+the functional modes the path from the pad to its scan input is a crossing into ``ilink_clk``, bounded by one core
+period (8.333 ns, latency ignored) less the port's input delay of 1.667 ns; ``signoff`` requires that bound on every
+crossing. In ``capture`` the same register takes ``clk`` through the link clock's multiplexer, 4.82 ns late at the
+slow corner. The flow's timing of the skew run's databases, at the slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, ``func``
+     - Hold, ``capture``
+   * - detailed route, no delay cells
+     - 4.612 ns
+     - -3.672 ns (-1.469 ns fast)
+   * - first ECO round, seven ``sg13g2_dlygate4sd3_1``
+     - -0.729 ns
+     - 0.859 ns (0.463 ns fast)
+
+The path left a window of 0.94 ns. Counted at 0.50 ns a cell for hold alone, the first round's seven cells took
+5.34 ns from setup and gave 4.53 ns to hold: a cell rises in about 0.55 ns, timed early for hold, and falls in
+about 0.64 ns, timed late for setup, and the pad's core-side output drove the whole 1.8 mm wire (0.38 pF, 1.04 ns of
+slew), which slowed the first cell to 0.996 ns. The second round's setup repair then resized two of the cells into
+buffers, which left 0.164 ns of hold before the third round, and the buffer beside the pad took the rest.
+
+The change
+----------
+
+Commits 0e3b259, 56d235c and 32ff14b:
+
+- ``eco/test_hold.tcl`` sizes each test-mode input's chain for both bounds: it takes the hold slacks in
+  ``capture`` at both corners from ``flow/test_hold.tcl`` and the setup slack of the port's paths from the ECO
+  session, and chooses the fewest ``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd1_1`` cells that leave each side
+  0.15 ns, or else the count that leaves the smallest side the most, counting 0.55, 0.64 and 0.235 ns (early slow,
+  late slow, early fast) for the first and 0.21, 0.27 and 0.10 ns for the second. Where the pad sits over 100 um
+  from the loads, an ``sg13g2_buf_8`` beside the pad drives the wire.
+- Every cell of those chains, and the output link's hold cells (``eco/link_hold.tcl``), is marked dont_touch, so
+  that no later repair resizes or removes it. The mark is lifted while ``global_connect`` runs, which leaves out a
+  marked cell's supply pins (the first trial stopped at the supply check on 510 such pins).
+- The later rounds count the ports' setup slack with their hold in the test-mode check, and a round that finds a
+  chained port short on either side adds ``sg13g2_dlygate4sd1_1`` cells at the chain's end or swaps chain cells to
+  ``sg13g2_dlygate4sd1_1``, in one change.
+
+Trial on the skew run's routed database
+----------------------------------------
+
+A copy of the skew run's detailed-route database, with its extraction and its test and link hold reports, ran the
+ECO rounds of commit 32ff14b with four threads, each later round on the flow's extraction of the round before:
+
+- Round 1 put 8 ``sg13g2_dlygate4sd3_1`` behind each input link pin (and one ``sg13g2_dlygate4sd1_1`` more behind
+  ``ilink_valid`` and ``ilink_data[8]``), 6 behind ``scan_en`` and 7 behind ``scan_in[7]``, and 18 ``sg13g2_buf_8``
+  beside far pads. For ``scan_in[7]`` it foresaw 0.178 ns of hold and 0.132 ns of setup, below the 0.15 ns margin::
+
+      eco: scan_in[7] has hold -3.672 ns slow, -1.469 ns fast and setup 4.612 ns; 7 dlygate4sd3 and 0 dlygate4sd1 added, 0 swapped, for 0.178, 0.176 and 0.132 ns
+      eco: WARNING: the delay window of scan_in[7] leaves less than 0.15 ns on one side
+
+- Round 2 found setup met (0.000 ns at the lockup latch that borrows, against -0.729 ns on the skew run), the
+  test-mode inputs' worst slack 0.071 ns (``scan_in[7]``, hold at the slow corner) and the core skew at 0.616 ns,
+  and balanced the tree again; round 3 found 0.499 ns and one pin within 2% of a limit; round 4 left the design as
+  it was: setup WNS 0.000 ns, hold WNS 0.063 ns, core skew 0.518 ns, ``scan_in[7]`` at 0.070 ns of hold at the slow
+  corner (0.181 ns fast) and 0.178 ns of setup.
+- The 255 marked cells kept their masters through rounds 2 and 3 (149 ``sg13g2_dlygate4sd3_1``, 88
+  ``sg13g2_dlygate4sd1_1``, 18 ``sg13g2_buf_8``).
+
+
+Build of commit 32ff14b: the chain run
+--------------------------------------
+
+A fresh clone of commit 0e3b259, with an empty build folder, home directory and environment, ran
+``make signoff THREADS=6 ROUTE_THREADS=8 SIGNOFF_THREADS=8 RECORD=1 RELEASE=1`` from synthesis and was stopped once
+detailed routing had ended, since its first ECO round would have stopped at the supply check (commit 56d235c). Its
+detailed-route database is byte for byte that of the skew run. A fresh clone of commit 32ff14b took that build
+folder and ran the same command: make found every stage up to detailed routing up to date and ran the ECO
+onward. The trial ran while the build's flow did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis to detailed route (clone of 0e3b259)
+     - 93 min
+   * - ECO rounds 1 to 6
+     - 17, 12, 16, 1, 0 and 0 min
+   * - finish and final views
+     - 3 min
+   * - GDS with seal ring and fill
+     - 36 min
+   * - ``make signoff`` after the GDS, to the end of the main run and the measurements
+     - 85 min
+
+The ECO rounds took the same decisions as the trial's, with the same figures::
+
+    eco: scan_in[7] has hold -3.672 ns slow, -1.469 ns fast and setup 4.612 ns; 7 dlygate4sd3 and 0 dlygate4sd1 added, 0 swapped, for 0.178, 0.176 and 0.132 ns
+    eco: WARNING: the delay window of scan_in[7] leaves less than 0.15 ns on one side
+    eco: 169 delay cells added or swapped behind 19 test-mode inputs
+    eco: round 2 finds 1 pins over a limit, 1 over or within 2% of a slew or capacitance limit, setup WNS 0.000 ns, hold WNS -0.325 ns, core skew 0.616 ns at the slow corner (3.839 ns at u_core.u_err\[4\].u_sram.u_collar.bist_addr\[4\]$_DFF_PN0_/CLK to 4.455 ns at u_core.u_ff\[2\].u_sram.dout\[15\]$_DFF_P_/CLK), test-mode input hold or setup 0.071 ns at scan_in[7]
+    clock rebalance: 26 delay cells ahead of 26 register groups earlier than 3.955139 ns
+    clock rebalance: 12 padding cells taken out above registers later than 4.300436 ns
+    eco: round 3 finds 0 pins over a limit, 1 over or within 2% of a slew or capacitance limit, setup WNS 0.000 ns, hold WNS 0.031 ns, core skew 0.499 ns at the slow corner (3.957 ns at u_core.u_ff\[4\].u_sram.u_collar.bist_addr\[2\]$_DFF_PN0_/CLK to 4.456 ns at u_core.u_ff\[2\].u_sram.dout\[15\]$_DFF_P_/CLK), test-mode input hold or setup 0.070 ns at scan_in[7]
+    eco: round 4 finds 0 pins over a limit, 0 over or within 2% of a slew or capacitance limit, setup WNS 0.000 ns, hold WNS 0.063 ns, core skew 0.518 ns at the slow corner (3.942 ns at u_core.u_seq.c0_din\[9\]$_DFF_P_/CLK to 4.459 ns at u_core.u_ff\[2\].u_sram.dout\[15\]$_DFF_P_/CLK), test-mode input hold or setup 0.070 ns at scan_in[7]
+    eco: round 4 leaves the design as it is
+
+Each round's routing ended with 0 router violations and 0 antenna nets over the limit.
+
+Sign-off of the chain run
+-------------------------
+
+The verdict::
+
+    SIGNOFF PASS magway_ilc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+    signoff: measure        passed   8 passed, 0 failed
+    signoff: sims           passed
+
+Hold in ``capture`` is 0.070 ns at the slow corner (``scan_in[7]`` to ``u_core.u_ilink.u_fifo.storage[0][4]``),
+0.088 ns at the typical corner and 0.063 ns at the fast corner; in ``func`` and ``mbist`` 0.100, 0.088 and 0.063
+ns, in ``shift`` 0.151, 0.110 and 0.081 ns. Setup is 0 ns in every mode at every corner (the lockup latch that
+borrows). LVS, DRC (1,154 markers inside the kit's pad cells not counted, as before), antennas, equivalence, the
+proof against the RTL, crossings, electrical, clocks (clock-pin slew 64 ps at the typical corner), power 73.8 mW,
+IR, coverage 99.5% of lines and 98.2% of branches, and mutants 28 of 30 and 20 of 20 in control all passed. The
+project's own parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - skew (signoff's extraction)
+     - 0.518 ns slow, 0.345 ns typical, 0.256 ns fast
+   * - hold buffers
+     - 3.76%, 2,426 cells
+   * - utilization, largest shift group
+     - 52.8%, 21.7%
+   * - clock slew, signal layers, TopMetal2 in the database and in the GDS
+     - pass
+   * - IR, update pass and shift
+     - VDD 0.42%, VSS 0.34% at 73.8 mW; VDD 0.28%, VSS 0.22% at 72.4 mW
+   * - shift simulation
+     - 34 of 34; 0 of 14,457,473 capture bits in 2,133 responses differ from the zero-delay run
+   * - MBIST and reset simulations
+     - 18 of 18, 16 of 16
+
+The release bars (``signoff --release``) started after the main run. ``runs/signoff.csv`` is this run's record. The layout pictures are ``runs/chain_chip.png`` and
+``runs/chain_routed.png``.

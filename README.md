@@ -6,32 +6,25 @@ PID and two notch biquads per axis and a 6x6 decoupling matrix, adds the learned
 force commands on a forwarded output link. Between scans its learning lanes rewrite the feedforward traces as
 Q(f + L e). Configuration is over SPI, and MBIST of the 14 SRAM macros runs from JTAG.
 
-![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/skew_chip.png)
+![Magway-ILC: pad ring with bond pads, the 14 SRAM macros and the placed cells](runs/chain_chip.png)
 
-The last full build is the skew balance run (run record Skew balance). One fresh clone of commit ee48139, with an
-empty build folder, built the chip from synthesis to GDS and ran `make signoff`, which ran `signoff` in all four
-modes at the three corners, both power workloads, the hand-off views, the scan definition, the three netlist
-simulations and every one of the project's own measurements. The verdict was:
+The last full build is the chain run, the build of commit 32ff14b (run record Skew balance). A fresh clone of
+commit 0e3b259, with an empty build folder, home directory and environment, built the chip from synthesis to
+detailed routing; a fresh clone of commit 32ff14b, whose flow differs only in the ECO scripts, took that build
+folder, so make found every stage up to detailed routing up to date (their inputs are the same, and the
+detailed-route database is byte for byte that of the skew balance run), and ran the ECO, GDS and `make signoff`,
+which ran `signoff` in all four modes at the three corners, both power workloads, the hand-off views, the scan
+definition, the three netlist simulations and every one of the project's own measurements. The verdict was:
 
 ```
 make signoff THREADS=6 ROUTE_THREADS=8 SIGNOFF_THREADS=8 RECORD=1 RELEASE=1
-    SIGNOFF FAIL magway_ilc (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt,
-        levels, faults, record
-    fail hold/capture/slow_1p08V_125C: -0.21702 ns (at least 0), scan_in[7] to
-        u_core.u_ilink.u_fifo.storage[0][4]$_DFFE_PP_/SCD; 1 of 24124 endpoints miss, by 0.217 ns in all
-    fail hold/capture/typ_1p20V_25C: -0.065743 ns (at least 0), scan_in[7] to
-        u_core.u_ilink.u_fifo.storage[0][4]$_DFFE_PP_/SCD; 1 of 24124 endpoints miss, by 0.06574 ns in all
+    SIGNOFF PASS magway_ilc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     signoff: measure        passed   8 passed, 0 failed
 ```
 
-The core-domain skew is met: 0.515 ns at the slow corner against 0.6 ns. Every other check of `signoff` passed,
-and so did every measurement and netlist simulation, but the build is not signed off: one hold path in
-`capture` misses at the slow and typical corners. A later ECO round's repair had put a buffer beside the
-`scan_in[7]` pad, and only the first round timed the test-mode inputs in `capture`. Commit bbe1ba0 times them again
-in every later round. Its build, from the first ECO round on, ended its last round with the input short again and
-was stopped before GDS and sign-off (run record Skew balance). The release bars were started on the skew balance
-run and stopped unfinished, to give the machine to that build. `runs/signoff.csv` still holds the figures of the
-mends run, the last build that `signoff` passed (run record Interface mends).
+The chain run is signed off. The core-domain skew is met at every corner, 0.518 ns at the slow corner against
+0.6 ns, and hold in `capture` is met from every test-mode input (0.070 ns at the slow corner from `scan_in[7]`).
+`runs/signoff.csv` holds its figures.
 
 **Release 1.0** is commit 08494e5 and is not signed off. Its slew and capacitance (42 and 26 pins over at the
 slow corner), its core skew at the slow corner (0.711 ns against 0.6 ns) and its netlist shift simulation missed.
@@ -78,36 +71,36 @@ Results go to `build/`, and each flow stage reruns when the content of its input
 
 ## Targets
 
-Figures of the routed chip come from the skew balance run (run record Skew balance): one fresh clone of commit
-ee48139, RTL of commit 90403b6, from synthesis to `make signoff`. "Skew run" below names it.
+Figures of the routed chip come from the chain run (run record Skew balance): commit 32ff14b, RTL of commit
+90403b6, from synthesis to `make signoff` as told above. "Chain run" below names it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sample latency | at most 88 cycles | 53 cycles | skew run (bench `test=workload`) |
-| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | skew run (bench `test=workload`) |
-| cells | about 31,000 | 49,237 after the flow's synthesis, three lanes | skew run |
-| coverage | 90% of lines and branches | 99.5% and 98.2% | skew run |
-| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | skew run |
-| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | skew run |
-| hold, every mode and corner | closed | missed in `capture`: -0.217 ns at the slow corner and -0.066 ns at the typical corner, one endpoint from `scan_in[7]`; met in `func`, `mbist` and `shift` (0.078 ns at the worst) and in `capture` at the fast corner | skew run |
-| setup, `shift` and `capture` | closed | met at every corner | skew run |
-| slew, capacitance and fanout | the kit's limits | none over | skew run |
-| clock-pin slew, typical corner | at most 150 ps | passed (64 ps at the worst register) | skew run |
-| core-domain skew | at most 0.6 ns | 0.515 ns slow, 0.344 ns typical, 0.255 ns fast | skew run |
-| hold buffers, every delay cell off the clock network and every buffer of `repair_timing -hold` | at most 10% of cell area | 3.79% (2,444 cells) | skew run |
-| largest shift group | at most 30% of scan flops | 21.7% | skew run |
-| static IR drop, update pass | 1.6% at the workload power | VDD 0.41%, VSS 0.34% at 73.8 mW | skew run |
-| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.28%, VSS 0.22% at 72.4 mW | skew run |
-| utilization | 53% of the free core area, within 3 points | 52.8% on the 2200 um core | skew run |
-| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | skew run |
-| bond pads | one on each of the 89 pads | 89 of 89 | skew run |
-| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | skew run |
-| global-route overflow, router violations, antennas | none | 0, 0, 0 | skew run |
-| LVS | clean | pass | skew run |
-| DRC | clean | pass, no marker counted (see below) | skew run |
-| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,457,473 capture bits differ from the zero-delay run | skew run |
-| MBIST simulation, all 14 macros | pass | pass (18 checks) | skew run |
-| four-state reset simulation | no control output unknown | pass (16 checks) | skew run |
+| sample latency | at most 88 cycles | 53 cycles | chain run (bench `test=workload`) |
+| update of 1,024 samples, scaled to six lanes | at most 80,000 cycles | 71,277 (142,554 at three lanes) | chain run (bench `test=workload`) |
+| cells | about 31,000 | 49,237 after the flow's synthesis, three lanes | chain run |
+| coverage | 90% of lines and branches | 99.5% and 98.2% | chain run |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | chain run |
+| setup, `func` and `mbist`, slow corner | closed | met: 0 ns at a lockup latch that borrows | chain run |
+| hold, every mode and corner | closed | met: 0.063 ns at the worst (fast corner, `func`, `mbist` and `capture`); in `capture` 0.070 ns at the slow corner and 0.088 ns at the typical corner | chain run |
+| setup, `shift` and `capture` | closed | met at every corner | chain run |
+| slew, capacitance and fanout | the kit's limits | none over | chain run |
+| clock-pin slew, typical corner | at most 150 ps | passed (64 ps at the worst register) | chain run |
+| core-domain skew | at most 0.6 ns | 0.518 ns slow, 0.345 ns typical, 0.256 ns fast | chain run |
+| hold buffers, every delay cell off the clock network and every buffer of `repair_timing -hold` | at most 10% of cell area | 3.76% (2,426 cells) | chain run |
+| largest shift group | at most 30% of scan flops | 21.7% | chain run |
+| static IR drop, update pass | 1.6% at the workload power | VDD 0.42%, VSS 0.34% at 73.8 mW | chain run |
+| static IR drop, shift with random fill | 1.6% at the workload power | VDD 0.28%, VSS 0.22% at 72.4 mW | chain run |
+| utilization | 53% of the free core area, within 3 points | 52.8% on the 2200 um core | chain run |
+| die area | at most 8,025,600 um2 | 8,025,600 um2 (3040 x 2640 um) | chain run |
+| bond pads | one on each of the 89 pads | 89 of 89 | chain run |
+| signals on Metal1 to Metal5 | every routed signal and clock wire | pass (own `signal_layers` check, see below) | chain run |
+| global-route overflow, router violations, antennas | none | 0, 0, 0 | chain run |
+| LVS | clean | pass | chain run |
+| DRC | clean | pass, no marker counted (see below) | chain run |
+| scan shift simulation, all chains | pass | pass: 8 of 8 chains shift at the slow corner, 0 of 14,457,473 capture bits differ from the zero-delay run | chain run |
+| MBIST simulation, all 14 macros | pass | pass (18 checks) | chain run |
+| four-state reset simulation | no control output unknown | pass (16 checks) | chain run |
 
 The cell count of about 31,000 is the plan's estimate. Three lanes come nearest it in the first synthesis, which
 counts 36,700 cells (run record First synthesis and the lane count); the flow's synthesis maps for delay and counts
@@ -129,22 +122,17 @@ tree on the global routes, ECO rounds that repair, balance the tree again and ti
 leaves the design as it is, own fill, hand-off views, measurements and netlist simulations, run by one `make
 signoff`. The five interface faults of an SPI transaction cut by `rst_n`, `FRAME_COUNT` under a halt, an arm while
 halted, unmapped addresses under a scan or MBIST and the TAP's update edge are mended (commit 90403b6), each with a
-bench check that fails on the RTL before the mend. The hold buffer measurement counts hold cells by their role. On
-the skew run the core-domain skew is met at every corner (0.515 ns at the slow corner), and every measurement and
-netlist simulation passes, as do all of `signoff`'s checks but `slack`.
+bench check that fails on the RTL before the mend. The hold buffer measurement counts hold cells by their role. The
+chain run is signed off (`SIGNOFF PASS`): the core-domain skew is met at every corner (0.518 ns at the slow corner),
+hold is met in every mode at every corner, and every measurement and netlist simulation passes.
 
-Open (run record Skew balance):
+Open:
 
-- The skew run is not signed off: `signoff` fails hold in `capture` at one endpoint, from `scan_in[7]`, by 0.217 ns
-  at the slow corner and 0.066 ns at the typical corner. Commit bbe1ba0 times the test-mode inputs again in every
-  later ECO round. Its build, from the first ECO round on, found the miss in the fourth round and put a delay cell
-  behind the input, but the fifth round's repair resized that cell into a buffer, and the sixth round, the last,
-  found -0.163 ns on the flow's timing and put a cell in again with no round to check it. That build was stopped
-  before GDS and sign-off. The ECO's repairs must be kept from resizing the hold delay cells.
-- The release bars have not been run to the end on the skew run: they were stopped to give the machine to the
-  build of commit bbe1ba0.
-- The build of commit bbe1ba0 took the skew run's build folder, so its stages up to detailed routing, whose inputs
-  are the same, come from the fresh clone of ee48139.
+- The release bars (`signoff --release`) on the chain run started after its main run and had not ended when
+  these documents were written.
+- The chain run's stages up to detailed routing come from a fresh clone of commit 0e3b259 built from synthesis;
+  the ECO onward ran in a fresh clone of commit 32ff14b with that build folder. The two commits differ only in the
+  ECO scripts, and make reran every stage whose inputs changed.
 
 Known weaknesses found by probes, reasoning or the runs:
 
@@ -155,9 +143,13 @@ Known weaknesses found by probes, reasoning or the runs:
   net is rerouted and extracted, so the ECO corrects them in its later rounds (run record Skew balance). Should a
   sixth ECO round still change the design, no round checks its routes, and its log says so.
 
-- The ECO's repairs resize delay cells into buffers of the same function: on the skew run two of the seven cells
-  behind `scan_in[7]`, and on the build of commit bbe1ba0 the cell that the fourth round added there (run record
-  Skew balance). `set_dont_use` keeps the repairs from choosing delay cells, not from resizing one away.
+- `scan_in[7]` has a narrow delay window: its chain head is a register of the input link's clock, so the functional
+  crossing bound caps the delay behind its pad, while hold in `capture` needs about 3.7 ns of it at the slow corner.
+  On the chain run 7 delay cells leave 0.070 ns of hold in `capture` and 0.178 ns of setup in `func` at the slow
+  corner on the flow's extraction, below the ECO's aim of 0.15 ns on each side, and the ECO's log warns of it (run
+  record Skew balance). The ECO's delay per cell is an estimate from one routed chain and the kit's tables.
+- The test-mode and output link delay cells are dont_touch, so no repair resizes or removes them. A reroute that
+  pushes a chain over either bound is mended only by a later ECO round's own adding or swapping of delay cells.
 
 - The netlist shift simulation times every cell with one slow-corner late delay per arc from the routed
   parasitics. It models no hold time of the cells, no on-chip variation and no pad output delay, so it shows a
