@@ -118,9 +118,9 @@ drawn up to TopMetal2. The script runs in every `make signoff` and fails the run
 Closed: the specification, the reference model, the Murphi models, the full RTL at three lanes, the testbench with
 its thirteen runs (twelve in the bench and the shift run as the shift power workload), the four mode constraints,
 and the flow from synthesis to GDS on the derived outline, with global-route repair, a second balance of the clock
-tree on the global routes, ECO rounds that repair, balance the tree again and time the test-mode inputs until one
-leaves the design as it is, own fill, hand-off views, measurements and netlist simulations, run by one `make
-signoff`. The five interface faults of an SPI transaction cut by `rst_n`, `FRAME_COUNT` under a halt, an arm while
+tree on the global routes, ECO rounds that repair, balance the tree again and size the test-mode inputs' delay
+chains for setup and hold until one leaves the design as it is, own fill, hand-off views, measurements and netlist
+simulations, run by one `make signoff`. The five interface faults of an SPI transaction cut by `rst_n`, `FRAME_COUNT` under a halt, an arm while
 halted, unmapped addresses under a scan or MBIST and the TAP's update edge are mended (commit 90403b6), each with a
 bench check that fails on the RTL before the mend. The hold buffer measurement counts hold cells by their role. The
 chain run is signed off (`SIGNOFF PASS`): the core-domain skew is met at every corner (0.518 ns at the slow corner),
