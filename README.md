@@ -14,15 +14,19 @@ detailed routing; a fresh clone of commit 32ff14b, whose flow differs only in th
 folder, so make found every stage up to detailed routing up to date (their inputs are the same, and the
 detailed-route database is byte for byte that of the skew balance run), and ran the ECO, GDS and `make signoff`,
 which ran `signoff` in all four modes at the three corners, both power workloads, the hand-off views, the scan
-definition, the three netlist simulations and every one of the project's own measurements. The verdict was:
+definition, the three netlist simulations, every one of the project's own measurements and then `signoff` at the
+release bars. The verdicts were:
 
 ```
 make signoff THREADS=6 ROUTE_THREADS=8 SIGNOFF_THREADS=8 RECORD=1 RELEASE=1
     SIGNOFF PASS magway_ilc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     signoff: measure        passed   8 passed, 0 failed
+    signoff: release        passed   SIGNOFF PASS magway_ilc: 29 passed; not applicable: lock, frozen, rebuilt,
+        levels, faults
+    signoff: every part passed
 ```
 
-The chain run is signed off. The core-domain skew is met at every corner, 0.518 ns at the slow corner against
+The chain run is signed off, at the release bars too. The core-domain skew is met at every corner, 0.518 ns at the slow corner against
 0.6 ns, and hold in `capture` is met from every test-mode input (0.070 ns at the slow corner from `scan_in[7]`).
 `runs/signoff.csv` holds its figures.
 
@@ -128,8 +132,6 @@ hold is met in every mode at every corner, and every measurement and netlist sim
 
 Open:
 
-- The release bars (`signoff --release`) on the chain run started after its main run and had not ended when
-  these documents were written.
 - The chain run's stages up to detailed routing come from a fresh clone of commit 0e3b259 built from synthesis;
   the ECO onward ran in a fresh clone of commit 32ff14b with that build folder. The two commits differ only in the
   ECO scripts, and make reran every stage whose inputs changed.
